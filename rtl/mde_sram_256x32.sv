@@ -1,0 +1,32 @@
+module mde_sram_256x32 (
+  input  logic        clk,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [31:0] wr_data,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  logic [31:0] dout0_unused;
+  logic [31:0] dout1;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~wr_en),
+    .web0   (1'b0),
+    .wmask0 (4'hf),
+    .addr0  (wr_addr),
+    .din0   (wr_data),
+    .dout0  (dout0_unused),
+    .clk1   (clk),
+    .csb1   (~rd_en),
+    .addr1  (rd_addr),
+    .dout1  (dout1)
+  );
+
+  // read data leaves after the falling edge: capture it with no logic in front
+  always_ff @(posedge clk)
+    rd_data <= dout1;
+
+endmodule
