@@ -1,0 +1,195 @@
+import argparse
+import pathlib
+import random
+import sys
+
+import numpy
+
+from model import frame, transmit
+from model.frame import SYMBOL_BEATS
+
+BPSK, QPSK, QAM16, QAM64, QAM256 = range(5)
+CTRL_ENABLE = 0x1
+CTRL_POINTS = 0x2
+THRESHOLD = 0x40
+FULL_SCALE = 2047.0
+
+# rough cycles per frame beyond its beats: the flush symbol and the stall
+# while the inverse runs, and once per case the drain of the last frame
+FRAME_CYCLES = 750
+DRAIN_CYCLES = 1000
+
+
+class Case:
+    def __init__(self, name, summary, ctrl=CTRL_ENABLE | CTRL_POINTS, threshold=THRESHOLD):
+        self.name = name
+        self.summary = summary
+        self.ctrl = ctrl
+        self.threshold = threshold
+        self.beats = []
+        self.frames = 0
+        self.clipped = 0
+        self.peak = 0.0
+
+    def add(self, transmission):
+        self.beats.extend(transmission.beats)
+        self.frames += 1
+        self.clipped += transmission.clipped
+        self.peak = max(self.peak, transmission.peak)
+
+    def add_beats(self, beats, frames=1):
+        self.beats.extend(beats)
+        self.frames += frames
+
+    def cycles(self):
+        return len(self.beats) + FRAME_CYCLES * self.frames + DRAIN_CYCLES
+
+
+def source(seed):
+    return random.Random(seed), numpy.random.default_rng(seed)
+
+
+def workload():
+    case = Case('workload', 'two back-to-back 256-QAM frames of N = 16 over random channels, for symbol_cycles and frame_overhead_cycles')
+    rng, generator = source(11)
+    for k in range(2):
+        response = transmit.channel('random', generator)
+        case.add(transmit.frame(rng, response, [QAM256] * 4, 16, drift=(0.02, -0.03, 0.05, -0.01), upper='sign'))
+    return case
+
+
+def single():
+    case = Case('single', 'one frame of N = 3 with nothing after it, so the flush alone brings out its last symbol and EVM records')
+    rng, generator = source(12)
+    response = transmit.channel('random', generator)
+    case.add(transmit.frame(rng, response, [QAM256, QAM64, QAM16, QPSK], 3, drift=(0.1, 0.05, -0.07, 0.2)))
+    return case
+
+
+def back_to_back():
+    case = Case('back_to_back', 'frames of N = 1, 2, 1 back to back: mixed modulations, then 256-QAM, then BPSK')
+    rng, generator = source(13)
+    for symbols, mods in [(1, [BPSK, QPSK, QAM16, QAM64]), (2, [QAM256] * 4), (1, [BPSK] * 4)]:
+        response = transmit.channel('random', generator)
+        case.add(transmit.frame(rng, response, mods, symbols, drift=(0.04, -0.02, 0.03, 0.01)))
+    return case
+
+
+def channels():
+    case = Case('channels', 'one frame of N = 1 per channel class: permutation, zero column, h00 40 dB down, random (skip 5), notch')
+    rng, generator = source(14)
+    for kind in ['permutation', 'zero_column', 'h00_down', 'random', 'notch']:
+        response = transmit.channel(kind, generator)
+        skip = 5 if kind == 'random' else 0
+        case.add(transmit.frame(rng, response, [QAM16, QAM64, QAM256, QPSK], 1, skip=skip, drift=(0.05, 0.05, -0.05, 0.1)))
+    return case
+
+
+def early_last(beats, position):
+    """Beats up to position, ending with tlast on the beat at position."""
+    tuser, tlast, tdata = beats[position]
+    return beats[:position] + [(tuser, 1, tdata)]
+
+
+def malformed():
+    case = Case('malformed', 'early tlast, missing tlast then a late one, tuser inside a data symbol, N = 0, modulation code 5; each followed by a good frame')
+    rng, generator = source(15)
+    response = transmit.channel('random', generator)
+
+    def good():
+        return transmit.frame(rng, response, [QAM64, QAM16, QAM256, QPSK], 1)
+
+    # beats before any descriptor are dropped
+    case.add_beats([(0, 0, rng.getrandbits(32)) for k in range(3)] + [(0, 1, rng.getrandbits(32))], frames=0)
+
+    # early tlast in training symbol 2
+    bad = transmit.frame(rng, response, [QAM16] * 4, 2)
+    case.add_beats(early_last(bad.beats, 1 + 2 * SYMBOL_BEATS + 100))
+    case.add(good())
+
+    # missing tlast; the late one after it is dropped with the beats up to the next descriptor
+    bad = transmit.frame(rng, response, [QAM64] * 4, 1)
+    beats = bad.beats[:-1] + [(0, 0, bad.beats[-1][2])]
+    beats += [(0, 0, rng.getrandbits(32)) for k in range(4)] + [(0, 1, rng.getrandbits(32))]
+    case.add_beats(beats)
+    case.add(good())
+
+    # tuser inside data symbol 1: the offending beat is the next descriptor
+    bad = transmit.frame(rng, response, [QAM256] * 4, 3)
+    case.add_beats(bad.beats[:1 + 5 * SYMBOL_BEATS + 10])
+    case.add(good())
+
+    # N = 0, then dropped beats
+    case.add_beats([(1, 0, transmit.descriptor(0, 0, [QAM16] * 4))] + [(0, 0, rng.getrandbits(32)) for k in range(6)])
+    case.add(good())
+
+    # modulation code 5 on stream 2
+    case.add_beats([(1, 0, transmit.descriptor(1, 0, [QAM16, QAM16, 5, QAM16]))] + [(0, 0, rng.getrandbits(32)) for k in range(6)])
+    case.add(good())
+    return case
+
+
+def fullscale():
+    case = Case('fullscale', '256-QAM frame of N = 2 whose largest sample is at full scale, ignored sample bits random')
+    rng, generator = source(16)
+    response = transmit.channel('random', generator)
+    points = [[transmit.random_points(rng, QAM256, len(frame.DATA_BINS)) for s in range(4)] for n in range(2)]
+    probe = transmit.frame(random.Random(0), response, [QAM256] * 4, 2, points=points)
+    level = transmit.LEVEL * FULL_SCALE / probe.peak
+    case.add(transmit.frame(rng, response, [QAM256] * 4, 2, level=level, points=points, upper='random'))
+    return case
+
+
+def skip():
+    case = Case('skip', 'frame of N = 1 with skip 255, ignored descriptor bits set, points_enable 0', ctrl=CTRL_ENABLE)
+    rng, generator = source(17)
+    response = transmit.channel('random', generator)
+    transmission = transmit.frame(rng, response, [QAM256, QAM16, QAM64, BPSK], 1, skip=255, drift=(0.3, -0.3, 0.6, -0.6))
+    tuser, tlast, tdata = transmission.beats[0]
+    transmission.beats[0] = (tuser, tlast, tdata | 0xA << 28)
+    case.add(transmission)
+    return case
+
+
+CASES = [workload, single, back_to_back, channels, malformed, fullscale, skip]
+
+
+def files(case):
+    config = frame.config_from_registers(case.ctrl, case.threshold)
+    records = frame.run(case.beats, config)
+    ingress = ''.join(f'{1 << 39 | tuser << 33 | tlast << 32 | tdata:010x}\n' for tuser, tlast, tdata in case.beats)
+    egress = ''.join(f'{1 << 67 | tlast << 66 | tuser << 64 | tdata:017x}\n' for tuser, tlast, tdata in records)
+    settings = f'{case.ctrl:08x}\n{case.threshold:08x}\n'
+    return {case.name + '.in.hex': ingress, case.name + '.out.hex': egress, case.name + '.cfg.hex': settings}, records
+
+
+def main():
+    parser = argparse.ArgumentParser(description='generate the testbench vector files')
+    parser.add_argument('--out', default='tests/cases', help='folder of the vector files')
+    parser.add_argument('--check', action='store_true', help='compare with the files in the folder instead of writing them')
+    arguments = parser.parse_args()
+    folder = pathlib.Path(arguments.out)
+
+    differ = []
+    total = 0
+    print(f'{"case":<14} {"frames":>6} {"beats":>6} {"records":>7} {"cycles":>7} {"clipped":>7} {"peak":>5}')
+    for make in CASES:
+        case = make()
+        contents, records = files(case)
+        for name, text in contents.items():
+            path = folder / name
+            if arguments.check:
+                if not path.is_file() or path.read_text() != text:
+                    differ.append(name)
+            else:
+                path.write_text(text)
+        total += case.cycles()
+        print(f'{case.name:<14} {case.frames:6d} {len(case.beats):6d} {len(records):7d} {case.cycles():7d} {case.clipped:7d} {case.peak:5.0f}')
+    print(f'{"all":<14} {"":>6} {"":>6} {"":>7} {total:7d}')
+    if differ:
+        print('differ from the generator: ' + ' '.join(differ))
+        sys.exit(1)
+
+
+if __name__ == '__main__':
+    main()

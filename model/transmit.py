@@ -1,0 +1,182 @@
+import math
+
+import numpy
+
+from model import chest
+from model.frame import DATA_BINS, PILOT_BINS, PILOT_VALUES, SYMBOL_BEATS, TRAINING_SYMBOLS, USED_BINS
+
+STEP = [2048, 2048, 1024, 512, 256]
+OUTER = [1, 1, 3, 7, 15]
+ONE = 4096
+
+# RMS of I and of Q, in LSB, of a receive channel carrying the training
+# symbols through a channel of unit row power. 256-QAM frames over the random
+# class then peak at about 90% of the 12-bit range, and none of the floor
+# frames clips.
+LEVEL = 400
+
+SAMPLE_LIMIT = 2047
+CHANNEL_KINDS = ['random', 'permutation', 'zero_column', 'h00_down', 'notch']
+
+
+class Transmission:
+    def __init__(self):
+        self.beats = []
+        self.points = []
+        self.clipped = 0
+        self.peak = 0.0
+
+
+def random_points(rng, mod, count):
+    levels = list(range(-OUTER[mod], OUTER[mod] + 1, 2))
+    points = []
+    for k in range(count):
+        i = rng.choice(levels) * STEP[mod]
+        q = 0 if mod == 0 else rng.choice(levels) * STEP[mod]
+        points.append((i, q))
+    return points
+
+
+def descriptor(symbols, skip, mods, ignored=0):
+    tdata = symbols | skip << 8 | ignored << 28
+    for s, m in enumerate(mods):
+        tdata |= m << (16 + 3 * s)
+    return tdata
+
+
+def taps(generator, count, delays):
+    """Frequency response on 64 bins of count x count channels, each a sum of delayed complex Gaussian taps."""
+    power = numpy.array([0.5 ** k for k in range(len(delays))])
+    power /= power.sum() * count
+    response = numpy.zeros((64, count, count), dtype=complex)
+    bins = numpy.arange(64)
+    for k, delay in enumerate(delays):
+        gains = (generator.normal(size=(count, count)) + 1j * generator.normal(size=(count, count))) * math.sqrt(power[k] / 2)
+        phases = numpy.exp(-2j * math.pi * bins * delay / 64)
+        response += phases[:, None, None] * gains[None, :, :]
+    return response
+
+
+def channel(kind, generator, condition_limit=None):
+    """H[bin][r][s] for one channel class, scaled to unit expected power per receive row.
+
+    With a condition limit, draws whose largest condition number over the used
+    subcarriers exceeds it are drawn again.
+    """
+    while True:
+        response = draw(kind, generator)
+        if condition_limit is None or numpy.linalg.cond(response[USED_BINS]).max() <= condition_limit:
+            return response
+
+
+def draw(kind, generator):
+    if kind == 'random':
+        return taps(generator, 4, [0, 1, 3])
+    if kind == 'permutation':
+        order = generator.permutation(4)
+        matrix = numpy.zeros((4, 4), dtype=complex)
+        matrix[numpy.arange(4), order] = numpy.exp(2j * math.pi * generator.random())
+        return numpy.repeat(matrix[None, :, :], 64, axis=0)
+    if kind == 'zero_column':
+        response = taps(generator, 4, [0, 1, 3])
+        response[:, :, 2] = 0
+        return response
+    if kind == 'h00_down':
+        response = taps(generator, 4, [0, 1, 3])
+        response[:, 0, 0] *= 0.01
+        return response
+    if kind == 'notch':
+        # stream 1 passes a filter with zeros at bins 3 (data) and 57 (pilot),
+        # so those two subcarriers are singular and their neighbours are weak
+        response = taps(generator, 4, [0, 1, 3])
+        bins = numpy.arange(64)
+        notch = numpy.ones(64, dtype=complex)
+        for zero in [3, 57]:
+            notch *= (1 - numpy.exp(-2j * math.pi * (bins - zero) / 64)) / 2
+        response[:, :, 1] *= notch[:, None]
+        return response
+    raise ValueError(kind)
+
+
+def spectrum(values):
+    """64-bin vector per transmitter from values[s][u] in used-index order."""
+    x = numpy.zeros((4, 64), dtype=complex)
+    for s in range(4):
+        for u, b in enumerate(USED_BINS):
+            x[s, b] = values[s][u]
+    return x
+
+
+def training_spectrum(t):
+    return spectrum([[chest.P[s][t] * chest.LTF[u] for u in range(52)] for s in range(4)])
+
+
+def data_spectrum(points, rotation):
+    values = []
+    for s in range(4):
+        row = {}
+        for j, b in enumerate(PILOT_BINS):
+            row[b] = PILOT_VALUES[j]
+        for d, b in enumerate(DATA_BINS):
+            row[b] = complex(*points[s][d]) / ONE
+        turn = numpy.exp(1j * rotation[s])
+        values.append([row[b] * turn for b in USED_BINS])
+    return spectrum(values)
+
+
+def waveform(x, response, level):
+    """80 complex samples (guard first) per receive channel, before quantization."""
+    y = numpy.einsum('brs,sb->rb', response, x)
+    time = numpy.fft.ifft(y, axis=1) * 64 / math.sqrt(52) * level * math.sqrt(2)
+    return numpy.concatenate([time[:, 48:], time], axis=1)
+
+
+def quantize(value, transmission):
+    peak = max(abs(value.real), abs(value.imag))
+    transmission.peak = max(transmission.peak, peak)
+    result = []
+    for part in [value.real, value.imag]:
+        v = math.floor(part + 0.5)
+        if v > SAMPLE_LIMIT or v < -SAMPLE_LIMIT - 1:
+            transmission.clipped += 1
+            v = max(-SAMPLE_LIMIT - 1, min(SAMPLE_LIMIT, v))
+        result.append(v)
+    return result
+
+
+def pack(i, q, upper, rng):
+    tdata = (i & 0xFFF) | (q & 0xFFF) << 16
+    if upper == 'sign':
+        tdata = (i & 0xFFFF) | (q & 0xFFFF) << 16
+    elif upper == 'random':
+        tdata |= rng.getrandbits(4) << 12 | rng.getrandbits(4) << 28
+    return tdata
+
+
+def frame(rng, response, mods, symbols, level=LEVEL, skip=0, drift=(0.0, 0.0, 0.0, 0.0), upper='zero', points=None):
+    """One frame of ingress beats: descriptor, skip beats, training and data symbols, tlast on the last beat.
+
+    Data symbol n of stream s is turned by (n + 1) * drift[s] radians, pilots
+    included, so that the phase tracker has a common phase to remove.
+    """
+    transmission = Transmission()
+    if points is None:
+        points = [[random_points(rng, mods[s], len(DATA_BINS)) for s in range(4)] for n in range(symbols)]
+    transmission.points = points
+
+    transmission.beats.append((1, 0, descriptor(symbols, skip, mods)))
+    for k in range(skip):
+        transmission.beats.append((0, 0, rng.getrandbits(32)))
+
+    spectra = [training_spectrum(t) for t in range(TRAINING_SYMBOLS)]
+    for n in range(symbols):
+        spectra.append(data_spectrum(points[n], [(n + 1) * drift[s] for s in range(4)]))
+    for x in spectra:
+        time = waveform(x, response, level)
+        for b in range(SYMBOL_BEATS):
+            i, q = quantize(time[b % 4, b // 4], transmission)
+            transmission.beats.append((0, 0, pack(i, q, upper, rng)))
+
+    tuser, tlast, tdata = transmission.beats[-1]
+    transmission.beats[-1] = (tuser, 1, tdata)
+    return transmission
