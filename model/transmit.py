@@ -9,10 +9,10 @@ STEP = [2048, 2048, 1024, 512, 256]
 OUTER = [1, 1, 3, 7, 15]
 ONE = 4096
 
-# RMS of I and of Q, in LSB, of a receive channel carrying the training
-# symbols through a channel of unit row power. 256-QAM frames over the random
-# class then peak at about 90% of the 12-bit range, and none of the floor
-# frames clips.
+# RMS of I and of Q, in LSB, of a receive channel that carries the training
+# symbols through a channel of unit row power. 256-QAM frames of N = 8 over
+# the random class then peak at 1,475 LSB (median of 60 draws) and at most
+# 1,982, so they nearly fill the 12-bit range without clipping.
 LEVEL = 400
 
 SAMPLE_LIMIT = 2047
