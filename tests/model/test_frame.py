@@ -115,10 +115,42 @@ class DecodeTest(unittest.TestCase):
         for total in totals:
             self.assertLess(total, 1e-4 * 2 * 48 * 2 * 2048 * 2048)
 
+    def test_aborted_frame_sends_no_evm(self):
+        beats = list(self.transmission.beats)
+        tuser, tlast, tdata = beats[-1]
+        beats[-1] = (tuser, 0, tdata)
+        records = frame.run(beats)
+        kinds = [tuser for tuser, tlast, tdata in records]
+        self.assertEqual(kinds, ([frame.REC_POINT] * (48 * 4) + [frame.REC_PHASE]) * 2 + [frame.REC_STATUS])
+        self.assertEqual(records[-1][2] & 0xFFFF, 2 << 8 | frame.CODE_MISSING_LAST)
+
     def test_points_disabled(self):
         records = frame.run(self.transmission.beats, frame.Config(points_enable=0))
         kinds = [tuser for tuser, tlast, tdata in records]
         self.assertEqual(kinds, [frame.REC_PHASE] * 2 + [frame.REC_EVM] * (49 * 4) + [frame.REC_STATUS])
+
+
+class SingularTest(unittest.TestCase):
+    def test_zero_column(self):
+        response = transmit.channel('zero_column', numpy.random.default_rng(23))
+        records = frame.run(transmit.frame(random.Random(23), response, [QPSK] * 4, 1).beats)
+        points = [tdata for tuser, tlast, tdata in records if tuser == frame.REC_POINT]
+        sums = [tdata & 0xFFFFFFFF for tuser, tlast, tdata in records if tuser == frame.REC_EVM]
+        self.assertEqual(len(points), 48 * 4)
+        self.assertTrue(all((tdata >> 48) & 1 and tdata & 0xFFFFFFFF == 0 for tdata in points))
+        self.assertEqual(sums, [0] * (49 * 4))
+        self.assertEqual((records[-1][2] >> 16) & 0x3F, 52)
+
+
+class TransformTest(unittest.TestCase):
+    def test_guard_dropped(self):
+        block = []
+        for b in range(SYMBOL_BEATS):
+            i, q = b // 4 - 40, 3 * (b % 4) - 5
+            block.append((q & 0xFFF) << 16 | (i & 0xFFF) | 0xF000F000)
+        y = frame.transform(block)
+        for r in range(4):
+            self.assertEqual(y[r], frame.fft.fft64([(2 * (k - 40), 2 * (3 * r - 5)) for k in range(16, 80)]))
 
 
 if __name__ == '__main__':
