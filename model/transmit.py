@@ -3,10 +3,9 @@ import math
 import numpy
 
 from model import chest
+from model.back import OUTER, STEP
 from model.frame import DATA_BINS, PILOT_BINS, PILOT_VALUES, SYMBOL_BEATS, TRAINING_SYMBOLS, USED_BINS
 
-STEP = [2048, 2048, 1024, 512, 256]
-OUTER = [1, 1, 3, 7, 15]
 ONE = 4096
 
 # RMS of I and of Q, in LSB, of a receive channel that carries the training
@@ -17,6 +16,7 @@ LEVEL = 400
 
 SAMPLE_LIMIT = 2047
 CHANNEL_KINDS = ['random', 'permutation', 'zero_column', 'h00_down', 'notch']
+DELAYS = [0, 1, 3]
 
 
 class Transmission:
@@ -44,14 +44,14 @@ def descriptor(symbols, skip, mods, ignored=0):
     return tdata
 
 
-def taps(generator, count, delays):
-    """Frequency response on 64 bins of count x count channels, each a sum of delayed complex Gaussian taps."""
+def taps(generator, delays):
+    """Frequency response on 64 bins of 4x4 channels, each a sum of delayed complex Gaussian taps."""
     power = numpy.array([0.5 ** k for k in range(len(delays))])
-    power /= power.sum() * count
-    response = numpy.zeros((64, count, count), dtype=complex)
+    power /= power.sum() * 4
+    response = numpy.zeros((64, 4, 4), dtype=complex)
     bins = numpy.arange(64)
     for k, delay in enumerate(delays):
-        gains = (generator.normal(size=(count, count)) + 1j * generator.normal(size=(count, count))) * math.sqrt(power[k] / 2)
+        gains = (generator.normal(size=(4, 4)) + 1j * generator.normal(size=(4, 4))) * math.sqrt(power[k] / 2)
         phases = numpy.exp(-2j * math.pi * bins * delay / 64)
         response += phases[:, None, None] * gains[None, :, :]
     return response
@@ -71,24 +71,24 @@ def channel(kind, generator, condition_limit=None):
 
 def draw(kind, generator):
     if kind == 'random':
-        return taps(generator, 4, [0, 1, 3])
+        return taps(generator, DELAYS)
     if kind == 'permutation':
         order = generator.permutation(4)
         matrix = numpy.zeros((4, 4), dtype=complex)
         matrix[numpy.arange(4), order] = numpy.exp(2j * math.pi * generator.random())
         return numpy.repeat(matrix[None, :, :], 64, axis=0)
     if kind == 'zero_column':
-        response = taps(generator, 4, [0, 1, 3])
+        response = taps(generator, DELAYS)
         response[:, :, 2] = 0
         return response
     if kind == 'h00_down':
-        response = taps(generator, 4, [0, 1, 3])
+        response = taps(generator, DELAYS)
         response[:, 0, 0] *= 0.01
         return response
     if kind == 'notch':
         # stream 1 passes a filter with zeros at bins 3 (data) and 57 (pilot),
         # so those two subcarriers are singular and their neighbours are weak
-        response = taps(generator, 4, [0, 1, 3])
+        response = taps(generator, DELAYS)
         bins = numpy.arange(64)
         notch = numpy.ones(64, dtype=complex)
         for zero in [3, 57]:
