@@ -1,0 +1,121 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers with no
+part in it, who had only the statement of work and the plan. Each fault below
+was shown with a failing case. The table gives the fix now in the
+specification and the test or run that covers it. Bench runs are named by
+their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The FFT advances only on samples and a symbol's outputs need 252 more.
+       After ``tlast`` none come, so the last data symbol, the EVM records and
+       the egress ``tlast`` of a frame replayed alone never leave.
+     - high
+     - Every frame ends with an END block of 256 zero samples, whose outputs
+       are dropped and whose tag carries the frame's end and code. Its time
+       counts in ``frame_overhead_cycles``.
+     - bench run ``test=single``: one frame with nothing after it, every
+       record and the status record out
+   * - R2
+     - Frames overlap behind the FFT. With N = 1 the next frame's training
+       overwrites the banks before the inverse reads them, and a 256-QAM frame
+       followed at once by a BPSK frame has its last symbol sliced as BPSK.
+     - high
+     - A descriptor is accepted only after the previous frame's inverse is
+       complete and its context entry is retired. The descriptor's settings
+       travel in a two-entry frame context. Chest forms H only when the
+       previous frame's data symbols are all equalized.
+     - bench run ``test=back_to_back``: N = 1 and N = 2 back to back with
+       alternating modulations
+   * - R3
+     - Gauss-Jordan without pivoting divides by zero on a permutation channel,
+       and reaches -37.6 dB with h00 40 dB down. A singular channel has no
+       defined output.
+     - high
+     - Partial pivoting on the largest ``|I| + |Q|``. A pivot under the
+       threshold marks the subcarrier singular: W is zero, its points are
+       flagged and left out of the EVM sums, and the status record and a
+       counter give the count.
+     - model floor study per channel class, bench run ``test=channels``
+       (permutation, zero column, h00 40 dB down, random)
+   * - R4
+     - A descriptor says N = 10 and ``tlast`` comes after symbol 7. Counting
+       eats the next frame; honouring ``tlast`` leaves the array waiting.
+     - high
+     - The ingest checks ``tuser`` on the first beat only, ``tlast`` exactly
+       on the computed last beat, and the codes. On a mismatch the frame ends
+       with an END block carrying the code, complete data symbols are still
+       demodulated, beats are dropped up to the next descriptor, and a
+       counter counts the error.
+     - bench run ``test=malformed``: early and missing ``tlast``, ``tuser``
+       inside a frame, N = 0 and an illegal modulation, each followed by a
+       good frame
+   * - R5
+     - Before a symbol's first rotation come 16 pilot MACs, the combination,
+       four vectorings and four coefficient pairs: 334 cycles, over 320.
+     - medium
+     - The lanes do only the 832 MACs per symbol (208 cycles at four lanes),
+       pilots first. A separate rotator applies the coefficients to each
+       point, and holds the first point of a symbol until its coefficients
+       are ready, about 65 cycles after the symbol's last bin. The schedule
+       is budgeted in the specification.
+     - workload run: ``bench_symbol_cycles`` at most 320 (locked goal)
+   * - R6
+     - With the banks on port 0 only, every Gauss-Jordan update is a read and
+       a write of one bank, and at five or six lanes only four W words per
+       cycle can be read.
+     - medium
+     - Banks read on port 1 and write on port 0, so banks need pin access on
+       both long edges.
+     - ``frame_overhead_cycles`` at ``LANES`` 4 and 6 (lanes sweep)
+   * - R7
+     - A ``cfg_rst_n`` just before the descriptor's capture edge gives a mix
+       of old and reset configuration bits, and frames taken during a
+       configuration reset run on defaults.
+     - medium
+     - Registers read by the other domain take a synchronous reset from their
+       own domain's synchronizer. No descriptor is accepted while the
+       configuration domain is in reset or not enabled.
+     - bench runs ``test=reset_core`` and ``test=reset_cfg``: each reset
+       alone in mid-traffic, with an access in the first cycle after it ends
+   * - R8
+     - Turned 90 degrees, a macro's met4 supply rails run parallel to the met5
+       straps, so its ``vccd1`` is left open.
+     - high
+     - Macros are placed at R0, MX, MY or R180 only.
+     - floorplan check in CI (orientation), sign-off ``macros`` and ``grid``
+   * - R9
+     - In a turned 2x2 bank block only 43.8 um of core height is free, less
+       than the 46.9 um that 69 egress pins need, and every net between the
+       west columns and the lanes passes 64 met3 tracks.
+     - high
+     - Two macro rows with channels on both pin edges and the main logic in
+       the channel between them, a full-height egress corridor on the east
+       edge, and utilization counted as cells and macros over the core.
+     - floorplan check in CI (pin sides, utilization), global-route overflow
+   * - R10
+     - At 12.0 ns eight 1.2 ns levels leave 0.26 ns for wire, and a base flow
+       that repairs only to 12.5 ns leaves about 2,500 endpoints short of
+       12.0 ns, against the 3% ECO cap.
+     - high
+     - About six logic levels per stage in the RTL. Synthesis and every
+       repair step carry a flow-only margin that targets 12.0 ns; sign-off
+       stays at 12.5 ns.
+     - placed slack at 12.0 ns in every run record
+   * - R11
+     - The unit table adds to 39,800 cells, not 38,000, and "nearest the
+       size" then picks three lanes, which misses 320 cycles.
+     - medium
+     - ``LANES`` is chosen within 4 to 6, and the planned size is corrected
+       if four lanes are already above it.
+     - first synthesis cell count by unit in the specification
