@@ -1,0 +1,98 @@
+include tools/tools.mk
+
+DESIGN := bergamot_mde
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_DIR ?= /opt/signoff
+THREADS ?= 8
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+STD_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# sources
+RTL ?= rtl/mde_pkg.sv $(sort $(filter-out rtl/mde_pkg.sv,$(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) constraints/ports.sdc
+SETTINGS := flow/settings.tcl
+FLOW_PERIOD := $(shell sed -n "s/^set flow_period //p" flow/settings.tcl)
+
+BUILD := build/flow
+VIEWS := $(BUILD)/views
+MACRO_LIBS := $(foreach macro,$(MACROS),$(VIEWS)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(VIEWS)/$(macro).lef)
+
+export DESIGN PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF STD_LIB SIGNOFF_DIR THREADS
+export MACRO_LIBS MACRO_LEFS SDC_FUNC SDC_SHIFT SETTINGS BUILD
+export RTL_FILES := $(RTL)
+
+# A stage runs only when the content of its inputs changes: its stamp holds their hash.
+define stage
+	@mkdir -p $(dir $(1))
+	@sum=$$(sha256sum $(2) | sha256sum | cut -c1-32); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+	  touch $(1); echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(1); start=$$(date +%s); \
+	  $(3) || exit 1; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(dir $(1))time.txt; \
+	  echo $$sum > $(1); \
+	fi
+endef
+
+.PHONY: all synth floorplan swap global place picture check early equivalence ci clean-flow versions
+.DELETE_ON_ERROR:
+
+all: place
+
+# views
+# The SRAM Liberty sets a 0.04 ns slew limit on address and mask pins that no cell meets; the flow
+# reads a copy without it and the constraints bound those pins instead. The LEF copy gives each
+# input pin a gate area, which the kit's LEF lacks, so that antenna repair sees them.
+$(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef scripts/antenna_lef.py
+	@mkdir -p $(dir $@)
+	python3 scripts/antenna_lef.py $< $@
+
+# synthesis
+SYNTH_OUT := $(BUILD)/synth/$(DESIGN).v
+synth: $(BUILD)/synth/stamp
+$(BUILD)/synth/stamp: $(RTL) $(SYNTH_SCRIPT) $(SDC_ALL) $(SETTINGS) $(MACRO_LIBS) $(MACRO_LEFS)
+	$(call stage,$@,$^,\
+	  SYNTH_DIR=$(BUILD)/synth FLOW_PERIOD=$(FLOW_PERIOD) \
+	  $(call SYNTH_COMMAND,$(BUILD)/synth/$(DESIGN)) > $(BUILD)/synth/synth.log 2>&1 || \
+	  { tail -30 $(BUILD)/synth/synth.log; exit 1; })
+
+# layout stages, each a script of OpenROAD commands
+PNR_STAGE = $(call PNR_COMMAND,flow/$(1).tcl) > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(1).log; exit 1; }
+COMMON := flow/common.tcl $(SETTINGS) $(SDC_ALL) $(MACRO_LIBS) $(MACRO_LEFS)
+
+floorplan: $(BUILD)/floorplan/stamp
+$(BUILD)/floorplan/stamp: flow/floorplan.tcl flow/grid.tcl $(COMMON) $(BUILD)/synth/stamp $(SYNTH_OUT)
+	$(call stage,$@,$(filter-out %/stamp,$^),$(call PNR_STAGE,floorplan))
+
+swap: $(BUILD)/swap/stamp
+$(BUILD)/swap/stamp: flow/swap.tcl $(COMMON) $(BUILD)/floorplan/stamp
+	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/floorplan/floorplan.odb,$(call PNR_STAGE,swap))
+
+global: $(BUILD)/global/stamp
+$(BUILD)/global/stamp: flow/global.tcl flow/stitch.tcl $(COMMON) $(BUILD)/swap/stamp
+	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/swap/swap.odb,$(call PNR_STAGE,global))
+
+place: $(BUILD)/place/stamp
+$(BUILD)/place/stamp: flow/place.tcl $(COMMON) $(BUILD)/global/stamp
+	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/global/global.odb,$(call PNR_STAGE,place))
+
+clean-flow:
+	rm -rf $(BUILD)
+
+versions:
+	@$(TOOL_VERSIONS)

@@ -1,0 +1,36 @@
+# port groups
+set stream_in   [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser}]
+set stream_out  [get_ports {s_axis_tready}]
+set result_in   [get_ports {m_axis_tready}]
+set result_out  [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
+set config_in   [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set config_out  [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set resets      [get_ports {rst_n cfg_rst_n}]
+
+# chain 15 holds the configuration registers and shifts on cfg_clk; the others shift on clk
+set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set config_scan_in  [get_ports {scan_in[15]}]
+set config_scan_out [get_ports {scan_out[15]}]
+set test_controls   [get_ports {scan_en test_mode}]
+
+# drive and load
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# design rule
+# Sets the slew bound for the SRAM address, mask and select pins too, whose own 0.04 ns limit no cell can meet.
+set_max_transition 0.75 [current_design]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM macros have a typical view only, so their own delays and checks get twice the margin.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+
+# resets
+# Both resets assert asynchronously and are released through a synchronizer in their own domain, so the
+# port is bounded by a maximum delay from its pin and has no hold requirement.
+set_max_delay 12.0 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

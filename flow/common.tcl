@@ -1,0 +1,122 @@
+source $::env(SETTINGS)
+set design $::env(DESIGN)
+set build $::env(BUILD)
+
+# Loads the libraries and either the synthesized netlist or an earlier stage's database, then the
+# functional constraints at the flow's period with scan_en left free, so that repair also sees the
+# scan paths and buffers the enable.
+proc load_design {source} {
+  global design
+  set_thread_count $::env(THREADS)
+  if {[file extension $source] eq ".odb"} {
+    read_db $source
+  } else {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+      read_lef $lef
+    }
+  }
+  read_liberty $::env(STD_LIB)
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+  }
+  if {[file extension $source] ne ".odb"} {
+    read_verilog $source
+    link_design $design
+  }
+
+  set ::clk_period $::flow_period
+  read_checked_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Reads constraints with every object query made strict: a pattern that matches nothing stops the
+# stage, where the timer alone would only warn and drop the constraint.
+proc read_checked_sdc {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  namespace eval ::strict_query {}
+  foreach query $queries {
+    rename ::$query ::strict_query::$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [uplevel 1 [list ::strict_query::QUERY {*}$args]]
+      if {"-quiet" in $args || "-of_objects" in $args || ![llength $args]} {
+        return $found
+      }
+      set options [lrange $args 0 end-1]
+      foreach pattern [lindex $args end] {
+        if {![llength [uplevel 1 [list ::strict_query::QUERY {*}$options [list $pattern]]]]} {
+          error "QUERY: '$pattern' in [info script] matches nothing"
+        }
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message options]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::strict_query::$query ::$query
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+}
+
+# Stops the stage when timing has an endpoint that no constraint reaches.
+proc check_constrained {} {
+  set report [file join $::build unconstrained.rpt]
+  check_setup -verbose -unconstrained_endpoints -no_clock > $report
+  set text [string trim [read [set channel [open $report]]]]
+  close $channel
+  if {$text ne ""} {
+    puts $text
+    error "unconstrained endpoints or unclocked registers, see $report"
+  }
+}
+
+proc write_stage {stage} {
+  global build design
+  write_db $build/$stage/$stage.odb
+  write_def $build/$stage/$stage.def
+}
+
+# The scan twin of a plain flop master (dfrtp_1 to sdfrtp_1), or an empty string.
+proc scan_twin {master} {
+  set name [$master getName]
+  if {![regsub {__(e?)df} $name {__s\1df} twin]} {
+    return ""
+  }
+  set found [[ord::get_db] findMaster $twin]
+  if {$found eq "NULL"} {
+    return ""
+  }
+  return $found
+}
+
+# Pins by edge: ingress west and egress east, both beside the central channel between the macro
+# rows; configuration, clocks and resets north; test south.
+proc place_ports {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  set north_bottom [[$block getCoreArea] yMax]
+  set south_top [[$block getCoreArea] yMin]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] > $middle} {
+      set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    } else {
+      set south_top [expr {max($south_top, [$box yMax])}]
+    }
+  }
+  set central "[expr {$south_top / double($dbu) + 10}]-[expr {$north_bottom / double($dbu) - 10}]"
+  set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region left:$central
+  set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region right:$central
+  set_io_pin_constraint -pin_names [get_ports {s_axil_* clk cfg_clk rst_n cfg_rst_n}] -region top:*
+  set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:*
+  place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical
+}

@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] common.tcl]
+load_design $build/global/global.odb
+
+# timing-driven placement
+global_placement -timing_driven -incremental -density $place_density
+
+# repair at the flow's period
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $timing_repair_margin
+global_connect
+
+# legal places
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# report
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -format end > $build/place/endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $build/place/paths.rpt
+report_design_area
+
+check_constrained
+write_stage place
+file copy -force $build/place/place.def $build/place/placed.def
+write_verilog $build/place/$design.v

@@ -1,0 +1,61 @@
+# timing target
+# Synthesis and every repair aim at the revision's 12.0 ns, not at the base 12.5 ns that sign-off reads.
+set flow_period 12.0
+
+# floorplan
+set utilization 0.48
+set aspect_ratio 1.5
+set core_margin 10.0
+set site unithd
+
+# macro rows, west to east; the north row is mirrored so that every read port faces the central channel
+set north_row {u_fft_ram_a u_bank0 u_bank1 u_evm_ram}
+set south_row {u_fft_ram_b u_reorder_ram u_bank2 u_bank3}
+set north_orientation MX
+set south_orientation R0
+
+# channels
+# Vertical signal tracks per um on met2 and met4, horizontal on met3, and the share of them that a
+# channel may fill.
+set vertical_tracks_per_um [expr {1 / 0.46 + 0.88 / 0.92}]
+set horizontal_tracks_per_um [expr {1 / 0.68}]
+set channel_track_share 0.5
+set gap_min 60.0
+set edge_gap_min 20.0
+set outer_channel_min 40.0
+set east_corridor_min 100.0
+set macro_halo 4.0
+set mouth_depth 30.0
+
+# The SRAMs' top edges sit 0.8 um above a multiple of 6.9 um, where their supply rails meet the
+# standard-cell rows without blocking access to the pins above them.
+set macro_top_pitch 6.9
+set macro_top_offset 0.8
+
+# pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 54.28
+set met5_pitch 27.2
+set supply_pin_length 10.0
+
+# taps
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# scan
+set scan_chains 16
+set scan_config_chains {15}
+set scan_sync_first_stages {*reset*stage1*}
+
+# placement
+set place_density 0.62
+set timing_repair_margin 0.0
