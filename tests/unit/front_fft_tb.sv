@@ -1,0 +1,155 @@
+`timescale 1ns/1ps
+module front_fft_tb;
+  import mde_pkg::*;
+
+  localparam int MAX_SAMPLES = 16384;
+  localparam int MAX_OUTPUTS = 16384;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  logic        smp_valid;
+  logic [15:0] smp_re;
+  logic [15:0] smp_im;
+  logic        smp_first;
+  sym_tag_t    smp_tag;
+  logic        smp_drop;
+  logic        fft_ready;
+  logic        fo_valid;
+  logic [15:0] fo_re;
+  logic [15:0] fo_im;
+  logic [1:0]  fo_chan;
+  logic [5:0]  fo_bin;
+  logic        fo_first;
+  logic        fo_last;
+  sym_tag_t    fo_tag;
+  logic        data_sink_ready;
+
+  mde_fft dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .smp_valid       (smp_valid),
+    .smp_re          (smp_re),
+    .smp_im          (smp_im),
+    .smp_first       (smp_first),
+    .smp_tag         (smp_tag),
+    .smp_drop        (smp_drop),
+    .fft_ready       (fft_ready),
+    .fo_valid        (fo_valid),
+    .fo_re           (fo_re),
+    .fo_im           (fo_im),
+    .fo_chan         (fo_chan),
+    .fo_bin          (fo_bin),
+    .fo_first        (fo_first),
+    .fo_last         (fo_last),
+    .fo_tag          (fo_tag),
+    .data_sink_ready (data_sink_ready)
+  );
+
+  logic [63:0] stimulus [MAX_SAMPLES];
+  logic [55:0] expected [MAX_OUTPUTS];
+  int sample_count;
+  int output_count;
+  int received;
+  int errors;
+  int stalls;
+  int last_accept_cycle;
+  int cycle;
+
+  // sink readiness: long random low periods
+  int sink_timer;
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (sink_timer == 0) begin
+      data_sink_ready <= ($urandom_range(0, 3) != 0);
+      sink_timer <= $urandom_range(1, 600);
+    end else begin
+      sink_timer <= sink_timer - 1;
+    end
+  end
+
+  // output check
+  always_ff @(posedge clk)
+    if (rst_n && fo_valid) begin
+      if (received >= output_count) begin
+        errors <= errors + 1;
+        $display("FAIL output %0d beyond the expected %0d", received, output_count);
+      end else if ({fo_first, fo_last, fo_tag, fo_chan, fo_bin, fo_im, fo_re} !== expected[received]) begin
+        errors <= errors + 1;
+        if (errors < 10)
+          $display("FAIL output %0d: got %h expected %h", received,
+                   {fo_first, fo_last, fo_tag, fo_chan, fo_bin, fo_im, fo_re}, expected[received]);
+      end
+      received <= received + 1;
+    end
+
+  // fft_ready may drop only at a DATA block's last sample with the sink not ready
+  always_ff @(posedge clk)
+    if (rst_n && smp_valid && !fft_ready) begin
+      stalls <= stalls + 1;
+      if (data_sink_ready) begin
+        errors <= errors + 1;
+        $display("FAIL fft_ready low with the sink ready at cycle %0d", cycle);
+      end
+    end
+
+  initial begin
+    int gap;
+    if (!$value$plusargs("samples=%d", sample_count))
+      $fatal(1, "no +samples");
+    if (!$value$plusargs("outputs=%d", output_count))
+      $fatal(1, "no +outputs");
+    $readmemh("stimulus.hex", stimulus);
+    $readmemh("expected.hex", expected);
+    received = 0;
+    errors = 0;
+    stalls = 0;
+    cycle = 0;
+    sink_timer = 0;
+    data_sink_ready = 1'b1;
+    smp_valid = 1'b0;
+    smp_re = '0;
+    smp_im = '0;
+    smp_first = 1'b0;
+    smp_tag = '0;
+    smp_drop = 1'b0;
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+
+    for (int n = 0; n < sample_count; n++) begin
+      gap = int'(stimulus[n][63:48]);
+      repeat (gap) @(posedge clk);
+      smp_valid <= 1'b1;
+      smp_re <= stimulus[n][15:0];
+      smp_im <= stimulus[n][31:16];
+      smp_tag <= stimulus[n][45:32];
+      smp_first <= stimulus[n][46];
+      smp_drop <= stimulus[n][47];
+      @(posedge clk);
+      while (!fft_ready)
+        @(posedge clk);
+      smp_valid <= 1'b0;
+    end
+    last_accept_cycle = cycle;
+
+    // the pipeline drains on the clock alone
+    repeat (40) @(posedge clk);
+    if (received != output_count) begin
+      errors++;
+      $display("FAIL received %0d outputs, expected %0d", received, output_count);
+    end
+    $display("front_fft: %0d samples, %0d outputs checked, %0d stall cycles, %0d errors",
+             sample_count, received, stalls, errors);
+    if (errors == 0)
+      $display("PASS front_fft");
+    else
+      $display("FAIL front_fft");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,197 @@
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+
+from model.fft import POINTS, bf2i, bf2ii, bitrev6, fft64_bit_reversed, twiddle, twiddle_exponent  # noqa: E402
+
+KIND_TRAIN = 0
+KIND_DATA = 1
+KIND_END = 2
+KIND_DROP = 3
+
+
+def pack_tag(ctx, kind, index, code):
+    return (ctx << 13) | (kind << 11) | (index << 3) | code
+
+
+def to16(value):
+    return value & 0xFFFF
+
+
+def write_hex(path, words, digits):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+
+
+def block_outputs(samples):
+    channels = [[samples[4 * m + c] for m in range(64)] for c in range(4)]
+    spectra = [fft64_bit_reversed(channel) for channel in channels]
+    outputs = []
+    for position in range(256):
+        chan = position & 3
+        m = position >> 2
+        outputs.append((chan, bitrev6(m), spectra[chan][m]))
+    return outputs
+
+
+def saturations(block):
+    events = set()
+
+    def butterfly_check(data, half, name):
+        for m in range(POINTS):
+            if m & half:
+                continue
+            for part in range(2):
+                for value in (data[m][part] + data[m + half][part], data[m][part] - data[m + half][part]):
+                    if value > 32767:
+                        events.add((name, part, 1))
+                    if value < -32768:
+                        events.add((name, part, -1))
+
+    def twiddle_check(data, stage):
+        for m in range(POINTS):
+            c, d = twiddle(twiddle_exponent(stage, m))
+            re, im = data[m]
+            for part, value in enumerate(((re * c - im * d + 8192) >> 14, (re * d + im * c + 8192) >> 14)):
+                if value > 32767:
+                    events.add((f"twiddle{stage}", part, 1))
+                if value < -32768:
+                    events.add((f"twiddle{stage}", part, -1))
+
+    data = list(block)
+    butterfly_check(data, 32, "bf1")
+    data = bf2ii(bf2i(data, 32), 16)
+    twiddle_check(data, 1)
+    data = [fft_multiply(data[m], 1, m) for m in range(POINTS)]
+    butterfly_check(data, 8, "bf3")
+    data = bf2ii(bf2i(data, 8), 4)
+    twiddle_check(data, 2)
+    data = [fft_multiply(data[m], 2, m) for m in range(POINTS)]
+    butterfly_check(data, 2, "bf5")
+    return events
+
+
+def fft_multiply(value, stage, m):
+    re, im = value
+    c, d = twiddle(twiddle_exponent(stage, m))
+    return (max(-32768, min(32767, (re * c - im * d + 8192) >> 14)), max(-32768, min(32767, (re * d + im * c + 8192) >> 14)))
+
+
+def corner_channels(rng):
+    wanted = {(name, part, sign) for name in ("bf1", "bf3", "bf5", "twiddle1", "twiddle2")
+              for part in range(2) for sign in (1, -1)}
+    chosen = []
+    for attempt in range(20000):
+        if not wanted:
+            break
+        block = [(rng.choice([32767, -32768, rng.randint(-32768, 32767)]),
+                  rng.choice([32767, -32768, rng.randint(-32768, 32767)])) for _ in range(POINTS)]
+        events = saturations(block) & wanted
+        if events:
+            chosen.append(block)
+            wanted -= events
+    if wanted:
+        raise RuntimeError(f"no stimulus found for {sorted(wanted)}")
+    return chosen
+
+
+def random_sample(rng, scale):
+    return (2 * rng.randint(-scale, scale - 1), 2 * rng.randint(-scale, scale - 1))
+
+
+def fft_case(rng, directory):
+    stimulus = []
+    expected = []
+    blocks = []
+
+    # block list: kind, drop start, gap mode, amplitude
+    plan = [
+        (KIND_TRAIN, 256, 0, 2048),
+        (KIND_DATA, 256, 0, 2048),
+        (KIND_DATA, 256, 1, 2048),
+        (KIND_DATA, 256, 2, 2048),
+        (KIND_TRAIN, 256, 3, 2048),
+        (KIND_DATA, 100, 0, 2048),
+        (KIND_END, 0, 0, 0),
+        (KIND_TRAIN, 253, 1, 2048),
+        (KIND_DATA, 256, 2, 64),
+        (KIND_DATA, 255, 0, 2048),
+        (KIND_DATA, 256, 0, 2048),
+        (KIND_END, 0, 2, 0),
+    ]
+    for trial in range(10):
+        plan.append((rng.choice([KIND_TRAIN, KIND_DATA, KIND_DATA]), 256, rng.randint(0, 3), rng.choice([2048, 512, 16])))
+
+    # full-scale blocks that drive every butterfly and multiplier into saturation both ways
+    corners = corner_channels(rng)
+    while len(corners) % 4:
+        corners.append(corners[0])
+    corner_blocks = []
+    for first in range(0, len(corners), 4):
+        corner_blocks.append([corners[first + (n & 3)][n >> 2] for n in range(256)])
+        plan.append((KIND_DATA, 256, 0, -len(corner_blocks)))
+    plan.append((KIND_END, 0, 0, 0))
+
+    for number, (kind, drop_start, gap_mode, scale) in enumerate(plan):
+        if scale < 0:
+            samples = corner_blocks[-scale - 1]
+        elif scale == 0:
+            samples = [(0, 0)] * 256
+        else:
+            samples = [random_sample(rng, scale) for _ in range(256)]
+        samples = [samples[n] if n < drop_start else (0, 0) for n in range(256)]
+        tag = pack_tag(number & 1, kind, number & 0xFF, 5 if kind == KIND_END else 0)
+        final_kind = KIND_DROP if drop_start < 256 else kind
+        final_tag = pack_tag(number & 1, final_kind, number & 0xFF, 5 if kind == KIND_END else 0)
+        blocks.append((final_tag, block_outputs(samples)))
+
+        for n in range(256):
+            if gap_mode == 0:
+                gap = 0
+            elif gap_mode == 1:
+                gap = 1
+            elif gap_mode == 2:
+                gap = rng.choice([0, 0, 1, 2, 3])
+            else:
+                gap = rng.choice([0] * 30 + [1, 7, 40, 300])
+            re, im = samples[n]
+            drop = 1 if n >= drop_start else 0
+            first = 1 if n == 0 else 0
+            stimulus.append((gap << 48) | (drop << 47) | (first << 46) | (tag << 32) | (to16(im) << 16) | to16(re))
+
+    # every block but the last is flushed; the last shows only its first output
+    for index, (tag, outputs) in enumerate(blocks):
+        count = 256 if index < len(blocks) - 1 else 1
+        for position in range(count):
+            chan, bin_number, (re, im) = outputs[position]
+            first = 1 if position == 0 else 0
+            last = 1 if position == 255 else 0
+            word = (first << 55) | (last << 54) | (tag << 40) | (chan << 38) | (bin_number << 32)
+            word |= (to16(im) << 16) | to16(re)
+            expected.append(word)
+
+    write_hex(os.path.join(directory, "stimulus.hex"), stimulus, 16)
+    write_hex(os.path.join(directory, "expected.hex"), expected, 14)
+    return {"samples": len(stimulus), "outputs": len(expected)}
+
+
+CASES = {
+    "fft": fft_case,
+}
+
+
+def main():
+    name = sys.argv[1]
+    directory = sys.argv[2]
+    seed = int(sys.argv[3]) if len(sys.argv) > 3 else 1
+    os.makedirs(directory, exist_ok=True)
+    counts = CASES[name](random.Random(seed), directory)
+    with open(os.path.join(directory, "plusargs"), "w") as handle:
+        handle.write(" ".join(f"+{key}={value}" for key, value in counts.items()) + "\n")
+
+
+if __name__ == "__main__":
+    main()
