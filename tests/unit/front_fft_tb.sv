@@ -51,18 +51,17 @@ module front_fft_tb;
 
   logic [63:0] stimulus [MAX_SAMPLES];
   logic [55:0] expected [MAX_OUTPUTS];
+  logic [31:0] counts [2];
   int sample_count;
   int output_count;
-  int received;
-  int errors;
-  int stalls;
-  int last_accept_cycle;
-  int cycle;
+  int received = 0;
+  int errors = 0;
+  int stalls = 0;
+  int sink_timer = 0;
+  int cycle = 0;
 
   // sink readiness: long random low periods
-  int sink_timer;
-
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     cycle <= cycle + 1;
     if (sink_timer == 0) begin
       data_sink_ready <= ($urandom_range(0, 3) != 0);
@@ -72,44 +71,42 @@ module front_fft_tb;
     end
   end
 
-  // output check
-  always_ff @(posedge clk)
-    if (rst_n && fo_valid) begin
-      if (received >= output_count) begin
-        errors <= errors + 1;
-        $display("FAIL output %0d beyond the expected %0d", received, output_count);
-      end else if ({fo_first, fo_last, fo_tag, fo_chan, fo_bin, fo_im, fo_re} !== expected[received]) begin
-        errors <= errors + 1;
-        if (errors < 10)
-          $display("FAIL output %0d: got %h expected %h", received,
-                   {fo_first, fo_last, fo_tag, fo_chan, fo_bin, fo_im, fo_re}, expected[received]);
+  // outputs in order against the model, and fft_ready low only at a DATA
+  // block's last sample with the sink not ready
+  always @(posedge clk)
+    if (rst_n) begin
+      if (fo_valid) begin
+        if (received >= output_count) begin
+          errors <= errors + 1;
+          $display("FAIL output %0d beyond the expected %0d", received, output_count);
+        end else if ({fo_first, fo_last, fo_tag, fo_chan, fo_bin, fo_im, fo_re} !== expected[received]) begin
+          errors <= errors + 1;
+          if (errors < 10)
+            $display("FAIL output %0d: got %h expected %h", received,
+                     {fo_first, fo_last, fo_tag, fo_chan, fo_bin, fo_im, fo_re}, expected[received]);
+        end
+        received <= received + 1;
       end
-      received <= received + 1;
-    end
-
-  // fft_ready may drop only at a DATA block's last sample with the sink not ready
-  always_ff @(posedge clk)
-    if (rst_n && smp_valid && !fft_ready) begin
-      stalls <= stalls + 1;
-      if (data_sink_ready) begin
-        errors <= errors + 1;
-        $display("FAIL fft_ready low with the sink ready at cycle %0d", cycle);
+      if (smp_valid && !fft_ready) begin
+        stalls <= stalls + 1;
+        if (data_sink_ready) begin
+          errors <= errors + 1;
+          $display("FAIL fft_ready low with the sink ready at cycle %0d", cycle);
+        end
       end
     end
 
   initial begin
     int gap;
-    if (!$value$plusargs("samples=%d", sample_count))
-      $fatal(1, "no +samples");
-    if (!$value$plusargs("outputs=%d", output_count))
-      $fatal(1, "no +outputs");
+    counts[0] = '0;
+    counts[1] = '0;
+    $readmemh("counts.hex", counts);
+    sample_count = int'(counts[0]);
+    output_count = int'(counts[1]);
+    if (sample_count == 0 || output_count == 0)
+      $fatal(1, "FAIL no vectors");
     $readmemh("stimulus.hex", stimulus);
     $readmemh("expected.hex", expected);
-    received = 0;
-    errors = 0;
-    stalls = 0;
-    cycle = 0;
-    sink_timer = 0;
     data_sink_ready = 1'b1;
     smp_valid = 1'b0;
     smp_re = '0;
@@ -135,20 +132,16 @@ module front_fft_tb;
         @(posedge clk);
       smp_valid <= 1'b0;
     end
-    last_accept_cycle = cycle;
 
     // the pipeline drains on the clock alone
     repeat (40) @(posedge clk);
-    if (received != output_count) begin
-      errors++;
+    if (received != output_count)
       $display("FAIL received %0d outputs, expected %0d", received, output_count);
-    end
     $display("front_fft: %0d samples, %0d outputs checked, %0d stall cycles, %0d errors",
              sample_count, received, stalls, errors);
-    if (errors == 0)
-      $display("PASS front_fft");
-    else
-      $display("FAIL front_fft");
+    if (errors != 0 || received != output_count)
+      $fatal(1, "FAIL front_fft");
+    $display("PASS front_fft");
     $finish;
   end
 

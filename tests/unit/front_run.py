@@ -1,62 +1,104 @@
+"""Build and run the front-end unit testbenches.
+
+Each testbench is built with Verilator by default. With --command (or the
+environment variable SIMULATOR_COMMAND) that template is run instead, with
+{files} replaced by a file list, {top} by the testbench and {seed} by the
+seed; it runs in the vector directory and must exit 0 only on a pass. A
+bench passes only when its log holds its PASS line and no FAIL line.
+"""
+import argparse
 import os
+import pathlib
 import subprocess
 import sys
 
-HERE = os.path.dirname(os.path.abspath(__file__))
-ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
-BUILD = os.path.join(ROOT, "build", "front")
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+UNIT = ROOT / "tests" / "unit"
+BUILD = ROOT / "build" / "front"
 
-sys.path.insert(0, HERE)
-
-MODELS = [os.path.join(ROOT, "tb", "models", name) for name in (
+MODELS = [ROOT / "tb" / "models" / name for name in (
     "sky130_sram_1kbyte_1rw1r_32x256_8.v",
     "sky130_sram_2kbyte_1rw1r_32x512_8.v",
     "sky130_fd_sc_hd__sdlclkp_1.v",
 )]
 
 COMMON = ["mde_pkg.sv", "mde_clock_gate.sv", "mde_sram_256x32.sv", "mde_sram_512x32.sv"]
+FFT = ["mde_fft_bf2i.sv", "mde_fft_bf2ii.sv", "mde_fft_delay.sv", "mde_fft_twiddle.sv", "mde_fft_twiddle16.sv", "mde_fft.sv"]
 
 BENCHES = {
-    "fft": ["mde_fft_bf2i.sv", "mde_fft_bf2ii.sv", "mde_fft_delay.sv", "mde_fft_twiddle.sv", "mde_fft_twiddle16.sv", "mde_fft.sv"],
+    "fft": FFT,
 }
 
 
 def sources(bench):
-    rtl = [os.path.join(ROOT, "rtl", name) for name in COMMON + BENCHES[bench]]
-    return rtl + MODELS + [os.path.join(HERE, f"front_{bench}_tb.sv")]
+    rtl = [ROOT / "rtl" / name for name in COMMON + BENCHES[bench]]
+    return rtl + MODELS + [UNIT / f"front_{bench}_tb.sv"]
 
 
-def run(bench, seed):
-    directory = os.path.join(BUILD, bench)
-    os.makedirs(directory, exist_ok=True)
-    subprocess.run([sys.executable, os.path.join(HERE, "front_vectors.py"), bench, directory, str(seed)], check=True)
-    with open(os.path.join(directory, "plusargs")) as handle:
-        plusargs = handle.read().split()
-    build = [
-        "verilator", "--binary", "--timing", "-j", "2", "--top-module", f"front_{bench}_tb",
-        "-Wno-fatal", "-Wno-TIMESCALEMOD", "-Wno-WIDTHEXPAND", "-Wno-LATCH", "-Wno-MULTIDRIVEN",
-        "--Mdir", os.path.join(directory, "obj_dir"), "-o", "simulation",
-    ] + sources(bench)
-    result = subprocess.run(build, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout[-4000:] + result.stderr[-4000:])
+def execute(command, directory, log):
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, cwd=directory, stdout=handle, stderr=subprocess.STDOUT, timeout=900)
+        except subprocess.TimeoutExpired:
+            handle.write("FAIL time-out\n")
+            return 1
+    return result.returncode
+
+
+def verilator(bench, directory, seed):
+    objects = directory / "obj_dir"
+    build_log = directory / "build.log"
+    command = [
+        "verilator", "--binary", "--timing", "-j", "2", "--timescale", "1ns/1ps",
+        "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "--top-module", f"front_{bench}_tb", "--Mdir", str(objects), "-o", "simulation",
+    ] + [str(path) for path in sources(bench)]
+    if execute(command, ROOT, build_log) != 0:
+        return build_log, 1
+    log = directory / "simulation.log"
+    return log, execute([str(objects / "simulation"), f"+verilator+seed+{seed}"], directory, log)
+
+
+def template(bench, directory, seed, text):
+    file_list = directory / "files.f"
+    file_list.write_text("".join(f"{path}\n" for path in sources(bench)))
+    log = directory / "simulation.log"
+    command = text.format(files=file_list, top=f"front_{bench}_tb", seed=seed)
+    return log, execute(["sh", "-c", command], directory, log)
+
+
+def run(bench, seed, command):
+    directory = BUILD / bench
+    directory.mkdir(parents=True, exist_ok=True)
+    generator = subprocess.run([sys.executable, str(UNIT / "front_vectors.py"), bench, str(directory), str(seed)])
+    if generator.returncode != 0:
+        print(f"FAIL front_{bench}: vector generation")
         return False
-    simulation = subprocess.run([os.path.join(directory, "obj_dir", "simulation"), f"+verilator+seed+{seed}"] + plusargs,
-                                cwd=directory, capture_output=True, text=True, timeout=600)
-    print(simulation.stdout.strip())
-    if simulation.returncode != 0:
-        print(simulation.stderr[-2000:])
-        return False
-    lines = simulation.stdout.splitlines()
-    return any(line.strip() == f"PASS front_{bench}" for line in lines) and not any(line.startswith("FAIL") for line in lines)
+    if command:
+        log, status = template(bench, directory, seed, command)
+    else:
+        log, status = verilator(bench, directory, seed)
+    text = log.read_text(errors="replace")
+    lines = [line.strip() for line in text.splitlines()]
+    summary = [line for line in lines if line.startswith(f"front_{bench}:") or line.startswith("FAIL")]
+    for line in summary[:20]:
+        print(line)
+    passed = status == 0 and f"PASS front_{bench}" in lines and not any(line.startswith("FAIL") for line in lines)
+    if not passed:
+        print(f"FAIL front_{bench}: see {log}")
+    return passed
 
 
 def main():
-    benches = sys.argv[1:] or list(BENCHES)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("benches", nargs="*", default=list(BENCHES))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--command", default=os.environ.get("SIMULATOR_COMMAND"))
+    arguments = parser.parse_args()
     passed = 0
     failed = 0
-    for bench in benches:
-        if run(bench, 1):
+    for bench in arguments.benches:
+        if run(bench, arguments.seed, arguments.command):
             passed += 1
         else:
             failed += 1

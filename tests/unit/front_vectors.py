@@ -189,8 +189,7 @@ def main():
     seed = int(sys.argv[3]) if len(sys.argv) > 3 else 1
     os.makedirs(directory, exist_ok=True)
     counts = CASES[name](random.Random(seed), directory)
-    with open(os.path.join(directory, "plusargs"), "w") as handle:
-        handle.write(" ".join(f"+{key}={value}" for key, value in counts.items()) + "\n")
+    write_hex(os.path.join(directory, "counts.hex"), list(counts.values()), 8)
 
 
 if __name__ == "__main__":
