@@ -1,8 +1,14 @@
 import argparse
+import cmath
+import math
 import pathlib
 import random
 
 from model import array
+
+USED_BINS = list(range(38, 64)) + list(range(1, 27))
+PILOT_BINS = [43, 57, 7, 21]
+DATA_BINS = [b for b in USED_BINS if b not in PILOT_BINS]
 
 
 def operand_bits(operand):
@@ -95,6 +101,96 @@ def recip_vectors(rng, count):
     return pivots, expected
 
 
+def complex_int(z):
+    return (max(-32768, min(32767, round(z.real))), max(-32768, min(32767, round(z.imag))))
+
+
+def channel(rng, u, scale):
+    """H[r][s] of one subcarrier: mostly Gaussian, with a few classes on fixed subcarriers."""
+    h = [[complex(rng.gauss(0, 1), rng.gauss(0, 1)) * scale / math.sqrt(2) for s in range(4)] for r in range(4)]
+    if u == 5:
+        order = [2, 0, 3, 1]
+        turn = cmath.exp(2j * math.pi * rng.random())
+        h = [[turn * scale if s == order[r] else 0 for s in range(4)] for r in range(4)]
+    elif u == 10:
+        for r in range(4):
+            h[r][2] = complex(rng.randint(-1, 1), rng.randint(-1, 1))
+    elif u == 20:
+        h[0][0] *= 0.01
+    elif u == 31:
+        for r in range(4):
+            h[r][3] = h[r][1] * 0.999 + complex(rng.gauss(0, 1), rng.gauss(0, 1))
+    elif u == 44:
+        h = [[v / 64 for v in row] for row in h]
+    return [[complex_int(v) for v in row] for row in h]
+
+
+def received(rng, h, sent):
+    y = []
+    for r in range(4):
+        z = sum(complex(*h[r][s]) * complex(*sent[s]) / 4096 for s in range(4))
+        z += complex(rng.gauss(0, 2), rng.gauss(0, 2))
+        y.append(complex_int(z))
+    return y
+
+
+def word(value):
+    return (value[1] & 0xFFFF) << 16 | (value[0] & 0xFFFF)
+
+
+def array_case(rng, out):
+    """Two frames with their inverses, three data symbols and the expected pilots and bundles."""
+    thresholds = [0x40, 0x300]
+    frames = []
+    for f in range(2):
+        scale = [1200, 2500][f]
+        h = [channel(rng, u, scale) for u in range(52)]
+        inverses = [array.invert(h[u], thresholds[f]) for u in range(52)]
+        frames.append((h, inverses))
+
+    # H words as the estimator writes them: bank r, 208 + 4u + s
+    h_words = []
+    w_words = []
+    for h, inverses in frames:
+        for r in range(4):
+            h_words.extend(word(h[u][r][s]) for u in range(52) for s in range(4))
+            w_words.extend(inverses[u].words[r][s] for u in range(52) for s in range(4))
+        w_words.extend(inverses[u].state for u in range(52))
+    write_hex(out / 'h_words.hex', h_words, 8)
+    write_hex(out / 'w_words.hex', w_words, 8)
+
+    # data symbols: frame 0 has two, frame 1 one
+    symbols = [0, 0, 1]
+    y_words = []
+    pilots = []
+    bundles = []
+    for n, f in enumerate(symbols):
+        h, inverses = frames[f]
+        y = [[(0, 0)] * 64 for r in range(4)]
+        for u, b in enumerate(USED_BINS):
+            sent = [(rng.choice(range(-15, 16, 2)) * 256, rng.choice(range(-15, 16, 2)) * 256) for s in range(4)]
+            column = received(rng, h[u], sent)
+            for r in range(4):
+                y[r][b] = column[r]
+        y_words.extend(word(y[r][b]) for r in range(4) for b in range(64))
+        x = {b: array.equalize(inverses[u], [y[r][b] for r in range(4)]) for u, b in enumerate(USED_BINS)}
+        for j, b in enumerate(PILOT_BINS):
+            pilots.append(sum(word(x[b][s]) << (32 * s) for s in range(4)))
+        for d, b in enumerate(DATA_BINS):
+            singular = inverses[USED_BINS.index(b)].singular
+            bundles.append(0 << 135 | d << 129 | singular << 128 | sum(word(x[b][s]) << (32 * s) for s in range(4)))
+        bundles.append(1 << 135)
+        if n == 1 or n == 2:
+            count = sum(1 for inverse in frames[f][1] if inverse.singular)
+            bundles.append(2 << 135 | count << 129)
+    bundles.append(2 << 135)
+    write_hex(out / 'y_words.hex', y_words, 8)
+    write_hex(out / 'pilots.hex', pilots, 32)
+    write_hex(out / 'bundles.hex', bundles, 35)
+    counts = [sum(1 for inverse in inverses if inverse.singular) for h, inverses in frames]
+    (out / 'array_counts.txt').write_text(f'{len(pilots)} {len(bundles)} {counts[0]} {counts[1]} {thresholds[0]} {thresholds[1]}\n')
+
+
 def write_hex(path, values, digits):
     path.write_text(''.join(f'{v:0{digits}x}\n' for v in values))
 
@@ -116,6 +212,8 @@ def main():
     pivots, reciprocals = recip_vectors(rng, arguments.count)
     write_hex(arguments.out / 'recip_in.hex', pivots, 10)
     write_hex(arguments.out / 'recip_expected.hex', reciprocals, 10)
+
+    array_case(rng, arguments.out)
 
 
 if __name__ == '__main__':
