@@ -62,7 +62,7 @@ module array_tb;
   logic [1:0]       pil_j;
   logic [3:0][31:0] pil_x;
   logic             bd_valid;
-  logic             bd_ready;
+  logic             bd_ready = 1'b0;
   logic [1:0]       bd_kind;
   sym_tag_t         bd_tag;
   logic [5:0]       bd_d;
@@ -160,7 +160,7 @@ module array_tb;
   endtask
 
   // rotator: random backpressure, and a long hold at the first bundle of every symbol
-  int hold = 0;
+  int   hold = 0;
   logic first_bundle = 1'b1;
 
   always @(posedge clk) begin
@@ -168,12 +168,10 @@ module array_tb;
       first_bundle <= (bd_kind != BUNDLE_POINTS);
     if (hold > 0)
       hold <= hold - 1;
-    else if (bd_valid && first_bundle && bd_kind == BUNDLE_POINTS)
+    else if (bd_valid && first_bundle && bd_kind == BUNDLE_POINTS && !bd_ready)
       hold <= 60;
+    bd_ready <= (hold <= 1) && !(bd_valid && first_bundle && bd_kind == BUNDLE_POINTS && hold == 0 && !bd_ready) && ($urandom % 8 != 0);
   end
-
-  assign bd_ready = (hold == 0) && !(bd_valid && first_bundle && bd_kind == BUNDLE_POINTS && hold == 0 && $time % 3 == 0)
-                    && ($urandom % 8 != 0);
 
   // output checks
   int pilot_seen = 0;
