@@ -130,6 +130,11 @@ module array_tb;
   int       head_age = 0;
   int       pilot_delay = 8;
   int       full_delay = 30;
+  bit       throughput;
+
+  // with +throughput the queue and the rotator never wait, and each data symbol's time is reported
+  initial
+    throughput = $test$plusargs("throughput");
 
   assign rq_valid = (head < queue_length);
   assign rq_tag = queue_tag[head];
@@ -140,10 +145,12 @@ module array_tb;
   always @(posedge clk)
     if (rq_pop) begin
       check(rq_valid, "pop without a head");
+      if (throughput && rq_tag.kind == KIND_DATA)
+        $display("FIGURE array_symbol_cycles %0d (LANES %0d)", head_age + 1, LANES);
       head <= head + 1;
       head_age <= 0;
-      pilot_delay <= 4 + $urandom % 40;
-      full_delay <= 44 + $urandom % 40;
+      pilot_delay <= throughput ? 0 : 4 + $urandom % 40;
+      full_delay <= throughput ? 0 : 44 + $urandom % 40;
     end else if (rq_valid) begin
       head_age <= head_age + 1;
     end
@@ -170,7 +177,7 @@ module array_tb;
       hold <= hold - 1;
     else if (bd_valid && first_bundle && bd_kind == BUNDLE_POINTS && !bd_ready)
       hold <= 60;
-    bd_ready <= (hold <= 1) && !(bd_valid && first_bundle && bd_kind == BUNDLE_POINTS && hold == 0 && !bd_ready) && ($urandom % 8 != 0);
+    bd_ready <= throughput || (hold <= 1) && !(bd_valid && first_bundle && bd_kind == BUNDLE_POINTS && hold == 0 && !bd_ready) && ($urandom % 8 != 0);
   end
 
   // output checks

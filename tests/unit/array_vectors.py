@@ -122,7 +122,16 @@ def channel(rng, u, scale):
             h[r][3] = h[r][1] * 0.999 + complex(rng.gauss(0, 1), rng.gauss(0, 1))
     elif u == 44:
         h = [[v / 64 for v in row] for row in h]
-    return [[complex_int(v) for v in row] for row in h]
+    h = [[complex_int(v) for v in row] for row in h]
+
+    # exact ties in the first pivot column: within a pair, and between the pair winners
+    ties = {15: (0, 1), 25: (2, 3), 35: (1, 3), 45: (0, 2)}
+    if u in ties:
+        first, second = ties[u]
+        size = max(abs(h[r][0][0]) + abs(h[r][0][1]) for r in range(4)) + 50
+        h[first][0] = (size // 3, -(size - size // 3))
+        h[second][0] = (-(size - size // 3), size // 3)
+    return h
 
 
 def received(rng, h, sent):
