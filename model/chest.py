@@ -17,14 +17,14 @@ USED = 52
 STREAMS = 4
 
 
-def saturate16(value):
-    return max(-32768, min(32767, value))
-
-
 def combine(values, s, u):
-    """One H component from the four training values of one receive row and subcarrier."""
+    """One H component from the four training values of one receive row and subcarrier.
+
+    No row of P has four equal signs, so the signed sum stays within
+    [-131071, 131071] and the result fits 16 bits without saturation.
+    """
     total = sum(P[s][t] * values[t] for t in range(4))
-    return saturate16((LTF[u] * total) >> 2)
+    return (LTF[u] * total) >> 2
 
 
 def estimate(train):

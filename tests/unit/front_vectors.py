@@ -4,6 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 
+from model.chest import estimate  # noqa: E402
 from model.fft import POINTS, bf2i, bf2ii, bitrev6, fft64_bit_reversed, twiddle, twiddle_exponent  # noqa: E402
 
 KIND_TRAIN = 0
@@ -178,8 +179,78 @@ def fft_case(rng, directory):
     return {"samples": len(stimulus), "outputs": len(expected)}
 
 
+USED_BINS = list(range(38, 64)) + list(range(1, 27))
+
+
+def fft_order_outputs(values):
+    """Outputs of one block in FFT order from values[chan][bin]."""
+    return [(position & 3, bitrev6(position >> 2), values[position & 3][bitrev6(position >> 2)]) for position in range(256)]
+
+
+def chest_case(rng, directory):
+    stimulus = []
+    checks = []
+    grants = []
+    banks = [dict() for _ in range(4)]
+    completed = 0
+
+    def random_values(extreme):
+        if extreme:
+            return [[(rng.choice([-32768, 32767]), rng.choice([-32768, 32767])) for _ in range(64)] for _ in range(4)]
+        return [[(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(64)] for _ in range(4)]
+
+    def emit(values, tag, sync, gap_mode):
+        for position, (chan, bin_number, (re, im)) in enumerate(fft_order_outputs(values)):
+            gap = 0 if gap_mode == 0 else rng.choice([0, 0, 0, 1, 5])
+            word = (sync if position == 0 else 0) << 62
+            word |= (gap << 56) | ((1 if position == 0 else 0) << 55) | ((1 if position == 255 else 0) << 54)
+            word |= (tag << 40) | (chan << 38) | (bin_number << 32) | (to16(im) << 16) | to16(re)
+            stimulus.append(word)
+
+    # frames: ctx, training symbols completed, grant delay, extreme values, data symbols
+    frames = [(0, 4, 700, False, 3), (1, 2, 0, False, 0), (0, 4, 0, True, 1), (1, 4, 40, False, 0), (0, 1, 0, False, 0)]
+    for ctx, trained, delay, extreme, data_symbols in frames:
+        train = []
+        for t in range(4):
+            if t < trained:
+                values = random_values(extreme)
+                emit(values, pack_tag(ctx, KIND_TRAIN, t, 0), 1 if t == 0 else 0, t & 1)
+                train.append([[values[r][b] for b in USED_BINS] for r in range(4)])
+                for r in range(4):
+                    for u, b in enumerate(USED_BINS):
+                        banks[r][t * 52 + u] = (to16(values[r][b][1]) << 16) | to16(values[r][b][0])
+            elif t == trained:
+                emit(random_values(False), pack_tag(ctx, KIND_DROP, t, 0), 1 if t == 0 else 0, 0)
+        if trained == 4:
+            for n in range(data_symbols):
+                emit(random_values(False), pack_tag(ctx, KIND_DATA, n, 0), 0, 1)
+        emit(random_values(False), pack_tag(ctx, KIND_END, data_symbols, 0), 0, 0)
+        if trained == 4:
+            h = estimate(train)
+            grants.append(delay)
+            for r in range(4):
+                for u in range(52):
+                    for column in range(4):
+                        re, im = h[r][column][u]
+                        word = (to16(im) << 16) | to16(re)
+                        checks.append((completed << 44) | (ctx << 43) | (r << 41) | ((208 + 4 * u + column) << 32) | word)
+            completed += 1
+
+    training = []
+    for r in range(4):
+        for address, word in sorted(banks[r].items()):
+            training.append((r << 41) | (address << 32) | word)
+
+    write_hex(os.path.join(directory, "stimulus.hex"), stimulus, 16)
+    write_hex(os.path.join(directory, "checks.hex"), checks, 13)
+    write_hex(os.path.join(directory, "grants.hex"), grants, 8)
+    write_hex(os.path.join(directory, "training.hex"), training, 12)
+    return {"outputs": len(stimulus), "checks": len(checks), "frames": completed, "training": len(training)}
+
+
 CASES = {
     "fft": fft_case,
+    "chest": chest_case,
 }
 
 
