@@ -118,20 +118,29 @@ module front_fft_tb;
     rst_n <= 1'b1;
     @(posedge clk);
 
+    // samples change on the falling edge; fft_ready is sampled there for the next rising edge
     for (int n = 0; n < sample_count; n++) begin
       gap = int'(stimulus[n][63:48]);
-      repeat (gap) @(posedge clk);
-      smp_valid <= 1'b1;
-      smp_re <= stimulus[n][15:0];
-      smp_im <= stimulus[n][31:16];
-      smp_tag <= stimulus[n][45:32];
-      smp_first <= stimulus[n][46];
-      smp_drop <= stimulus[n][47];
+      @(negedge clk);
+      for (int g = 0; g < gap; g++) begin
+        smp_valid = 1'b0;
+        @(negedge clk);
+      end
+      smp_valid = 1'b1;
+      smp_re = stimulus[n][15:0];
+      smp_im = stimulus[n][31:16];
+      smp_tag = stimulus[n][45:32];
+      smp_first = stimulus[n][46];
+      smp_drop = stimulus[n][47];
+      #1;
+      while (!fft_ready) begin
+        @(negedge clk);
+        #1;
+      end
       @(posedge clk);
-      while (!fft_ready)
-        @(posedge clk);
-      smp_valid <= 1'b0;
     end
+    @(negedge clk);
+    smp_valid = 1'b0;
 
     // the pipeline drains on the clock alone
     repeat (40) @(posedge clk);

@@ -28,6 +28,7 @@ FFT = ["mde_fft_bf2i.sv", "mde_fft_bf2ii.sv", "mde_fft_delay.sv", "mde_fft_twidd
 BENCHES = {
     "fft": FFT,
     "chest": ["mde_chest.sv"],
+    "reorder": ["mde_reorder.sv"],
 }
 
 

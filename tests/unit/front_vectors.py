@@ -248,9 +248,39 @@ def chest_case(rng, directory):
     return {"outputs": len(stimulus), "checks": len(checks), "frames": completed, "training": len(training)}
 
 
+def reorder_case(rng, directory):
+    stimulus = []
+    entries = []
+    kinds = [KIND_TRAIN] * 4 + [KIND_DATA] * 5 + [KIND_END]
+    kinds += [KIND_TRAIN, KIND_DROP, KIND_END]
+    kinds += [KIND_TRAIN] * 4 + [KIND_DATA] + [KIND_END] + [KIND_TRAIN] * 4 + [KIND_DATA] * 2 + [KIND_DROP, KIND_END]
+    kinds += [KIND_DATA] * 9 + [KIND_END, KIND_END]
+    data_index = 0
+    for number, kind in enumerate(kinds):
+        index = data_index if kind == KIND_DATA else number & 3
+        tag = pack_tag(number & 1, kind, index & 0xFF, 3 if kind == KIND_END else 0)
+        if kind == KIND_DATA:
+            data_index += 1
+        if kind in (KIND_DATA, KIND_END):
+            entries.append((kind << 30) | (number << 14) | tag)
+        gap_mode = rng.randint(0, 2)
+        for position in range(256):
+            chan = position & 3
+            bin_number = bitrev6(position >> 2)
+            gap = 0 if gap_mode == 0 else rng.choice([0, 0, 0, 1, 3])
+            word = rng.getrandbits(32)
+            line = (gap << 56) | ((1 if position == 0 else 0) << 55) | ((1 if position == 255 else 0) << 54)
+            line |= (tag << 40) | (chan << 38) | (bin_number << 32) | word
+            stimulus.append(line)
+    write_hex(os.path.join(directory, "stimulus.hex"), stimulus, 16)
+    write_hex(os.path.join(directory, "entries.hex"), entries, 8)
+    return {"outputs": len(stimulus), "entries": len(entries), "blocks": len(kinds)}
+
+
 CASES = {
     "fft": fft_case,
     "chest": chest_case,
+    "reorder": reorder_case,
 }
 
 
