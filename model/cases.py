@@ -13,6 +13,7 @@ CTRL_ENABLE = 0x1
 CTRL_POINTS = 0x2
 THRESHOLD = 0x40
 FULL_SCALE = 2047.0
+OVERDRIVE = 10.0
 
 # rough cycles per frame beyond its beats: the flush symbol and the stall
 # while the inverse runs, and once per case the drain of the last frame
@@ -130,13 +131,20 @@ def malformed():
 
 
 def fullscale():
-    case = Case('fullscale', '256-QAM frame of N = 2 whose largest sample is at full scale, ignored sample bits random')
+    case = Case('fullscale', '256-QAM frame of N = 2 whose largest sample is at full scale, ignored sample bits random; '
+                'then a frame of N = 3 whose corner points are sent at 10 times the training amplitude, so that '
+                'points, rotations and EVM sums saturate')
     rng, generator = source(16)
     response = transmit.channel('random', generator)
     points = [[transmit.random_points(rng, QAM256, len(frame.DATA_BINS)) for s in range(4)] for n in range(2)]
     probe = transmit.frame(random.Random(0), response, [QAM256] * 4, 2, points=points)
     level = transmit.LEVEL * FULL_SCALE / probe.peak
     case.add(transmit.frame(rng, response, [QAM256] * 4, 2, level=level, points=points, upper='random'))
+
+    corners = [[[(rng.choice([-15, 15]) * 256, rng.choice([-15, 15]) * 256) for d in frame.DATA_BINS] for s in range(4)] for n in range(3)]
+    probe = transmit.frame(random.Random(0), response, [QAM256] * 4, 3, points=corners, gain=OVERDRIVE)
+    level = transmit.LEVEL * FULL_SCALE / probe.peak
+    case.add(transmit.frame(rng, response, [QAM256] * 4, 3, level=level, points=corners, gain=OVERDRIVE, drift=(0.0, 0.01, 0.0, -0.01)))
     return case
 
 

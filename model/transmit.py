@@ -111,7 +111,7 @@ def training_spectrum(t):
     return spectrum([[chest.P[s][t] * chest.LTF[u] for u in range(52)] for s in range(4)])
 
 
-def data_spectrum(points, rotation):
+def data_spectrum(points, rotation, gain):
     values = []
     for s in range(4):
         row = {}
@@ -119,7 +119,7 @@ def data_spectrum(points, rotation):
             row[b] = PILOT_VALUES[j]
         for d, b in enumerate(DATA_BINS):
             row[b] = complex(*points[s][d]) / ONE
-        turn = numpy.exp(1j * rotation[s])
+        turn = gain * numpy.exp(1j * rotation[s])
         values.append([row[b] * turn for b in USED_BINS])
     return spectrum(values)
 
@@ -153,11 +153,12 @@ def pack(i, q, upper, rng):
     return tdata
 
 
-def frame(rng, response, mods, symbols, level=LEVEL, skip=0, drift=(0.0, 0.0, 0.0, 0.0), upper='zero', points=None):
+def frame(rng, response, mods, symbols, level=LEVEL, skip=0, drift=(0.0, 0.0, 0.0, 0.0), upper='zero', points=None, gain=1.0):
     """One frame of ingress beats: descriptor, skip beats, training and data symbols, tlast on the last beat.
 
     Data symbol n of stream s is turned by (n + 1) * drift[s] radians, pilots
-    included, so that the phase tracker has a common phase to remove.
+    included, so that the phase tracker has a common phase to remove. Data
+    symbols are sent at gain times the training amplitude.
     """
     transmission = Transmission()
     if points is None:
@@ -170,7 +171,7 @@ def frame(rng, response, mods, symbols, level=LEVEL, skip=0, drift=(0.0, 0.0, 0.
 
     spectra = [training_spectrum(t) for t in range(TRAINING_SYMBOLS)]
     for n in range(symbols):
-        spectra.append(data_spectrum(points[n], [(n + 1) * drift[s] for s in range(4)]))
+        spectra.append(data_spectrum(points[n], [(n + 1) * drift[s] for s in range(4)], gain))
     for x in spectra:
         time = waveform(x, response, level)
         for b in range(SYMBOL_BEATS):
