@@ -15,10 +15,11 @@ THRESHOLD = 0x40
 FULL_SCALE = 2047.0
 OVERDRIVE = 10.0
 
-# rough cycles per frame beyond its beats: the flush symbol and the stall
-# while the inverse runs, and once per case the drain of the last frame
-FRAME_CYCLES = 750
-DRAIN_CYCLES = 1000
+# rough cycles per frame beyond its beats (flush, inverse and the stall
+# behind it) and once per case to drain the last frame, from the first RTL
+# runs of the workload and single cases
+FRAME_CYCLES = 2000
+DRAIN_CYCLES = 800
 
 
 class Case:
@@ -68,18 +69,18 @@ def single():
 
 
 def back_to_back():
-    case = Case('back_to_back', 'frames of N = 1, 2, 1 back to back: mixed modulations, then 256-QAM, then BPSK')
+    case = Case('back_to_back', 'frames of N = 1, 2, 1 back to back: mixed modulations over the notch class, then 256-QAM, then BPSK')
     rng, generator = source(13)
-    for symbols, mods in [(1, [BPSK, QPSK, QAM16, QAM64]), (2, [QAM256] * 4), (1, [BPSK] * 4)]:
-        response = transmit.channel('random', generator)
+    for kind, symbols, mods in [('notch', 1, [BPSK, QPSK, QAM16, QAM64]), ('random', 2, [QAM256] * 4), ('random', 1, [BPSK] * 4)]:
+        response = transmit.channel(kind, generator)
         case.add(transmit.frame(rng, response, mods, symbols, drift=(0.04, -0.02, 0.03, 0.01)))
     return case
 
 
 def channels():
-    case = Case('channels', 'one frame of N = 1 per channel class: permutation, zero column, h00 40 dB down, random (skip 5), notch')
+    case = Case('channels', 'one frame of N = 1 per channel class: permutation, zero column, h00 40 dB down, random with skip 5')
     rng, generator = source(14)
-    for kind in ['permutation', 'zero_column', 'h00_down', 'random', 'notch']:
+    for kind in ['permutation', 'zero_column', 'h00_down', 'random']:
         response = transmit.channel(kind, generator)
         skip = 5 if kind == 'random' else 0
         case.add(transmit.frame(rng, response, [QAM16, QAM64, QAM256, QPSK], 1, skip=skip, drift=(0.05, 0.05, -0.05, 0.1)))
