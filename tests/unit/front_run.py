@@ -29,6 +29,7 @@ BENCHES = {
     "fft": FFT,
     "chest": ["mde_chest.sv"],
     "reorder": ["mde_reorder.sv"],
+    "ingest": ["mde_ingest.sv"],
 }
 
 

@@ -277,10 +277,154 @@ def reorder_case(rng, directory):
     return {"outputs": len(stimulus), "entries": len(entries), "blocks": len(kinds)}
 
 
+def signed12(value):
+    value &= 0xFFF
+    return value - 0x1000 if value & 0x800 else value
+
+
+def ingest_reference(beats, points_enable, threshold):
+    """Sample stream to the FFT and the context of each frame, from the frame rules."""
+    samples = []
+    frames = []
+    state = {"frame": None, "sequence": 0, "ctx": 0}
+
+    def emit(re, im, first=0, tag=0, drop=0):
+        samples.append((re, im, first, tag, drop))
+
+    def end(frame, code, symbol, received):
+        if code in (1, 3) and received > 64:
+            for _ in range(320 - received):
+                emit(0, 0, drop=1)
+        trained = code in (0, 2) or symbol >= 4
+        data = frame["n"] if code in (0, 2) else max(symbol - 4, 0)
+        for n in range(256):
+            emit(0, 0, first=1 if n == 0 else 0, tag=pack_tag(frame["ctx"], KIND_END, data, code))
+        frames.append((frame["context"], 1 if trained else 0))
+        state["frame"] = None
+
+    def descriptor(tlast, tdata):
+        n = tdata & 0xFF
+        skip = (tdata >> 8) & 0xFF
+        mods = [(tdata >> (16 + 3 * k)) & 7 for k in range(4)]
+        ctx = state["ctx"]
+        context = (n << 37) | (mods[3] << 34) | (mods[2] << 31) | (mods[1] << 28) | (mods[0] << 25)
+        context |= (points_enable << 24) | (threshold << 8) | state["sequence"]
+        frame = {"n": n, "skip": skip, "ctx": ctx, "context": context, "position": 0}
+        state["sequence"] = (state["sequence"] + 1) & 0xFF
+        state["ctx"] ^= 1
+        if n == 0 or any(m > 4 for m in mods):
+            end(frame, 4, 0, 0)
+        elif tlast:
+            end(frame, 1, 0, 0)
+        else:
+            state["frame"] = frame
+
+    for tuser, tlast, tdata in beats:
+        frame = state["frame"]
+        if frame is not None:
+            position = frame["position"]
+            in_skip = position < frame["skip"]
+            k = position - frame["skip"]
+            symbol, received = (0, 0) if in_skip else divmod(k, 320)
+            if tuser:
+                end(frame, 3, symbol, received)
+            else:
+                frame["position"] += 1
+                if in_skip:
+                    if tlast:
+                        end(frame, 1, 0, 0)
+                    continue
+                if k == 320 * (4 + frame["n"]) - 1:
+                    emit(2 * signed12(tdata), 2 * signed12(tdata >> 16))
+                    end(frame, 0 if tlast else 2, symbol, received)
+                elif tlast:
+                    end(frame, 1, symbol, received)
+                elif received >= 64:
+                    first = 1 if received == 64 else 0
+                    kind = KIND_TRAIN if symbol < 4 else KIND_DATA
+                    index = symbol if symbol < 4 else symbol - 4
+                    emit(2 * signed12(tdata), 2 * signed12(tdata >> 16), first, pack_tag(frame["ctx"], kind, index, 0))
+                continue
+        if tuser:
+            descriptor(tlast, tdata)
+    return samples, frames
+
+
+def ingest_case(rng, directory):
+    beats = []
+    flags = []
+    open_frame = [False]
+
+    def descriptor_word(n, skip, mods):
+        word = n | (skip << 8) | (rng.getrandbits(4) << 28)
+        for k, m in enumerate(mods):
+            word |= m << (16 + 3 * k)
+        return word
+
+    def add(tuser, tlast, tdata, nogap=0):
+        candidate = 1 if tuser and not open_frame[0] else 0
+        inside = 1 if tuser and open_frame[0] else 0
+        beats.append((tuser, tlast, tdata))
+        flags.append((candidate, inside, nogap))
+
+    def frame(n, skip, mods=(4, 3, 2, 1), cut=None, cut_kind="last", missing_last=False, junk=0, nogap=0):
+        """cut is the beat count after the descriptor at which the frame stops early."""
+        legal = n != 0 and all(m <= 4 for m in mods)
+        length = skip + 320 * (4 + n)
+        total = length if cut is None else cut
+        add(1, 1 if (legal and cut == 0 and cut_kind == "last") else 0, descriptor_word(n, skip, mods), nogap)
+        open_frame[0] = legal and not (cut == 0 and cut_kind == "last")
+        if not open_frame[0]:
+            for _ in range(junk):
+                add(0, rng.choice([0, 1]), rng.getrandbits(32))
+            return
+        for position in range(total):
+            last = position == length - 1
+            if cut is not None and position == cut - 1 and cut_kind == "last":
+                add(0, 1, rng.getrandbits(32), nogap)
+                open_frame[0] = False
+                break
+            add(0, 1 if (last and not missing_last) else 0, rng.getrandbits(32), nogap)
+        if cut is None:
+            open_frame[0] = False
+        elif cut_kind == "user":
+            # the next descriptor comes inside the frame
+            pass
+        for _ in range(junk):
+            add(0, rng.choice([0, 1]), rng.getrandbits(32))
+
+    frame(2, 5)
+    frame(1, 0)
+    frame(3, 0, cut=5 * 320 + 200, junk=3)
+    frame(2, 2, cut=2 + 2 * 320 + 150, cut_kind="user")
+    frame(1, 0, missing_last=True, junk=4)
+    frame(0, 0, junk=5)
+    frame(1, 0, mods=(5, 0, 0, 0), cut=0, junk=2)
+    frame(2, 0, cut=0)
+    frame(1, 9, cut=4)
+    frame(2, 0, cut=4 * 320)
+    frame(3, 1, cut=1 + 5 * 320, cut_kind="user")
+    frame(2, 0, cut=4 * 320 + 65)
+    frame(1, 0, cut=6 * 320 - 1 + 1, cut_kind="last")
+    frame(3, 0, nogap=1)
+    frame(1, 3, mods=(0, 1, 2, 4))
+
+    samples, frames = ingest_reference(beats, 1, 0x1234)
+
+    beat_words = [(c << 36) | (i << 35) | (g << 34) | (u << 33) | (l << 32) | d for (u, l, d), (c, i, g) in zip(beats, flags)]
+    sample_words = [(drop << 47) | (first << 46) | (tag << 32) | (to16(im) << 16) | to16(re) for re, im, first, tag, drop in samples]
+    frame_words = [(trained << 45) | context for context, trained in frames]
+    write_hex(os.path.join(directory, "beats.hex"), beat_words, 10)
+    write_hex(os.path.join(directory, "samples.hex"), sample_words, 12)
+    write_hex(os.path.join(directory, "frames.hex"), frame_words, 12)
+    return {"beats": len(beats), "samples": len(samples), "frames": len(frames)}
+
+
 CASES = {
     "fft": fft_case,
     "chest": chest_case,
     "reorder": reorder_case,
+    "ingest": ingest_case,
 }
 
 
