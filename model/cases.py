@@ -94,9 +94,10 @@ def early_last(beats, position):
 
 
 def malformed():
-    case = Case('malformed', 'early tlast, missing tlast then a late one, tuser inside a data symbol, N = 0, modulation code 5; each followed by a good frame')
+    case = Case('malformed', 'early tlast in training, missing tlast then a late one, tuser inside a data symbol, '
+                'early tlast on the first data beat, N = 0, modulation code 5; each followed by a good frame, all over the notch class')
     rng, generator = source(15)
-    response = transmit.channel('random', generator)
+    response = transmit.channel('notch', generator)
 
     def good():
         return transmit.frame(rng, response, [QAM64, QAM16, QAM256, QPSK], 1)
@@ -119,6 +120,11 @@ def malformed():
     # tuser inside data symbol 1: the offending beat is the next descriptor
     bad = transmit.frame(rng, response, [QAM256] * 4, 3)
     case.add_beats(bad.beats[:1 + 5 * SYMBOL_BEATS + 10])
+    case.add(good())
+
+    # early tlast on the first beat of data symbol 0: training complete, no data symbol
+    bad = transmit.frame(rng, response, [QAM64] * 4, 2)
+    case.add_beats(early_last(bad.beats, 1 + 4 * SYMBOL_BEATS))
     case.add(good())
 
     # N = 0, then dropped beats
