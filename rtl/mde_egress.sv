@@ -85,8 +85,10 @@ module mde_egress
       skid_valid <= 1'b0;
     end else if (out_free) begin
       m_axis_tvalid <= skid_valid || push;
-      m_axis_tuser <= skid_valid ? skid_user : ev_kind;
-      m_axis_tlast <= skid_valid ? skid_user == REC_STATUS : ev_kind == REC_STATUS;
+      if (skid_valid || push) begin
+        m_axis_tuser <= skid_valid ? skid_user : ev_kind;
+        m_axis_tlast <= skid_valid ? skid_user == REC_STATUS : ev_kind == REC_STATUS;
+      end
       skid_valid <= 1'b0;
     end else if (push) begin
       skid_valid <= 1'b1;

@@ -109,6 +109,14 @@ module back_egress_tb;
     end
   end
 
+  // no control output unknown once a reset edge has passed
+  always @(posedge clk)
+    if (cycle > 1 && $isunknown({ev_ready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, ctx_retire, cnt_frames, cnt_errors,
+                                 cnt_singular, last_code})) begin
+      $error("back_egress: control output unknown");
+      errors <= errors + 1;
+    end
+
   // records out
   always @(posedge clk) begin
     if (m_axis_tvalid && m_axis_tready) begin

@@ -91,6 +91,13 @@ module back_evm_tb;
     end
   end
 
+  // no control output unknown once a reset edge has passed
+  always @(posedge clk)
+    if (cycle > 1 && $isunknown({rt_ready, ev_valid})) begin
+      $error("back_evm: control output unknown: rt_ready %b ev_valid %b", rt_ready, ev_valid);
+      errors <= errors + 1;
+    end
+
   function automatic bit item_matches(logic [89:0] want, logic [1:0] kind, sym_tag_t tag, logic [5:0] d, logic [1:0] stream,
                                       logic singular, logic total, logic [63:0] data);
     if (kind !== want[89:88] || tag !== want[87:74])

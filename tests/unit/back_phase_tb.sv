@@ -100,6 +100,13 @@ module back_phase_tb;
     end
   end
 
+  // no control output unknown once a reset edge has passed
+  always @(posedge clk)
+    if (cycle > 1 && $isunknown(cf_valid)) begin
+      $error("back_phase: cf_valid unknown");
+      errors <= errors + 1;
+    end
+
   // coefficient sets: always taken while timed, then at random
   always @(posedge clk) begin
     cf_ready <= popped < TIMED_SETS ? 1'b1 : ($urandom_range(0, 99) < 30);

@@ -6,7 +6,7 @@ module back_regs_tb;
   localparam logic [1:0] SLVERR = 2'b10;
 
   logic        cfg_clk = 1'b0;
-  logic        cfg_rst_n = 1'b0;
+  logic        cfg_rst_n = 1'b1;
 
   logic [11:0] s_axil_awaddr = '0;
   logic        s_axil_awvalid = 1'b0;
@@ -129,6 +129,18 @@ module back_regs_tb;
     check({when, ": ready and valid outputs"}, {28'd0, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid || s_axil_rvalid}, 32'd0);
   endtask
 
+  // no control output unknown once a reset edge has passed
+  int edges = 0;
+
+  always @(posedge cfg_clk) begin
+    edges <= edges + 1;
+    if (edges > 1 && $isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid,
+                                 s_axil_rresp, cfg_enable, cfg_points_enable, cfg_threshold, cfg_clear_counters, cfg_ready})) begin
+      $error("back_regs: control output unknown");
+      errors++;
+    end
+  end
+
   task automatic check_reset_values();
     read(12'h000, 32'h4d444501, OKAY);
     read(12'h004, 32'h00000002, OKAY);
@@ -138,8 +150,8 @@ module back_regs_tb;
   endtask
 
   initial begin
-    #1;
-    check_idle_outputs("in reset");
+    #1 cfg_rst_n <= 1'b0;
+    #1 check_idle_outputs("in reset, before any clock edge");
     repeat (3) @(negedge cfg_clk);
     check("configuration ready in reset", 32'(cfg_ready), 32'd0);
     @(negedge cfg_clk);

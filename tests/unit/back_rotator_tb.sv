@@ -146,6 +146,13 @@ module back_rotator_tb;
     end
   end
 
+  // no control output unknown once a reset edge has passed
+  always @(posedge clk)
+    if (cycle > 1 && $isunknown({bd_ready, cf_ready, rt_valid})) begin
+      $error("back_rotator: control output unknown: bd_ready %b cf_ready %b rt_valid %b", bd_ready, cf_ready, rt_valid);
+      errors <= errors + 1;
+    end
+
   // sets dropped at a frame end and before points
   int dropped_at_end = 0;
   int dropped_at_points = 0;

@@ -25,7 +25,7 @@ BENCHES = {
     'back_evm': EVM,
     'back_egress': ['rtl/mde_egress.sv'],
     'back_regs': ['rtl/mde_regs.sv'],
-    'back_chain': PHASE + ['rtl/mde_rotator.sv'] + EVM + ['rtl/mde_egress.sv'],
+    'back_chain': PHASE + ['rtl/mde_rotator.sv'] + EVM + ['rtl/mde_egress.sv', 'rtl/mde_back.sv'],
 }
 
 
