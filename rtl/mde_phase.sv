@@ -45,7 +45,10 @@ module mde_phase
     if (pil_valid && pil_j == 2'd3)
       sums_tag <= pil_tag;
 
-  // engine start: a free output entry and an idle engine
+  // engine start: a free output entry and an idle engine. A set must not begin
+  // before the one ahead of it has started. The array sends a symbol's pilots
+  // only after the previous symbol's bundles, so at most one set waits for the
+  // rotator then and each set starts in the cycle after its fourth pilot.
   logic       busy;
   logic       start;
   logic [1:0] count;
