@@ -125,7 +125,8 @@ module mde_egress
   assign ctx_retire = {sent && sent_ctx, sent && !sent_ctx};
 
   // counters read by the configuration domain: synchronous reset; an event
-  // in the cycle that starts a clear is counted after it
+  // in the cycle that starts a clear is counted after it, and the last code
+  // is kept by a clear
   logic clear_seen;
   logic clear;
 
@@ -148,15 +149,15 @@ module mde_egress
         cnt_frames <= 32'(sent && sent_code == CODE_OK);
         cnt_errors <= 32'(sent && sent_code != CODE_OK);
         cnt_singular <= sent ? 32'(sent_singular) : 32'd0;
-        last_code <= sent ? 8'(sent_code) : 8'd0;
       end else if (sent) begin
         if (sent_code == CODE_OK)
           cnt_frames <= cnt_frames + 32'd1;
         else
           cnt_errors <= cnt_errors + 32'd1;
         cnt_singular <= cnt_singular + 32'(sent_singular);
-        last_code <= 8'(sent_code);
       end
+      if (sent)
+        last_code <= 8'(sent_code);
     end
 
 endmodule

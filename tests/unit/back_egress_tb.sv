@@ -155,13 +155,13 @@ module back_egress_tb;
       frames_ref <= 32'(sent_ref && code_ref == 3'd0);
       errors_ref <= 32'(sent_ref && code_ref != 3'd0);
       singular_total_ref <= sent_ref ? 32'(singular_ref) : 32'd0;
-      last_code_ref <= sent_ref ? 8'(code_ref) : 8'd0;
     end else if (sent_ref) begin
       frames_ref <= frames_ref + 32'(code_ref == 3'd0);
       errors_ref <= errors_ref + 32'(code_ref != 3'd0);
       singular_total_ref <= singular_total_ref + 32'(singular_ref);
-      last_code_ref <= 8'(code_ref);
     end
+    if (sent_ref)
+      last_code_ref <= 8'(code_ref);
     if (rst_n && cycle > 3 && {cnt_frames, cnt_errors, cnt_singular, last_code} !== {frames_ref, errors_ref, singular_total_ref, last_code_ref}) begin
       $error("back_egress: counters %0d %0d %0d %0d, expected %0d %0d %0d %0d", cnt_frames, cnt_errors, cnt_singular, last_code,
              frames_ref, errors_ref, singular_total_ref, last_code_ref);
