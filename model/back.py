@@ -42,7 +42,7 @@ def rotate(x, coef):
 
 
 def slice_axis(v, step, outer):
-    """Nearest odd multiple of step, clamped to the outer level; a tie and zero go away from zero."""
+    """Nearest odd multiple of step, clamped to the outer level; a tie goes away from zero, and zero to +step."""
     level = min(2 * (abs(v) // (2 * step)) + 1, outer)
     return -level * step if v < 0 else level * step
 
@@ -92,8 +92,9 @@ def rotator(bundles, sets):
     """Rotator output items of one frame from its bundles and its symbols' coefficient sets, in order.
 
     A set is taken by the symbol's first points bundle and released by its
-    symbol end. Sets of the frame that are left at its frame end (pilots of a
-    symbol that was later discarded) are dropped there.
+    symbol end. A set of the frame that is left over at its frame end (the
+    pilots of a symbol that was later discarded) is dropped; the items do not
+    depend on when.
     """
     queue = list(sets)
     items = []
