@@ -71,9 +71,10 @@ def round_shift(v, shift):
 def normalize(s_i, s_q, scale, exponent_max):
     """Sum (s_i + j s_q) * 2**(scale - 94) to a stored word.
 
-    The mantissas are rounded half up to 13 bits. A result below the smallest
-    normal value is flushed to zero; above the exponent limit, the exponent is
-    held at the limit and the mantissas saturate.
+    The mantissas are rounded half up to 13 bits, the positive extreme held at
+    4095. A result below the smallest normal value is flushed to zero; above
+    the exponent limit the exponent is held at the limit and the mantissas are
+    kept.
     """
     if s_i == 0 and s_q == 0:
         return 0
@@ -81,12 +82,9 @@ def normalize(s_i, s_q, scale, exponent_max):
     exponent = scale - 50 + shift
     if exponent < 0:
         return 0
-    if exponent > exponent_max:
-        shift -= exponent - exponent_max
-        exponent = exponent_max
     i = clamp(round_shift(s_i, shift), MANTISSA_MIN, MANTISSA_MAX)
     q = clamp(round_shift(s_q, shift), MANTISSA_MIN, MANTISSA_MAX)
-    return pack(i, q, exponent)
+    return pack(i, q, min(exponent, exponent_max))
 
 
 def multiply_add(addend, m, b, exponent_max=EXPONENT_MAX):

@@ -102,29 +102,43 @@ module mde_array_inverse
     return result;
   endfunction
 
-  function automatic logic larger(input logic [16:0] magnitude_a, input logic [5:0] x_a,
-                                  input logic [16:0] magnitude_b, input logic [5:0] x_b);
-    logic [5:0]  shift_a;
-    logic [5:0]  shift_b;
-    logic [33:0] scaled_a;
-    logic [33:0] scaled_b;
-    shift_a = (x_a > x_b) ? x_a - x_b : 6'd0;
-    shift_b = (x_b > x_a) ? x_b - x_a : 6'd0;
-    scaled_a = 34'(magnitude_a) << ((shift_a > 6'd17) ? 6'd17 : shift_a);
-    scaled_b = 34'(magnitude_b) << ((shift_b > 6'd17) ? 6'd17 : shift_b);
-    return scaled_a > scaled_b;
+  // Exact comparisons that rely on the operands: a stored word is zero or has
+  // |I| + |Q| in [2^14, 2^16], and the H words of step 0 share one exponent.
+  function automatic logic larger(input logic [16:0] size_a, input logic [5:0] x_a,
+                                  input logic [16:0] size_b, input logic [5:0] x_b);
+    logic [6:0] step_a;
+    logic [6:0] step_b;
+    step_a = (x_a > x_b) ? 7'(x_a - x_b) : 7'd0;
+    step_b = (x_b > x_a) ? 7'(x_b - x_a) : 7'd0;
+    if (size_a == '0)
+      return 1'b0;
+    if (size_b == '0)
+      return 1'b1;
+    if (step_a > 7'd2)
+      return 1'b1;
+    if (step_b > 7'd2)
+      return 1'b0;
+    return (19'(size_a) << step_a[1:0]) > (19'(size_b) << step_b[1:0]);
   endfunction
 
-  // pivot magnitude against threshold * 2^(top - 12), in H units
+  // pivot of steps 1 to 3 against threshold * 2^(top - 12), in H units
   function automatic logic below_threshold(input logic [16:0] size, input logic [5:0] x,
-                                           input logic [4:0] top, input logic [15:0] limit);
+                                           input logic [4:0] top, input logic [15:0] threshold_value);
     logic signed [8:0] shift;
-    logic [5:0]        left;
-    logic [5:0]        right;
     shift = 9'(x) - 9'sd35 - 9'(top);
-    left = (shift > 9'sd17) ? 6'd17 : (shift > 9'sd0) ? 6'(shift) : 6'd0;
-    right = (shift < -9'sd18) ? 6'd18 : (shift < 9'sd0) ? 6'(-shift) : 6'd0;
-    return (34'(size) << left) < (34'(limit) << right);
+    if (size == '0)
+      return threshold_value != '0;
+    if (shift > 9'sd1)
+      return 1'b0;
+    if (shift < -9'sd16)
+      return threshold_value != '0;
+    return (32'(size) << ((shift > 9'sd0) ? 1 : 0)) < (32'(threshold_value) << ((shift < 9'sd0) ? 5'(-shift) : 5'd0));
+  endfunction
+
+  // step 0: the column maximum, H units, against threshold * 2^(top - 12)
+  function automatic logic below_threshold_first(input logic [16:0] size, input logic [4:0] top,
+                                                 input logic [15:0] threshold_value);
+    return 33'({size, 12'd0}) < (33'(threshold_value) << top);
   endfunction
 
   function automatic logic [4:0] bit_length(input logic [16:0] value);
@@ -600,7 +614,7 @@ module mde_array_inverse
     end
 
   assign top_now = bit_length(h_max);
-  assign step0_singular = below_threshold(top_column_max, FIXED_EXPONENT, top_now, limit);
+  assign step0_singular = below_threshold_first(top_column_max, top_now, limit);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -21,8 +21,7 @@ module mde_lane
       op_valid_q <= op_valid;
 
   always_ff @(posedge clk)
-    if (op_valid)
-      op_q <= op;
+    op_q <= op;
 
   // half products: a 16x16 product is split on the second factor's byte boundary
   logic                valid_1;
@@ -68,8 +67,7 @@ module mde_lane
     else
       valid_1 <= op_valid_q;
 
-  always_ff @(posedge clk)
-    if (op_valid_q) begin
+  always_ff @(posedge clk) begin
       equalize_1       <= op_q.equalize;
       first_1          <= op_q.first;
       last_1           <= op_q.last;
@@ -127,8 +125,7 @@ module mde_lane
     else
       valid_2 <= valid_1;
 
-  always_ff @(posedge clk)
-    if (valid_1) begin
+  always_ff @(posedge clk) begin
       equalize_2 <= equalize_1;
       first_2    <= first_1;
       last_2     <= last_1;
@@ -184,8 +181,7 @@ module mde_lane
     else
       valid_3 <= valid_2;
 
-  always_ff @(posedge clk)
-    if (valid_2) begin
+  always_ff @(posedge clk) begin
       equalize_3 <= equalize_2;
       first_3    <= first_2;
       last_3     <= last_2;
@@ -249,8 +245,7 @@ module mde_lane
     else
       valid_5 <= valid_4;
 
-  always_ff @(posedge clk)
-    if (valid_4) begin
+  always_ff @(posedge clk) begin
       equalize_5 <= equalize_4;
       final_5    <= final_4;
       tag_5      <= tag_4;
@@ -259,13 +254,13 @@ module mde_lane
       total_im_5 <= sum_im_4 + carry_im_4;
     end
 
-  // normalization amount, exponent and Q4.12 rounding
+  // normalization: exponent, left shift that brings the leading bit under the sign, Q4.12 rounding
   logic                valid_6;
   logic                equalize_6;
   logic [TAG_BITS-1:0] tag_6;
   logic signed [34:0]  total_re_6;
   logic signed [34:0]  total_im_6;
-  logic [5:0]          amount_6;
+  logic [5:0]          lead_6;
   logic [5:0]          exponent_6;
   logic                zero_6;
   logic [31:0]         point_6;
@@ -274,8 +269,6 @@ module mde_lane
   logic [5:0]         significant;
   logic signed [8:0]  exponent_raw;
   logic signed [8:0]  exponent_limit;
-  logic signed [8:0]  shift_raw;
-  logic signed [8:0]  shift_held;
   logic signed [34:0] point_re;
   logic signed [34:0] point_im;
 
@@ -293,10 +286,8 @@ module mde_lane
     for (int k = 0; k < 35; k++)
       if (magnitude_bits[k])
         significant = 6'(k + 1);
-    shift_raw = 9'(significant) - 9'sd12;
-    exponent_raw = 9'(scale_5) - 9'sd50 + shift_raw;
+    exponent_raw = 9'(scale_5) - 9'sd62 + 9'(significant);
     exponent_limit = final_5 ? 9'(W_EXPONENT_MAX) : 9'sd63;
-    shift_held = (exponent_raw > exponent_limit) ? shift_raw - (exponent_raw - exponent_limit) : shift_raw;
     point_re = (total_re_5 + 35'sd4) >>> 3;
     point_im = (total_im_5 + 35'sd4) >>> 3;
   end
@@ -307,43 +298,32 @@ module mde_lane
     else
       valid_6 <= valid_5;
 
-  always_ff @(posedge clk)
-    if (valid_5) begin
-      equalize_6 <= equalize_5;
-      tag_6      <= tag_5;
-      total_re_6 <= total_re_5;
-      total_im_6 <= total_im_5;
-      zero_6     <= (total_re_5 == '0 && total_im_5 == '0) || (exponent_raw < 9'sd0);
-      exponent_6 <= (exponent_raw > exponent_limit) ? exponent_limit[5:0] : exponent_raw[5:0];
-      amount_6   <= (shift_held < -9'sd13) ? 6'd0 : 6'(shift_held + 9'sd13);
-      point_6    <= {saturate16(point_im), saturate16(point_re)};
-    end
+  always_ff @(posedge clk) begin
+    equalize_6 <= equalize_5;
+    tag_6      <= tag_5;
+    total_re_6 <= total_re_5;
+    total_im_6 <= total_im_5;
+    zero_6     <= (total_re_5 == '0 && total_im_5 == '0) || (exponent_raw < 9'sd0);
+    exponent_6 <= (exponent_raw > exponent_limit) ? exponent_limit[5:0] : exponent_raw[5:0];
+    lead_6     <= 6'd34 - significant;
+    point_6    <= {saturate16(point_im), saturate16(point_re)};
+  end
 
-  // mantissas: half-up rounding of the sum taken 13 bits up, so that a left shift is a smaller right shift
-  logic signed [48:0] scaled_re;
-  logic signed [48:0] scaled_im;
-  logic signed [48:0] half;
-  logic signed [48:0] rounded_re;
-  logic signed [48:0] rounded_im;
-  logic signed [12:0] mantissa_re;
-  logic signed [12:0] mantissa_im;
+  // mantissas: 13 bits under the sign, rounded half up on the next bit
+  logic signed [34:0] normal_re;
+  logic signed [34:0] normal_im;
+  logic signed [13:0] rounded_re;
+  logic signed [13:0] rounded_im;
 
-  function automatic logic signed [12:0] saturate13(input logic signed [48:0] value);
-    if (value > 49'sd4095)
-      return 13'sh0FFF;
-    if (value < -49'sd4096)
-      return 13'sh1000;
-    return value[12:0];
+  function automatic logic signed [12:0] saturate13(input logic signed [13:0] value);
+    return (value > 14'sd4095) ? 13'sh0FFF : value[12:0];
   endfunction
 
   always_comb begin
-    scaled_re = 49'(total_re_6) <<< 13;
-    scaled_im = 49'(total_im_6) <<< 13;
-    half = (amount_6 == 6'd0) ? '0 : 49'sd1 <<< (amount_6 - 6'd1);
-    rounded_re = (scaled_re + half) >>> amount_6;
-    rounded_im = (scaled_im + half) >>> amount_6;
-    mantissa_re = saturate13(rounded_re);
-    mantissa_im = saturate13(rounded_im);
+    normal_re = total_re_6 <<< lead_6;
+    normal_im = total_im_6 <<< lead_6;
+    rounded_re = 14'($signed(normal_re[34:22])) + 14'(normal_re[21]);
+    rounded_im = 14'($signed(normal_im[34:22])) + 14'(normal_im[21]);
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -352,15 +332,14 @@ module mde_lane
     else
       out_valid <= valid_6;
 
-  always_ff @(posedge clk)
-    if (valid_6) begin
-      out_tag <= tag_6;
-      if (equalize_6)
-        out_word <= point_6;
-      else if (zero_6)
-        out_word <= '0;
-      else
-        out_word <= {exponent_6, mantissa_im, mantissa_re};
-    end
+  always_ff @(posedge clk) begin
+    out_tag <= tag_6;
+    if (equalize_6)
+      out_word <= point_6;
+    else if (zero_6)
+      out_word <= '0;
+    else
+      out_word <= {exponent_6, saturate13(rounded_im), saturate13(rounded_re)};
+  end
 
 endmodule

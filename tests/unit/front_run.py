@@ -30,6 +30,7 @@ BENCHES = {
     "chest": ["mde_chest.sv"],
     "reorder": ["mde_reorder.sv"],
     "ingest": ["mde_ingest.sv"],
+    "chain": ["mde_ingest.sv"] + FFT + ["mde_reorder.sv", "mde_chest.sv"],
 }
 
 

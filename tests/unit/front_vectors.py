@@ -350,68 +350,82 @@ def ingest_reference(beats, points_enable, threshold):
     return samples, frames
 
 
-def ingest_case(rng, directory):
-    beats = []
-    flags = []
-    open_frame = [False]
+class BeatWriter:
+    """Ingress beats of frames, each beat with its descriptor flags and gap hint."""
 
-    def descriptor_word(n, skip, mods):
-        word = n | (skip << 8) | (rng.getrandbits(4) << 28)
+    def __init__(self, rng):
+        self.rng = rng
+        self.beats = []
+        self.flags = []
+        self.open = False
+
+    def descriptor_word(self, n, skip, mods):
+        word = n | (skip << 8) | (self.rng.getrandbits(4) << 28)
         for k, m in enumerate(mods):
             word |= m << (16 + 3 * k)
         return word
 
-    def add(tuser, tlast, tdata, nogap=0):
-        candidate = 1 if tuser and not open_frame[0] else 0
-        inside = 1 if tuser and open_frame[0] else 0
-        beats.append((tuser, tlast, tdata))
-        flags.append((candidate, inside, nogap))
+    def add(self, tuser, tlast, tdata, nogap=0):
+        candidate = 1 if tuser and not self.open else 0
+        inside = 1 if tuser and self.open else 0
+        self.beats.append((tuser, tlast, tdata))
+        self.flags.append((candidate, inside, nogap))
 
-    def frame(n, skip, mods=(4, 3, 2, 1), cut=None, cut_kind="last", missing_last=False, junk=0, nogap=0):
+    def sample_word(self, scale):
+        if scale >= 2048:
+            return self.rng.getrandbits(32)
+        i = self.rng.randint(-scale, scale - 1) & 0xFFF
+        q = self.rng.randint(-scale, scale - 1) & 0xFFF
+        return (self.rng.getrandbits(4) << 28) | (q << 16) | (self.rng.getrandbits(4) << 12) | i
+
+    def frame(self, n, skip, mods=(4, 3, 2, 1), cut=None, cut_kind="last", missing_last=False, junk=0, nogap=0,
+              scale=2048):
         """cut is the beat count after the descriptor at which the frame stops early."""
         legal = n != 0 and all(m <= 4 for m in mods)
         length = skip + 320 * (4 + n)
         total = length if cut is None else cut
-        add(1, 1 if (legal and cut == 0 and cut_kind == "last") else 0, descriptor_word(n, skip, mods), nogap)
-        open_frame[0] = legal and not (cut == 0 and cut_kind == "last")
-        if not open_frame[0]:
-            for _ in range(junk):
-                add(0, rng.choice([0, 1]), rng.getrandbits(32))
-            return
-        for position in range(total):
-            last = position == length - 1
-            if cut is not None and position == cut - 1 and cut_kind == "last":
-                add(0, 1, rng.getrandbits(32), nogap)
-                open_frame[0] = False
-                break
-            add(0, 1 if (last and not missing_last) else 0, rng.getrandbits(32), nogap)
-        if cut is None:
-            open_frame[0] = False
-        elif cut_kind == "user":
-            # the next descriptor comes inside the frame
-            pass
+        self.add(1, 1 if (legal and cut == 0 and cut_kind == "last") else 0, self.descriptor_word(n, skip, mods), nogap)
+        self.open = legal and not (cut == 0 and cut_kind == "last")
+        if self.open:
+            for position in range(total):
+                last = position == length - 1
+                if cut is not None and position == cut - 1 and cut_kind == "last":
+                    self.add(0, 1, self.sample_word(scale), nogap)
+                    self.open = False
+                    break
+                self.add(0, 1 if (last and not missing_last) else 0, self.sample_word(scale), nogap)
+                if last:
+                    self.open = False
         for _ in range(junk):
-            add(0, rng.choice([0, 1]), rng.getrandbits(32))
+            self.add(0, self.rng.choice([0, 1]), self.rng.getrandbits(32))
 
-    frame(2, 5)
-    frame(1, 0)
-    frame(3, 0, cut=5 * 320 + 200, junk=3)
-    frame(2, 2, cut=2 + 2 * 320 + 150, cut_kind="user")
-    frame(1, 0, missing_last=True, junk=4)
-    frame(0, 0, junk=5)
-    frame(1, 0, mods=(5, 0, 0, 0), cut=0, junk=2)
-    frame(2, 0, cut=0)
-    frame(1, 9, cut=4)
-    frame(2, 0, cut=4 * 320)
-    frame(3, 1, cut=1 + 5 * 320, cut_kind="user")
-    frame(2, 0, cut=4 * 320 + 65)
-    frame(1, 0, cut=6 * 320 - 1 + 1, cut_kind="last")
-    frame(3, 0, nogap=1)
-    frame(1, 3, mods=(0, 1, 2, 4))
+    def words(self):
+        return [(c << 36) | (i << 35) | (g << 34) | (u << 33) | (l << 32) | d
+                for (u, l, d), (c, i, g) in zip(self.beats, self.flags)]
+
+
+def ingest_case(rng, directory):
+    writer = BeatWriter(rng)
+    writer.frame(2, 5)
+    writer.frame(1, 0)
+    writer.frame(3, 0, cut=5 * 320 + 200, junk=3)
+    writer.frame(2, 2, cut=2 + 2 * 320 + 150, cut_kind="user")
+    writer.frame(1, 0, missing_last=True, junk=4)
+    writer.frame(0, 0, junk=5)
+    writer.frame(1, 0, mods=(5, 0, 0, 0), cut=0, junk=2)
+    writer.frame(2, 0, cut=0)
+    writer.frame(1, 9, cut=4)
+    writer.frame(2, 0, cut=4 * 320)
+    writer.frame(3, 1, cut=1 + 5 * 320, cut_kind="user")
+    writer.frame(2, 0, cut=4 * 320 + 65)
+    writer.frame(1, 0, junk=320)
+    writer.frame(3, 0, nogap=1)
+    writer.frame(1, 3, mods=(0, 1, 2, 4))
+    beats = writer.beats
 
     samples, frames = ingest_reference(beats, 1, 0x1234)
 
-    beat_words = [(c << 36) | (i << 35) | (g << 34) | (u << 33) | (l << 32) | d for (u, l, d), (c, i, g) in zip(beats, flags)]
+    beat_words = writer.words()
     sample_words = [(drop << 47) | (first << 46) | (tag << 32) | (to16(im) << 16) | to16(re) for re, im, first, tag, drop in samples]
     frame_words = [(trained << 45) | context for context, trained in frames]
     write_hex(os.path.join(directory, "beats.hex"), beat_words, 10)
@@ -420,7 +434,58 @@ def ingest_case(rng, directory):
     return {"beats": len(beats), "samples": len(samples), "frames": len(frames)}
 
 
+def chain_case(rng, directory):
+    from model import frame as frame_model
+
+    writer = BeatWriter(rng)
+    writer.frame(2, 3, scale=2048)
+    writer.frame(1, 0, scale=300)
+    writer.frame(3, 0, cut=6 * 320 + 100, junk=2)
+    writer.frame(2, 0, cut=2 * 320 + 90, cut_kind="user")
+    writer.frame(1, 0, missing_last=True, junk=3)
+    writer.frame(0, 0, junk=2)
+    writer.frame(2, 0, cut=4 * 320)
+    writer.frame(4, 1, cut=1 + 6 * 320, cut_kind="user")
+    writer.frame(6, 0, nogap=1, scale=1000)
+    writer.frame(1, 2)
+
+    entries = []
+    words = []
+    h_words = []
+    for number, frame in enumerate(frame_model.frames(writer.beats, frame_model.Config())):
+        ctx = number & 1
+        complete = frame.complete_symbols() if frame.legal else 0
+        demodulated = 0
+        if complete >= 4:
+            train = []
+            for t in range(4):
+                y = frame_model.transform(frame.block(t))
+                train.append([[y[r][b] for b in frame_model.USED_BINS] for r in range(4)])
+            h = estimate(train)
+            for r in range(4):
+                for u in range(52):
+                    for column in range(4):
+                        re, im = h[r][column][u]
+                        h_words.append((ctx << 43) | (r << 41) | ((208 + 4 * u + column) << 32) | (to16(im) << 16) | to16(re))
+            demodulated = complete - 4
+            for n in range(demodulated):
+                entries.append(pack_tag(ctx, KIND_DATA, n, 0))
+                y = frame_model.transform(frame.block(4 + n))
+                for r in range(4):
+                    for b in range(64):
+                        re, im = y[r][b]
+                        words.append((to16(im) << 16) | to16(re))
+        entries.append(pack_tag(ctx, KIND_END, demodulated, frame.code))
+
+    write_hex(os.path.join(directory, "beats.hex"), writer.words(), 10)
+    write_hex(os.path.join(directory, "entries.hex"), entries, 4)
+    write_hex(os.path.join(directory, "words.hex"), words, 8)
+    write_hex(os.path.join(directory, "h_words.hex"), h_words, 11)
+    return {"beats": len(writer.beats), "entries": len(entries), "words": len(words), "h_words": len(h_words)}
+
+
 CASES = {
+    "chain": chain_case,
     "fft": fft_case,
     "chest": chest_case,
     "reorder": reorder_case,
