@@ -384,8 +384,7 @@ module mde_array_inverse
     if (kind_3 == READ_STATE)
       state_word <= rd_data[0];
 
-  always_ff @(posedge clk)
-    if (kind_3 == READ_PIVOT) begin
+  always_ff @(posedge clk) begin
       search_step <= step_3;
       for (int b = 0; b < 4; b++) begin
         search_operand[b]   <= read_operand[b];
@@ -441,8 +440,7 @@ module mde_array_inverse
     else
       pair_valid <= search_valid;
 
-  always_ff @(posedge clk)
-    if (search_valid) begin
+  always_ff @(posedge clk) begin
       pair_step             <= search_step;
       pair_first            <= first_winner;
       pair_second           <= second_winner;
@@ -477,8 +475,7 @@ module mde_array_inverse
       recip_valid <= pair_valid;
     end
 
-  always_ff @(posedge clk)
-    if (pair_valid) begin
+  always_ff @(posedge clk) begin
       pivot_row_q    <= winner;
       pivot_list     <= with_pivot(pair_state[5:0], pair_step, winner);
       pivot_singular <= pair_state[8] ||

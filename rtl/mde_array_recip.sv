@@ -9,12 +9,21 @@ module mde_array_recip
   output operand_t result
 );
 
-  localparam int LATENCY = 9;
+  // One multiplier serves six stages in a row. Pivots come one per slot, at
+  // least seven cycles apart, so no two of them ever need it in the same cycle.
+  localparam int LATENCY = 10;
 
-  // seed: 1/f for f in [1, 2) from its top seven fraction bits, at 2^9
-  function automatic logic [8:0] seed(input logic [6:0] index);
-    return 9'((34'd262144 / (34'd257 + 34'(index) * 34'd2) + 34'd1) >> 1);
+  // seed: 1/f for f in [1, 2) from its top seven fraction bits, at 2^9, a table built at elaboration
+  typedef logic [8:0] seed_table_t [128];
+
+  function automatic seed_table_t seed_table();
+    seed_table_t table_value;
+    for (int index = 0; index < 128; index++)
+      table_value[index] = 9'((262144 / (257 + 2 * index) + 1) >> 1);
+    return table_value;
   endfunction
+
+  localparam seed_table_t SEED = seed_table();
 
   function automatic logic [5:0] significant16(input logic signed [15:0] value);
     logic [15:0] bits;
@@ -27,216 +36,169 @@ module mde_array_recip
     return count;
   endfunction
 
-  logic [LATENCY-1:0] valid;
+  logic [LATENCY:1] valid;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       valid <= '0;
     else
-      valid <= {valid[LATENCY-2:0], in_valid};
+      valid <= {valid[LATENCY-1:1], in_valid};
+
+  assign out_valid = valid[LATENCY];
+
+  // shared multiplier
+  logic signed [16:0] factor_x;
+  logic signed [17:0] factor_y;
+  logic signed [34:0] product;
+
+  assign product = 35'(factor_x) * 35'(factor_y);
 
   // mantissas to 15 significant bits
-  logic signed [15:0] a_1;
-  logic signed [15:0] b_1;
-  logic signed [7:0]  x_1;
-  logic               zero_1;
-  logic [5:0]         shift_0;
+  logic signed [15:0] a;
+  logic signed [15:0] b;
+  logic signed [7:0]  x;
+  logic               zero;
+  logic [5:0]         shift_in;
 
   always_comb
-    shift_0 = 6'd15 - ((significant16(pivot.re) > significant16(pivot.im)) ? significant16(pivot.re) : significant16(pivot.im));
+    shift_in = 6'd15 - ((significant16(pivot.re) > significant16(pivot.im)) ? significant16(pivot.re) : significant16(pivot.im));
 
   always_ff @(posedge clk)
     if (in_valid) begin
-      a_1    <= pivot.re <<< shift_0;
-      b_1    <= pivot.im <<< shift_0;
-      x_1    <= 8'(pivot.x) - 8'(shift_0);
-      zero_1 <= (pivot.re == '0) && (pivot.im == '0);
+      a    <= pivot.re <<< shift_in;
+      b    <= pivot.im <<< shift_in;
+      x    <= 8'(pivot.x) - 8'(shift_in);
+      zero <= (pivot.re == '0) && (pivot.im == '0);
     end
 
-  // |p|^2
-  logic signed [15:0] a_2;
-  logic signed [15:0] b_2;
-  logic signed [7:0]  x_2;
-  logic               zero_2;
-  logic [31:0]        square_2;
-
-  always_ff @(posedge clk)
-    if (valid[0]) begin
-      a_2      <= a_1;
-      b_2      <= b_1;
-      x_2      <= x_1;
-      zero_2   <= zero_1;
-      square_2 <= 32'(32'(a_1) * 32'(a_1)) + 32'(32'(b_1) * 32'(b_1));
-    end
-
-  // top 16 bits of |p|^2 normalized to [2^31, 2^32), and the seed
-  logic signed [15:0] a_3;
-  logic signed [15:0] b_3;
-  logic signed [7:0]  x_3;
-  logic               zero_3;
-  logic [1:0]         lead_3;
-  logic [15:0]        f_3;
-  logic [8:0]         y0_3;
-
-  logic [1:0]  lead_2;
+  // |p|^2 in two products, its top 16 bits normalized, the seed
+  logic [31:0] square;
+  logic [1:0]  lead;
+  logic [15:0] f;
+  logic [8:0]  y0;
+  logic [1:0]  lead_next;
   logic [31:0] square_shifted;
 
   always_comb begin
-    if (square_2[31])
-      lead_2 = 2'd0;
-    else if (square_2[30])
-      lead_2 = 2'd1;
-    else if (square_2[29])
-      lead_2 = 2'd2;
+    if (square[31])
+      lead_next = 2'd0;
+    else if (square[30])
+      lead_next = 2'd1;
+    else if (square[29])
+      lead_next = 2'd2;
     else
-      lead_2 = 2'd3;
-    square_shifted = square_2 << lead_2;
+      lead_next = 2'd3;
+    square_shifted = square << lead_next;
   end
 
-  always_ff @(posedge clk)
-    if (valid[1]) begin
-      a_3    <= a_2;
-      b_3    <= b_2;
-      x_3    <= x_2;
-      zero_3 <= zero_2;
-      lead_3 <= lead_2;
-      f_3    <= square_shifted[31:16];
-      y0_3   <= seed(square_shifted[30:24]);
-    end
-
-  // Newton step: t = 2^25 - f * y0 stays within 2^17 of 2^24
-  logic signed [15:0] a_4;
-  logic signed [15:0] b_4;
-  logic signed [7:0]  x_4;
-  logic               zero_4;
-  logic [1:0]         lead_4;
-  logic [8:0]         y0_4;
-  logic signed [25:0] t_offset_4;
-
-  always_ff @(posedge clk)
-    if (valid[2]) begin
-      a_4        <= a_3;
-      b_4        <= b_3;
-      x_4        <= x_3;
-      zero_4     <= zero_3;
-      lead_4     <= lead_3;
-      y0_4       <= y0_3;
-      t_offset_4 <= 26'sd16777216 - 26'(26'(f_3) * 26'(y0_3));
-    end
-
-  // y1 = (y0 * t) >> 17
-  logic signed [15:0] a_5;
-  logic signed [15:0] b_5;
-  logic signed [7:0]  x_5;
-  logic               zero_5;
-  logic [1:0]         lead_5;
-  logic [16:0]        y1_5;
-
-  logic signed [35:0] y0_wide;
-
-  always_comb
-    y0_wide = 36'(y0_4);
-
-  always_ff @(posedge clk)
-    if (valid[3]) begin
-      a_5    <= a_4;
-      b_5    <= b_4;
-      x_5    <= x_4;
-      zero_5 <= zero_4;
-      lead_5 <= lead_4;
-      y1_5   <= 17'({y0_4, 7'd0} + 17'((y0_wide * 36'(t_offset_4)) >>> 17));
-    end
-
-  // -conj(p) * y1
-  logic signed [7:0]  x_6;
-  logic               zero_6;
-  logic [1:0]         lead_6;
-  logic signed [33:0] r_re_6;
-  logic signed [33:0] r_im_6;
-
-  logic signed [33:0] y1_wide;
-
-  always_comb
-    y1_wide = 34'(y1_5);
-
-  always_ff @(posedge clk)
-    if (valid[4]) begin
-      x_6    <= x_5;
-      zero_6 <= zero_5;
-      lead_6 <= lead_5;
-      r_re_6 <= -(34'(a_5) * y1_wide);
-      r_im_6 <= 34'(b_5) * y1_wide;
-    end
-
-  // normalization to 16-bit mantissas
-  logic signed [33:0] r_re_7;
-  logic signed [33:0] r_im_7;
-  logic [5:0]         out_7;
-  logic signed [9:0]  exponent_7;
-  logic               zero_7;
-
-  logic [33:0] magnitude_bits;
-  logic [5:0]  significant;
+  // Newton step on t = 2^25 - f * y0, kept as its offset from 2^24, which stays below 2^17
+  logic signed [17:0] t_offset;
+  logic [16:0]        y1;
+  logic signed [34:0] r_re;
+  logic signed [34:0] r_im;
+  logic signed [7:0]  x_late;
+  logic               zero_late;
 
   always_comb begin
-    magnitude_bits = (r_re_6 ^ {34{r_re_6[33]}}) | (r_im_6 ^ {34{r_im_6[33]}});
-    significant = '0;
-    for (int k = 0; k < 34; k++)
-      if (magnitude_bits[k])
-        significant = 6'(k + 1);
+    factor_x = 'x;
+    factor_y = 'x;
+    if (valid[1]) begin
+      factor_x = 17'(a);
+      factor_y = 18'(a);
+    end else if (valid[2]) begin
+      factor_x = 17'(b);
+      factor_y = 18'(b);
+    end else if (valid[4]) begin
+      factor_x = {1'b0, f};
+      factor_y = {9'd0, y0};
+    end else if (valid[5]) begin
+      factor_x = {8'd0, y0};
+      factor_y = t_offset;
+    end else if (valid[6]) begin
+      factor_x = 17'(a);
+      factor_y = {1'b0, y1};
+    end else begin
+      factor_x = 17'(b);
+      factor_y = {1'b0, y1};
+    end
   end
 
-  always_ff @(posedge clk)
-    if (valid[5]) begin
-      r_re_7     <= r_re_6;
-      r_im_7     <= r_im_6;
-      out_7      <= significant - 6'd15;
-      exponent_7 <= 10'(significant) - 10'sd15 + 10'(lead_6) - 10'(x_6) + 10'sd47;
-      zero_7     <= zero_6;
+  always_ff @(posedge clk) begin
+    if (valid[1])
+      square <= 32'(product);
+    if (valid[2])
+      square <= square + 32'(product);
+    if (valid[3]) begin
+      lead <= lead_next;
+      f    <= square_shifted[31:16];
+      y0   <= SEED[square_shifted[30:24]];
     end
+    if (valid[4])
+      t_offset <= 18'(35'sd16777216 - product);
+    if (valid[5])
+      y1 <= {y0, 7'd0} + 17'(product >>> 17);
+    if (valid[6]) begin
+      r_re      <= -product;
+      x_late    <= x;
+      zero_late <= zero;
+    end
+    if (valid[7])
+      r_im <= product;
+  end
 
-  // rounding
-  logic signed [33:0] half;
-  logic signed [33:0] rounded_re;
-  logic signed [33:0] rounded_im;
-  logic signed [15:0] mantissa_re_8;
-  logic signed [15:0] mantissa_im_8;
-  logic signed [9:0]  exponent_8;
-  logic               zero_8;
+  // normalization to 16-bit mantissas, rounded half up
+  logic [5:0]        out_shift;
+  logic signed [9:0] exponent;
+  logic [34:0]       magnitude_bits;
+  logic [5:0]        significant;
+  logic signed [34:0] rounded_re;
+  logic signed [34:0] rounded_im;
 
-  function automatic logic signed [15:0] saturate(input logic signed [33:0] value);
-    if (value > 34'sd32767)
+  function automatic logic signed [15:0] saturate(input logic signed [34:0] value);
+    if (value > 35'sd32767)
       return 16'sh7FFF;
-    if (value < -34'sd32767)
+    if (value < -35'sd32767)
       return -16'sh7FFF;
     return value[15:0];
   endfunction
 
   always_comb begin
-    half = 34'sd1 <<< (out_7 - 6'd1);
-    rounded_re = (r_re_7 + half) >>> out_7;
-    rounded_im = (r_im_7 + half) >>> out_7;
+    magnitude_bits = (r_re ^ {35{r_re[34]}}) | (r_im ^ {35{r_im[34]}});
+    significant = '0;
+    for (int k = 0; k < 35; k++)
+      if (magnitude_bits[k])
+        significant = 6'(k + 1);
+    // the product of a 15-bit mantissa and y1 in (2^15, 2^16] has 30 to 32 significant bits
+    case (out_shift)
+      6'd15: begin
+        rounded_re = (r_re + 35'sd16384) >>> 15;
+        rounded_im = (r_im + 35'sd16384) >>> 15;
+      end
+      6'd16: begin
+        rounded_re = (r_re + 35'sd32768) >>> 16;
+        rounded_im = (r_im + 35'sd32768) >>> 16;
+      end
+      default: begin
+        rounded_re = (r_re + 35'sd65536) >>> 17;
+        rounded_im = (r_im + 35'sd65536) >>> 17;
+      end
+    endcase
   end
 
-  always_ff @(posedge clk)
-    if (valid[6]) begin
-      mantissa_re_8 <= saturate(rounded_re);
-      mantissa_im_8 <= saturate(rounded_im);
-      exponent_8    <= exponent_7;
-      zero_8        <= zero_7 || (exponent_7 < 10'sd0);
+  always_ff @(posedge clk) begin
+    if (valid[8]) begin
+      out_shift <= significant - 6'd15;
+      exponent  <= 10'(significant) - 10'sd15 + 10'(lead) - 10'(x_late) + 10'sd47;
     end
-
-  always_ff @(posedge clk)
-    if (valid[7]) begin
-      if (zero_8) begin
+    if (valid[9]) begin
+      if (zero_late || exponent < 10'sd0) begin
         result <= '0;
       end else begin
-        result.re <= mantissa_re_8;
-        result.im <= mantissa_im_8;
-        result.x  <= (exponent_8 > 10'sd63) ? 6'd63 : exponent_8[5:0];
+        result.re <= saturate(rounded_re);
+        result.im <= saturate(rounded_im);
+        result.x  <= (exponent > 10'sd63) ? 6'd63 : exponent[5:0];
       end
     end
-
-  assign out_valid = valid[8];
+  end
 
 endmodule

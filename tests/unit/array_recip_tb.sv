@@ -54,8 +54,8 @@ module array_recip_tb;
       @(posedge clk);
       in_valid <= 1'b0;
       pivot <= 'x;
-      if (k % 3 == 0)
-        @(posedge clk);
+      // one pivot per slot: at least seven cycles apart
+      repeat (6 + k % 3) @(posedge clk);
     end
     repeat (20) @(posedge clk);
 
