@@ -49,7 +49,7 @@ module mde_array
   localparam logic [1:0] CONTEXT_BUSY = 2'd1;
   localparam logic [1:0] CONTEXT_DONE = 2'd2;
 
-  // frame contexts: inverse running, W ready, or W region released by the frame's end
+  // frame contexts
   logic [1:0][1:0] context_state;
   logic [1:0][5:0] context_singular;
   logic            inverse_ctx;
@@ -167,6 +167,7 @@ module mde_array
   mde_array_recip u_recip (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (recip_valid),
     .pivot     (recip_pivot),
     .out_valid (recip_out_valid),
@@ -220,6 +221,7 @@ module mde_array
     mde_lane u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .op_valid  (inverse_op_valid[l] || equalizer_op_valid[l]),
       .op        (inverse_op_valid[l] ? inverse_op[l] : equalizer_op[l]),
       .out_valid (lane_valid[l]),
@@ -228,7 +230,7 @@ module mde_array
     );
   end
 
-  // banks: port 0 writes (the estimator, or the inverse while it runs), port 1 reads
+  // bank ports
   logic [3:0]       bank_wr_en;
   logic [3:0][8:0]  bank_wr_addr;
   logic [3:0][31:0] bank_wr_data;

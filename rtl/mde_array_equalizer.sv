@@ -91,7 +91,6 @@ module mde_array_equalizer
   logic [6:0]  group;
   logic [1:0]  term;
   logic [5:0]  head_item;
-  logic        pilots_sent;
   logic [2:0]  pilot_count;
 
   logic        rewind;
@@ -124,7 +123,7 @@ module mde_array_equalizer
     end
   end
 
-  // y sets: which item each holds (three lanes only)
+  // items held in the y sets
   logic [1:0]       set_valid;
   logic [1:0][5:0]  set_item;
   logic             low_missing;
@@ -158,6 +157,7 @@ module mde_array_equalizer
       set_valid  <= '0;
       plan_a     <= '0;
       ro_rd_en   <= 1'b0;
+      ro_rd_addr <= '0;
     end else begin
       plan_a   <= '0;
       ro_rd_en <= 1'b0;
@@ -274,7 +274,7 @@ module mde_array_equalizer
         end
   end
 
-  // results: two entries, by item parity
+  // result entries by item parity
   logic [1:0]            entry_used;
   logic [1:0][5:0]       entry_item;
   logic [1:0][3:0]       entry_have;
@@ -300,7 +300,7 @@ module mde_array_equalizer
       rewind_group = group;
   end
 
-  // several lanes can finish streams of one item in a cycle; an entry only ever sees one item at a time
+  // streams arriving per entry
   logic [1:0][3:0] arriving;
   logic [1:0][5:0] arriving_item;
   logic [1:0]      arriving_singular;

@@ -222,7 +222,8 @@ module mde_array_inverse
       end
     end
 
-  // slot records, one per slot in flight; the pivot search fills in age 1, pass 1 the column maximum at DELAY_1
+  // slot records
+  // The pivot search fills in a record at age 1, pass 1 its column maximum at age DELAY_1.
   logic        pivot_write;
   logic [1:0]  pivot_row_q;
   logic [5:0]  pivot_list;
@@ -360,19 +361,19 @@ module mde_array_inverse
       step_3 <= step_2;
     end
 
-  // read data to operands; step 0 reads H in the estimator's 16-bit format
+  // read words to operands, H at step 0
   operand_t [3:0] read_operand;
 
   always_comb
     for (int b = 0; b < 4; b++)
       read_operand[b] = (step_3 == 2'd0 && kind_3 != READ_MLOAD) ? unpack_fixed(rd_data[b]) : unpack_word(rd_data[b]);
 
-  // pivot search: magnitudes, pairs, then the winner
+  // pivot search
   logic [3:0][16:0] search_magnitude;
   operand_t [3:0]   search_operand;
   logic             search_valid;
   logic [1:0]       search_step;
-  logic [31:0]      state_word;
+  logic [13:0]      state_word;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -382,7 +383,7 @@ module mde_array_inverse
 
   always_ff @(posedge clk)
     if (kind_3 == READ_STATE)
-      state_word <= rd_data[0];
+      state_word <= rd_data[0][13:0];
 
   always_ff @(posedge clk) begin
       search_step <= step_3;
@@ -488,7 +489,7 @@ module mde_array_inverse
     if (recip_out_valid)
       reciprocal_latest <= recip_result;
 
-  // pass 1: m_i = -a_ik / a_pk, and m_p = 1 / a_pk
+  // pass 1 and pass 2 operations
   logic [7:0]       pass1_step_of;
   logic [7:0]       pass2_step_of;
   lane_op_t [3:0]   row_op;
@@ -546,7 +547,7 @@ module mde_array_inverse
       for (int i = 0; i < 4; i++)
         multiplier[i] <= unpack_word(rd_data[(pass2.step == 2'd3) ? pass2_step_of[2 * i +: 2] : 2'(i)]);
 
-  // lanes: with three, row 3 follows a cycle later on lane 0
+  // With three lanes, row 3 follows a cycle later on lane 0.
   lane_op_t held_op;
   logic     held_valid;
 
@@ -596,7 +597,7 @@ module mde_array_inverse
       end
     end
 
-  // pass 2 leaves the state word of steps 0 to 2: pivot rows, singular flag, magnitude exponent
+  // state word of steps 0 to 2
   logic [4:0]  top_now;
   logic        step0_singular;
   logic [5:0]  top_u;
@@ -635,7 +636,7 @@ module mde_array_inverse
       end
     end
 
-  // writes: each lane result to its bank, the state word when bank 0 is free
+  // bank writes, state word in a free cycle
   always_comb begin
     wr_en = '0;
     wr_addr = '0;

@@ -3,6 +3,7 @@ module mde_array_recip
 (
   input  logic     clk,
   input  logic     rst_n,
+  input  logic     scan_en,
   input  logic     in_valid,
   input  operand_t pivot,
   output logic     out_valid,
@@ -13,7 +14,7 @@ module mde_array_recip
   // least seven cycles apart, so no two of them ever need it in the same cycle.
   localparam int LATENCY = 10;
 
-  // seed: 1/f for f in [1, 2) from its top seven fraction bits, at 2^9, a table built at elaboration
+  // seed table of 2^9 / f for f in [1, 2), by its top seven fraction bits
   typedef logic [8:0] seed_table_t [128];
 
   function automatic seed_table_t seed_table();
@@ -46,6 +47,16 @@ module mde_array_recip
 
   assign out_valid = valid[LATENCY];
 
+  // the datapath registers are clocked only while a pivot is in flight
+  logic data_clk;
+
+  mde_clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (in_valid || valid[LATENCY-1:1] != '0),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
   // shared multiplier
   logic signed [16:0] factor_x;
   logic signed [17:0] factor_y;
@@ -63,7 +74,7 @@ module mde_array_recip
   always_comb
     shift_in = 6'd15 - ((significant16(pivot.re) > significant16(pivot.im)) ? significant16(pivot.re) : significant16(pivot.im));
 
-  always_ff @(posedge clk)
+  always_ff @(posedge data_clk)
     if (in_valid) begin
       a    <= pivot.re <<< shift_in;
       b    <= pivot.im <<< shift_in;
@@ -71,7 +82,7 @@ module mde_array_recip
       zero <= (pivot.re == '0) && (pivot.im == '0);
     end
 
-  // |p|^2 in two products, its top 16 bits normalized, the seed
+  // squared magnitude and seed
   logic [31:0] square;
   logic [1:0]  lead;
   logic [15:0] f;
@@ -91,7 +102,7 @@ module mde_array_recip
     square_shifted = square << lead_next;
   end
 
-  // Newton step on t = 2^25 - f * y0, kept as its offset from 2^24, which stays below 2^17
+  // The Newton step keeps t = 2^25 - f * y0 as its offset from 2^24, which stays below 2^17.
   logic signed [17:0] t_offset;
   logic [16:0]        y1;
   logic signed [34:0] r_re;
@@ -123,7 +134,7 @@ module mde_array_recip
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (valid[1])
       square <= 32'(product);
     if (valid[2])
@@ -146,7 +157,7 @@ module mde_array_recip
       r_im <= product;
   end
 
-  // normalization to 16-bit mantissas, rounded half up
+  // 16-bit mantissas rounded half up
   logic [5:0]        out_shift;
   logic signed [9:0] exponent;
   logic [34:0]       magnitude_bits;
@@ -185,7 +196,7 @@ module mde_array_recip
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (valid[8]) begin
       out_shift <= significant - 6'd15;
       exponent  <= 10'(significant) - 10'sd15 + 10'(lead) - 10'(x_late) + 10'sd47;

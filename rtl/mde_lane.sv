@@ -3,6 +3,7 @@ module mde_lane
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                op_valid,
   input  lane_op_t            op,
   output logic                out_valid,
@@ -14,16 +15,27 @@ module mde_lane
   logic     op_valid_q;
   lane_op_t op_q;
 
+  // the datapath registers are clocked only while an operation is in flight
+  logic data_clk;
+  logic active;
+
+  mde_clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (active),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       op_valid_q <= 1'b0;
     else
       op_valid_q <= op_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge data_clk)
     op_q <= op;
 
-  // half products: a 16x16 product is split on the second factor's byte boundary
+  // Each 16x16 product is split on the second factor's byte boundary and summed a stage later.
   logic                valid_1;
   logic                equalize_1;
   logic                first_1;
@@ -67,7 +79,7 @@ module mde_lane
     else
       valid_1 <= op_valid_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
       equalize_1       <= op_q.equalize;
       first_1          <= op_q.first;
       last_1           <= op_q.last;
@@ -125,7 +137,7 @@ module mde_lane
     else
       valid_2 <= valid_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
       equalize_2 <= equalize_1;
       first_2    <= first_1;
       last_2     <= last_1;
@@ -162,7 +174,7 @@ module mde_lane
       end
     end
 
-  // alignment: the smaller term goes right, floor
+  // alignment of the smaller term
   logic                valid_3;
   logic                equalize_3;
   logic                first_3;
@@ -181,7 +193,7 @@ module mde_lane
     else
       valid_3 <= valid_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
       equalize_3 <= equalize_2;
       first_3    <= first_2;
       last_3     <= last_2;
@@ -194,7 +206,7 @@ module mde_lane
       scale_3    <= scale_2;
     end
 
-  // accumulator: the running sum stays in carry-save form, so the loop is one full adder deep
+  // The running sum stays in carry-save form, so the accumulator loop is one full adder deep.
   logic                valid_4;
   logic                equalize_4;
   logic                final_4;
@@ -211,7 +223,7 @@ module mde_lane
     else
       valid_4 <= valid_3 && last_3;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge data_clk)
     if (valid_3) begin
       equalize_4 <= equalize_3;
       final_4    <= final_3;
@@ -245,7 +257,7 @@ module mde_lane
     else
       valid_5 <= valid_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
       equalize_5 <= equalize_4;
       final_5    <= final_4;
       tag_5      <= tag_4;
@@ -254,7 +266,7 @@ module mde_lane
       total_im_5 <= sum_im_4 + carry_im_4;
     end
 
-  // normalization: exponent, left shift that brings the leading bit under the sign, Q4.12 rounding
+  // exponent, normalizing shift, Q4.12 rounding
   logic                valid_6;
   logic                equalize_6;
   logic [TAG_BITS-1:0] tag_6;
@@ -298,7 +310,7 @@ module mde_lane
     else
       valid_6 <= valid_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     equalize_6 <= equalize_5;
     tag_6      <= tag_5;
     total_re_6 <= total_re_5;
@@ -309,7 +321,9 @@ module mde_lane
     point_6    <= {saturate16(point_im), saturate16(point_re)};
   end
 
-  // mantissas: 13 bits under the sign, rounded half up on the next bit
+  assign active = op_valid || op_valid_q || valid_1 || valid_2 || valid_3 || valid_4 || valid_5 || valid_6;
+
+  // mantissas rounded half up
   logic signed [34:0] normal_re;
   logic signed [34:0] normal_im;
   logic signed [13:0] rounded_re;
@@ -332,7 +346,7 @@ module mde_lane
     else
       out_valid <= valid_6;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     out_tag <= tag_6;
     if (equalize_6)
       out_word <= point_6;

@@ -1,13 +1,13 @@
-# Unit benches of the inversion and equalization array: make -f tests/unit/array.mk
 include tools/tools.mk
 
 ARRAY_BUILD := build/array
 ARRAY_VECTORS := $(ARRAY_BUILD)/vectors
 ARRAY_SEED ?= 1
 ARRAY_LANES := 3 4 5 6
-ARRAY_RTL := rtl/mde_pkg.sv rtl/mde_array_pkg.sv rtl/mde_sram_512x32.sv rtl/mde_lane.sv \
+ARRAY_RTL := rtl/mde_pkg.sv rtl/mde_array_pkg.sv rtl/mde_sram_512x32.sv rtl/mde_clock_gate.sv rtl/mde_lane.sv \
   rtl/mde_array_recip.sv rtl/mde_array_inverse.sv rtl/mde_array_equalizer.sv rtl/mde_array.sv \
-  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_fd_sc_hd__sdlclkp_1.v
+ARRAY_GATE := rtl/mde_clock_gate.sv tb/models/sky130_fd_sc_hd__sdlclkp_1.v
 ARRAY_LOGS := $(ARRAY_BUILD)/lane.log $(ARRAY_BUILD)/recip.log \
   $(foreach lanes,$(ARRAY_LANES),$(ARRAY_BUILD)/array_$(lanes).log) $(ARRAY_BUILD)/throughput_3.log $(ARRAY_BUILD)/throughput_4.log
 
@@ -27,11 +27,11 @@ $(ARRAY_VECTORS)/lane_counts.txt: tests/unit/array_vectors.py model/array.py
 	PYTHONPATH=. python3 tests/unit/array_vectors.py --out $(ARRAY_VECTORS) --seed $(ARRAY_SEED) --count 20000
 
 $(ARRAY_BUILD)/lane.log: $(ARRAY_VECTORS)/lane_counts.txt FORCE
-	$(call run_bench,array_lane_tb,rtl/mde_array_pkg.sv rtl/mde_lane.sv tests/unit/array_lane_tb.sv \
+	$(call run_bench,array_lane_tb,rtl/mde_array_pkg.sv rtl/mde_lane.sv $(ARRAY_GATE) tests/unit/array_lane_tb.sv \
 	  +vectors=$(ARRAY_VECTORS) +ops=$$(cut -d' ' -f1 $<) +results=$$(cut -d' ' -f2 $<))
 
 $(ARRAY_BUILD)/recip.log: $(ARRAY_VECTORS)/lane_counts.txt FORCE
-	$(call run_bench,array_recip_tb,rtl/mde_array_pkg.sv rtl/mde_array_recip.sv tests/unit/array_recip_tb.sv \
+	$(call run_bench,array_recip_tb,rtl/mde_array_pkg.sv rtl/mde_array_recip.sv $(ARRAY_GATE) tests/unit/array_recip_tb.sv \
 	  +vectors=$(ARRAY_VECTORS) +count=20000)
 
 $(ARRAY_BUILD)/array_%.log: $(ARRAY_VECTORS)/lane_counts.txt FORCE

@@ -25,6 +25,7 @@ module array_lane_tb;
   mde_lane dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .op_valid  (op_valid),
     .op        (op),
     .out_valid (out_valid),

@@ -22,6 +22,7 @@ module array_recip_tb;
   mde_array_recip dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .pivot     (pivot),
     .out_valid (out_valid),
