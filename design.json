@@ -4,6 +4,12 @@
     "rtl/mde_pkg.sv",
     "rtl/mde_array_pkg.sv",
     "rtl/bergamot_mde.sv",
+    "rtl/mde_array.sv",
+    "rtl/mde_array_equalizer.sv",
+    "rtl/mde_array_inverse.sv",
+    "rtl/mde_array_recip.sv",
+    "rtl/mde_back.sv",
+    "rtl/mde_chest.sv",
     "rtl/mde_clock_gate.sv",
     "rtl/mde_egress.sv",
     "rtl/mde_evm.sv",
@@ -12,10 +18,14 @@
     "rtl/mde_fft_bf2ii.sv",
     "rtl/mde_fft_delay.sv",
     "rtl/mde_fft_twiddle.sv",
+    "rtl/mde_fft_twiddle16.sv",
+    "rtl/mde_ingest.sv",
     "rtl/mde_lane.sv",
     "rtl/mde_phase.sv",
     "rtl/mde_phase_cordic.sv",
     "rtl/mde_phase_divider.sv",
+    "rtl/mde_regs.sv",
+    "rtl/mde_reorder.sv",
     "rtl/mde_reset_sync.sv",
     "rtl/mde_rotator.sv",
     "rtl/mde_sram_256x32.sv",
