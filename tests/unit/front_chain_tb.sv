@@ -11,6 +11,12 @@ module front_chain_tb;
 
   always #5 clk = ~clk;
 
+  // a hang fails instead of running on
+  initial begin
+    #8_000_000;
+    $fatal(1, "FAIL front_chain: watchdog");
+  end
+
   // ingress
   logic [31:0] s_axis_tdata;
   logic        s_axis_tvalid;

@@ -10,6 +10,12 @@ module front_fft_tb;
 
   always #5 clk = ~clk;
 
+  // a hang fails instead of running on
+  initial begin
+    #2_000_000;
+    $fatal(1, "FAIL front_fft: watchdog");
+  end
+
   logic        smp_valid;
   logic [15:0] smp_re;
   logic [15:0] smp_im;

@@ -10,6 +10,12 @@ module front_ingest_tb;
 
   always #5 clk = ~clk;
 
+  // a hang fails instead of running on
+  initial begin
+    #4_000_000;
+    $fatal(1, "FAIL front_ingest: watchdog");
+  end
+
   logic [31:0] s_axis_tdata;
   logic        s_axis_tvalid;
   logic        s_axis_tready;

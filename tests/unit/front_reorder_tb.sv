@@ -10,6 +10,12 @@ module front_reorder_tb;
 
   always #5 clk = ~clk;
 
+  // a hang fails instead of running on
+  initial begin
+    #2_000_000;
+    $fatal(1, "FAIL front_reorder: watchdog");
+  end
+
   logic        fo_valid;
   logic [15:0] fo_re;
   logic [15:0] fo_im;
