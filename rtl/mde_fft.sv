@@ -54,7 +54,7 @@ module mde_fft
       if (input_count == 8'd255) begin
         final_tag <= block_tag;
         if (smp_drop)
-          final_tag.kind <= final_tag.kind;
+          final_tag.kind <= KIND_DROP;
       end
     end
 
