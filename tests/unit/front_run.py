@@ -34,8 +34,11 @@ BENCHES = {
 }
 
 
+RTL = ROOT / "rtl"
+
+
 def sources(bench):
-    rtl = [ROOT / "rtl" / name for name in COMMON + BENCHES[bench]]
+    rtl = [RTL / name for name in COMMON + BENCHES[bench]]
     return rtl + MODELS + [UNIT / f"front_{bench}_tb.sv"]
 
 
@@ -94,11 +97,14 @@ def run(bench, seed, command):
 
 
 def main():
+    global RTL
     parser = argparse.ArgumentParser()
     parser.add_argument("benches", nargs="*", default=list(BENCHES))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--command", default=os.environ.get("SIMULATOR_COMMAND"))
+    parser.add_argument("--rtl", type=pathlib.Path, default=RTL, help="RTL folder, such as a copy with a fault put in")
     arguments = parser.parse_args()
+    RTL = arguments.rtl.resolve()
     passed = 0
     failed = 0
     for bench in arguments.benches:
