@@ -79,7 +79,7 @@ module back_rotator_tb;
 
   int cycle = 0;
   int offered = 0;
-  int ends_taken [MAX_FRAMES];
+  int ends_out = 0;
   int pushed = 0;
   int push_wait = 0;
   int received = 0;
@@ -94,12 +94,9 @@ module back_rotator_tb;
   assign cf_angle = queue[0][191:128];
   assign cf_coef = queue[0][127:0];
 
-  initial
-    for (int f = 0; f < MAX_FRAMES; f++)
-      ends_taken[f] = 0;
-
-  // sets of a frame start only after the frame two before it has ended (its context
-  // is free); a left-over set of an odd frame comes only after its frame end
+  // sets of a frame start only after the end of the frame two before it has left
+  // (its context is free); a left-over set of an odd frame comes only after its own
+  // frame end has left
   always @(posedge clk) begin
     int size;
     size = queue_size;
@@ -110,8 +107,8 @@ module back_rotator_tb;
     if (push_wait > 0)
       push_wait <= push_wait - 1;
     else if (rst_n && pushed < set_total && size < 2 &&
-             (set_frame[pushed] < 2 || ends_taken[set_frame[pushed] - 2] != 0) &&
-             !(left_over[pushed] && set_frame[pushed] % 2 == 1 && ends_taken[set_frame[pushed]] == 0)) begin
+             (set_frame[pushed] < 2 || ends_out >= set_frame[pushed] - 1) &&
+             !(left_over[pushed] && set_frame[pushed] % 2 == 1 && ends_out <= set_frame[pushed])) begin
       if (size == 0)
         queue[0] <= sets[pushed];
       else
@@ -127,11 +124,8 @@ module back_rotator_tb;
   // been queued, in odd frames a set left over is dropped before the next points
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (bd_valid && bd_ready) begin
-      if (bd_kind == BUNDLE_FRAME_END)
-        ends_taken[bundle_frame[offered - 1]] <= 1;
+    if (bd_valid && bd_ready)
       bd_valid <= 1'b0;
-    end
     if (rst_n && (!bd_valid || bd_ready) && offered < bundle_total && $urandom_range(0, 99) < 80 &&
         (bundles[offered][156:155] != BUNDLE_FRAME_END || bundle_frame[offered] % 2 == 1 ||
          pushed >= sets_before[bundle_frame[offered] + 1])) begin
@@ -180,6 +174,8 @@ module back_rotator_tb;
   always @(posedge clk) begin
     rt_ready <= $urandom_range(0, 99) < 70;
     if (rt_valid && rt_ready) begin
+      if (rt_kind == BUNDLE_FRAME_END)
+        ends_out <= ends_out + 1;
       if (received >= item_total || !item_matches(rotated[received], rt_kind, rt_tag, rt_d, rt_stream, rt_singular, rt_data)) begin
         $error("back_rotator: item %0d got kind %0d tag %h d %0d stream %0d singular %0d data %h, expected %h",
                received, rt_kind, rt_tag, rt_d, rt_stream, rt_singular, rt_data, rotated[received]);
