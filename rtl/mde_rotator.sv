@@ -52,8 +52,10 @@ module mde_rotator
   logic orphan;
   logic matching;
 
-  // a set that is not the symbol's own belongs to a discarded symbol, whether it
-  // is still queued at its frame's end or only turns up before the next points
+  // A set that is not the symbol's own belongs to a discarded symbol: it is
+  // dropped when it is queued at its frame's end, or before the next points if
+  // it turns up later. No later frame of the same context can have a set queued
+  // at that end, since its descriptor waits for this frame's status record.
   assign matching = cf_tag.ctx == held_tag.ctx && cf_tag.index == held_tag.index;
   assign orphan = held_valid && cf_valid &&
                   ((held_kind == BUNDLE_FRAME_END && cf_tag.ctx == held_tag.ctx) || (held_kind == BUNDLE_POINTS && !matching));
