@@ -24,7 +24,16 @@ module mde_fft
   input  logic        data_sink_ready
 );
 
-  localparam int LAST_STAGE = 11;
+  // token stage on which each butterfly computes; the macro read of stage 1 is
+  // issued from stage 0 and lands two cycles later
+  localparam int TWIDDLE_1_STAGES = 3;
+  localparam int TWIDDLE_2_STAGES = 3;
+  localparam int BF1 = 2;
+  localparam int BF2 = BF1 + 1;
+  localparam int BF3 = BF2 + TWIDDLE_1_STAGES;
+  localparam int BF4 = BF3 + 1;
+  localparam int BF5 = BF4 + TWIDDLE_2_STAGES;
+  localparam int BF6 = BF5 + 1;
 
   function automatic logic [5:0] bit_reverse(input logic [5:0] value);
     for (int i = 0; i < 6; i++)
@@ -32,10 +41,10 @@ module mde_fft
   endfunction
 
   // sample acceptance
-  logic     accept;
+  logic       accept;
   logic [7:0] input_count;
-  sym_tag_t block_tag;
-  sym_tag_t final_tag;
+  sym_tag_t   block_tag;
+  sym_tag_t   final_tag;
 
   // The first output of a block leaves with the block's last sample, so a DATA
   // block claims its reorder half there.
@@ -59,24 +68,53 @@ module mde_fft
     end
 
   // token pipeline: every stage's registers load only when its sample reaches it
-  logic [LAST_STAGE:0] valid;
-  logic [7:0]          count [LAST_STAGE + 1];
+  logic [BF6:0] valid;
+  logic [7:0]   count [BF6 + 1];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       valid <= '0;
-      for (int k = 0; k <= LAST_STAGE; k++)
+      for (int k = 0; k <= BF6; k++)
         count[k] <= 8'd0;
     end else begin
-      valid <= {valid[LAST_STAGE - 1:0], accept};
+      valid <= {valid[BF6 - 1:0], accept};
       if (accept)
         count[0] <= input_count;
-      for (int k = 1; k <= LAST_STAGE; k++)
+      for (int k = 1; k <= BF6; k++)
         if (valid[k - 1])
           count[k] <= count[k - 1];
     end
 
-  // input and alignment to the delay line read latency
+  // butterfly controls, registered a stage ahead from the sample count
+  logic [5:0] combine;
+  logic [2:0] rotate;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      combine <= '0;
+      rotate <= '0;
+    end else begin
+      if (valid[BF1 - 1])
+        combine[0] <= count[BF1 - 1][7];
+      if (valid[BF2 - 1]) begin
+        combine[1] <= count[BF2 - 1][6];
+        rotate[0] <= !count[BF2 - 1][7] && count[BF2 - 1][6];
+      end
+      if (valid[BF3 - 1])
+        combine[2] <= count[BF3 - 1][5];
+      if (valid[BF4 - 1]) begin
+        combine[3] <= count[BF4 - 1][4];
+        rotate[1] <= !count[BF4 - 1][5] && count[BF4 - 1][4];
+      end
+      if (valid[BF5 - 1])
+        combine[4] <= count[BF5 - 1][3];
+      if (valid[BF6 - 1]) begin
+        combine[5] <= count[BF6 - 1][2];
+        rotate[2] <= !count[BF6 - 1][3] && count[BF6 - 1][2];
+      end
+    end
+
+  // input, aligned to the macro read latency
   logic signed [15:0] re0;
   logic signed [15:0] im0;
   logic signed [15:0] re1;
@@ -124,7 +162,7 @@ module mde_fft
     .in_im       (im2),
     .delayed_re  (delay_128[15:0]),
     .delayed_im  (delay_128[31:16]),
-    .combine     (count[2][7]),
+    .combine     (combine[0]),
     .out_re      (bf1_re),
     .out_im      (bf1_im),
     .feedback_re (bf1_feedback_re),
@@ -135,10 +173,10 @@ module mde_fft
   logic signed [15:0] im3;
 
   always_ff @(posedge clk)
-    if (valid[2]) begin
+    if (valid[BF1]) begin
       re3 <= bf1_re;
       im3 <= bf1_im;
-      write_address_128 <= {1'b0, count[2][6:0]};
+      write_address_128 <= {1'b0, count[BF1][6:0]};
       write_data_128 <= {bf1_feedback_im, bf1_feedback_re};
     end
 
@@ -146,7 +184,7 @@ module mde_fft
     if (!rst_n)
       write_128 <= 1'b0;
     else
-      write_128 <= valid[2];
+      write_128 <= valid[BF1];
 
   // stage 1, BF2II: 64-word delay line in a macro
   logic [31:0]        delay_64;
@@ -173,8 +211,8 @@ module mde_fft
     .in_im       (im3),
     .delayed_re  (delay_64[15:0]),
     .delayed_im  (delay_64[31:16]),
-    .combine     (count[3][6]),
-    .rotate      (!count[3][7] && count[3][6]),
+    .combine     (combine[1]),
+    .rotate      (rotate[0]),
     .out_re      (bf2_re),
     .out_im      (bf2_im),
     .feedback_re (bf2_feedback_re),
@@ -182,8 +220,8 @@ module mde_fft
   );
 
   always_ff @(posedge clk)
-    if (valid[3]) begin
-      write_address_64 <= {2'b0, count[3][5:0]};
+    if (valid[BF2]) begin
+      write_address_64 <= {2'b0, count[BF2][5:0]};
       write_data_64 <= {bf2_feedback_im, bf2_feedback_re};
     end
 
@@ -191,20 +229,24 @@ module mde_fft
     if (!rst_n)
       write_64 <= 1'b0;
     else
-      write_64 <= valid[3];
+      write_64 <= valid[BF2];
 
-  // twiddle W64^(n3 * (k1 + 2 * k2)) on output sample count / 4 + 16
-  logic [5:0] sample_1;
-  logic [5:0] exponent_1;
+  // twiddle W64^(n3 * (k1 + 2 * k2)) on output sample count / 4 + 16, its
+  // exponent registered beside the BF2I output
+  logic [5:0]         sample_1;
+  logic [5:0]         exponent_1;
   logic signed [15:0] twiddle_1_re;
   logic signed [15:0] twiddle_1_im;
 
-  assign sample_1 = count[3][7:2] + 6'd16;
-  assign exponent_1 = sample_1[3:0] * {sample_1[4], sample_1[5]};
+  assign sample_1 = count[BF1][7:2] + 6'd16;
+
+  always_ff @(posedge clk)
+    if (valid[BF1])
+      exponent_1 <= sample_1[3:0] * {sample_1[4], sample_1[5]};
 
   mde_fft_twiddle u_twiddle_1 (
     .clk         (clk),
-    .advance     (valid[5:3]),
+    .advance     (valid[BF2 +: TWIDDLE_1_STAGES]),
     .in_re       (bf2_re),
     .in_im       (bf2_im),
     .in_exponent (exponent_1),
@@ -222,7 +264,7 @@ module mde_fft
   mde_fft_delay #(.WORDS(32)) u_delay_32 (
     .clk     (clk),
     .scan_en (scan_en),
-    .shift   (valid[6]),
+    .shift   (valid[BF3]),
     .din     ({bf3_feedback_im, bf3_feedback_re}),
     .dout    (delay_32)
   );
@@ -232,20 +274,20 @@ module mde_fft
     .in_im       (twiddle_1_im),
     .delayed_re  (delay_32[15:0]),
     .delayed_im  (delay_32[31:16]),
-    .combine     (count[6][5]),
+    .combine     (combine[2]),
     .out_re      (bf3_re),
     .out_im      (bf3_im),
     .feedback_re (bf3_feedback_re),
     .feedback_im (bf3_feedback_im)
   );
 
-  logic signed [15:0] re7;
-  logic signed [15:0] im7;
+  logic signed [15:0] re4;
+  logic signed [15:0] im4;
 
   always_ff @(posedge clk)
-    if (valid[6]) begin
-      re7 <= bf3_re;
-      im7 <= bf3_im;
+    if (valid[BF3]) begin
+      re4 <= bf3_re;
+      im4 <= bf3_im;
     end
 
   // stage 2, BF2II: 16 words
@@ -258,18 +300,18 @@ module mde_fft
   mde_fft_delay #(.WORDS(16)) u_delay_16 (
     .clk     (clk),
     .scan_en (scan_en),
-    .shift   (valid[7]),
+    .shift   (valid[BF4]),
     .din     ({bf4_feedback_im, bf4_feedback_re}),
     .dout    (delay_16)
   );
 
   mde_fft_bf2ii u_bf2ii_2 (
-    .in_re       (re7),
-    .in_im       (im7),
+    .in_re       (re4),
+    .in_im       (im4),
     .delayed_re  (delay_16[15:0]),
     .delayed_im  (delay_16[31:16]),
-    .combine     (count[7][4]),
-    .rotate      (!count[7][5] && count[7][4]),
+    .combine     (combine[3]),
+    .rotate      (rotate[1]),
     .out_re      (bf4_re),
     .out_im      (bf4_im),
     .feedback_re (bf4_feedback_re),
@@ -277,19 +319,22 @@ module mde_fft
   );
 
   // twiddle W16^(n3 * (k1 + 2 * k2)) on output sample count / 4 + 4
-  logic [3:0] sample_2;
-  logic [3:0] product_2;
-  logic [5:0] exponent_2;
+  logic [3:0]         sample_2;
+  logic [3:0]         product_2;
+  logic [5:0]         exponent_2;
   logic signed [15:0] twiddle_2_re;
   logic signed [15:0] twiddle_2_im;
 
-  assign sample_2 = count[7][5:2] + 4'd4;
+  assign sample_2 = count[BF3][5:2] + 4'd4;
   assign product_2 = sample_2[1:0] * {sample_2[2], sample_2[3]};
-  assign exponent_2 = {product_2, 2'b00};
+
+  always_ff @(posedge clk)
+    if (valid[BF3])
+      exponent_2 <= {product_2, 2'b00};
 
   mde_fft_twiddle16 u_twiddle_2 (
     .clk         (clk),
-    .advance     (valid[9:7]),
+    .advance     (valid[BF4 +: TWIDDLE_2_STAGES]),
     .in_re       (bf4_re),
     .in_im       (bf4_im),
     .in_exponent (exponent_2),
@@ -307,7 +352,7 @@ module mde_fft
   mde_fft_delay #(.WORDS(8)) u_delay_8 (
     .clk     (clk),
     .scan_en (scan_en),
-    .shift   (valid[10]),
+    .shift   (valid[BF5]),
     .din     ({bf5_feedback_im, bf5_feedback_re}),
     .dout    (delay_8)
   );
@@ -317,20 +362,20 @@ module mde_fft
     .in_im       (twiddle_2_im),
     .delayed_re  (delay_8[15:0]),
     .delayed_im  (delay_8[31:16]),
-    .combine     (count[10][3]),
+    .combine     (combine[4]),
     .out_re      (bf5_re),
     .out_im      (bf5_im),
     .feedback_re (bf5_feedback_re),
     .feedback_im (bf5_feedback_im)
   );
 
-  logic signed [15:0] re11;
-  logic signed [15:0] im11;
+  logic signed [15:0] re6;
+  logic signed [15:0] im6;
 
   always_ff @(posedge clk)
-    if (valid[10]) begin
-      re11 <= bf5_re;
-      im11 <= bf5_im;
+    if (valid[BF5]) begin
+      re6 <= bf5_re;
+      im6 <= bf5_im;
     end
 
   // stage 3, BF2II: 4 words
@@ -343,18 +388,18 @@ module mde_fft
   mde_fft_delay #(.WORDS(4)) u_delay_4 (
     .clk     (clk),
     .scan_en (scan_en),
-    .shift   (valid[11]),
+    .shift   (valid[BF6]),
     .din     ({bf6_feedback_im, bf6_feedback_re}),
     .dout    (delay_4)
   );
 
   mde_fft_bf2ii u_bf2ii_3 (
-    .in_re       (re11),
-    .in_im       (im11),
+    .in_re       (re6),
+    .in_im       (im6),
     .delayed_re  (delay_4[15:0]),
     .delayed_im  (delay_4[31:16]),
-    .combine     (count[11][2]),
-    .rotate      (!count[11][3] && count[11][2]),
+    .combine     (combine[5]),
+    .rotate      (rotate[2]),
     .out_re      (bf6_re),
     .out_im      (bf6_im),
     .feedback_re (bf6_feedback_re),
@@ -368,7 +413,7 @@ module mde_fft
   mde_fft_delay #(.WORDS(3)) u_delay_output (
     .clk     (clk),
     .scan_en (scan_en),
-    .shift   (valid[11]),
+    .shift   (valid[BF6]),
     .din     ({bf6_im, bf6_re}),
     .dout    (delayed_output)
   );
@@ -377,10 +422,10 @@ module mde_fft
   logic [7:0] output_position;
   logic       block_live;
 
-  assign output_position = count[11] + 8'd1;
+  assign output_position = count[BF6] + 8'd1;
 
   always_ff @(posedge clk)
-    if (valid[11]) begin
+    if (valid[BF6]) begin
       fo_re <= delayed_output[15:0];
       fo_im <= delayed_output[31:16];
       fo_chan <= output_position[1:0];
@@ -396,8 +441,8 @@ module mde_fft
       fo_tag <= '0;
       block_live <= 1'b0;
     end else begin
-      fo_valid <= valid[11] && (block_live || output_position == 8'd0);
-      if (valid[11]) begin
+      fo_valid <= valid[BF6] && (block_live || output_position == 8'd0);
+      if (valid[BF6]) begin
         fo_first <= output_position == 8'd0;
         fo_last <= output_position == 8'd255;
         if (output_position == 8'd0) begin

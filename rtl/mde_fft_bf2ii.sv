@@ -11,18 +11,19 @@ module mde_fft_bf2ii (
   output logic signed [15:0] feedback_im
 );
 
-  logic signed [16:0] operand_re;
-  logic signed [16:0] operand_im;
+  // -j * (re + j im) = im - j re: swap the operands and exchange sum and
+  // difference of the imaginary part, so that nothing is negated
+  logic signed [15:0] operand_re;
+  logic signed [15:0] operand_im;
   logic signed [16:0] sum_re;
   logic signed [16:0] sum_im;
   logic signed [16:0] difference_re;
   logic signed [16:0] difference_im;
 
-  // multiply by -j in 17 bits, so that -(-32768) stays exact
-  assign operand_re = rotate ? 17'(in_im) : 17'(in_re);
-  assign operand_im = rotate ? -17'(in_re) : 17'(in_im);
+  assign operand_re = rotate ? in_im : in_re;
+  assign operand_im = rotate ? in_re : in_im;
 
-  // sums and differences of 16- and 17-bit operands halve into 16 bits, so no saturation is needed
+  // sums and differences of 16-bit operands halve into 16 bits, so no saturation is needed
   assign sum_re = delayed_re + operand_re;
   assign sum_im = delayed_im + operand_im;
   assign difference_re = delayed_re - operand_re;
@@ -31,9 +32,14 @@ module mde_fft_bf2ii (
   always_comb begin
     if (combine) begin
       out_re = sum_re[16:1];
-      out_im = sum_im[16:1];
       feedback_re = difference_re[16:1];
-      feedback_im = difference_im[16:1];
+      if (rotate) begin
+        out_im = difference_im[16:1];
+        feedback_im = sum_im[16:1];
+      end else begin
+        out_im = sum_im[16:1];
+        feedback_im = difference_im[16:1];
+      end
     end else begin
       out_re = delayed_re;
       out_im = delayed_im;

@@ -8,26 +8,57 @@ module mde_fft_twiddle (
   output logic signed [15:0] out_im
 );
 
-  // round(16384 * cos(2*pi*r/64)) for r = 0 .. 16
-  function automatic logic signed [15:0] quarter_cosine(input logic [4:0] r);
-    case (r)
-      5'd0:    quarter_cosine = 16'sd16384;
-      5'd1:    quarter_cosine = 16'sd16305;
-      5'd2:    quarter_cosine = 16'sd16069;
-      5'd3:    quarter_cosine = 16'sd15679;
-      5'd4:    quarter_cosine = 16'sd15137;
-      5'd5:    quarter_cosine = 16'sd14449;
-      5'd6:    quarter_cosine = 16'sd13623;
-      5'd7:    quarter_cosine = 16'sd12665;
-      5'd8:    quarter_cosine = 16'sd11585;
-      5'd9:    quarter_cosine = 16'sd10394;
-      5'd10:   quarter_cosine = 16'sd9102;
-      5'd11:   quarter_cosine = 16'sd7723;
-      5'd12:   quarter_cosine = 16'sd6270;
-      5'd13:   quarter_cosine = 16'sd4756;
-      5'd14:   quarter_cosine = 16'sd3196;
-      5'd15:   quarter_cosine = 16'sd1606;
-      default: quarter_cosine = 16'sd0;
+  // {d, c} of exp(-j*2*pi*k/64) = (c + jd) / 16384, c = round(16384 * cos(2*pi*k/64)),
+  // d = round(-16384 * sin(2*pi*k/64)); a 64-point stage uses k = 0 .. 45
+  function automatic logic [31:0] coefficient(input logic [5:0] k);
+    case (k)
+      6'd0:  coefficient = {16'sd0, 16'sd16384};
+      6'd1:  coefficient = {-16'sd1606, 16'sd16305};
+      6'd2:  coefficient = {-16'sd3196, 16'sd16069};
+      6'd3:  coefficient = {-16'sd4756, 16'sd15679};
+      6'd4:  coefficient = {-16'sd6270, 16'sd15137};
+      6'd5:  coefficient = {-16'sd7723, 16'sd14449};
+      6'd6:  coefficient = {-16'sd9102, 16'sd13623};
+      6'd7:  coefficient = {-16'sd10394, 16'sd12665};
+      6'd8:  coefficient = {-16'sd11585, 16'sd11585};
+      6'd9:  coefficient = {-16'sd12665, 16'sd10394};
+      6'd10: coefficient = {-16'sd13623, 16'sd9102};
+      6'd11: coefficient = {-16'sd14449, 16'sd7723};
+      6'd12: coefficient = {-16'sd15137, 16'sd6270};
+      6'd13: coefficient = {-16'sd15679, 16'sd4756};
+      6'd14: coefficient = {-16'sd16069, 16'sd3196};
+      6'd15: coefficient = {-16'sd16305, 16'sd1606};
+      6'd16: coefficient = {-16'sd16384, 16'sd0};
+      6'd17: coefficient = {-16'sd16305, -16'sd1606};
+      6'd18: coefficient = {-16'sd16069, -16'sd3196};
+      6'd19: coefficient = {-16'sd15679, -16'sd4756};
+      6'd20: coefficient = {-16'sd15137, -16'sd6270};
+      6'd21: coefficient = {-16'sd14449, -16'sd7723};
+      6'd22: coefficient = {-16'sd13623, -16'sd9102};
+      6'd23: coefficient = {-16'sd12665, -16'sd10394};
+      6'd24: coefficient = {-16'sd11585, -16'sd11585};
+      6'd25: coefficient = {-16'sd10394, -16'sd12665};
+      6'd26: coefficient = {-16'sd9102, -16'sd13623};
+      6'd27: coefficient = {-16'sd7723, -16'sd14449};
+      6'd28: coefficient = {-16'sd6270, -16'sd15137};
+      6'd29: coefficient = {-16'sd4756, -16'sd15679};
+      6'd30: coefficient = {-16'sd3196, -16'sd16069};
+      6'd31: coefficient = {-16'sd1606, -16'sd16305};
+      6'd32: coefficient = {16'sd0, -16'sd16384};
+      6'd33: coefficient = {16'sd1606, -16'sd16305};
+      6'd34: coefficient = {16'sd3196, -16'sd16069};
+      6'd35: coefficient = {16'sd4756, -16'sd15679};
+      6'd36: coefficient = {16'sd6270, -16'sd15137};
+      6'd37: coefficient = {16'sd7723, -16'sd14449};
+      6'd38: coefficient = {16'sd9102, -16'sd13623};
+      6'd39: coefficient = {16'sd10394, -16'sd12665};
+      6'd40: coefficient = {16'sd11585, -16'sd11585};
+      6'd41: coefficient = {16'sd12665, -16'sd10394};
+      6'd42: coefficient = {16'sd13623, -16'sd9102};
+      6'd43: coefficient = {16'sd14449, -16'sd7723};
+      6'd44: coefficient = {16'sd15137, -16'sd6270};
+      6'd45: coefficient = {16'sd15679, -16'sd4756};
+      default: coefficient = {16'sd0, 16'sd16384};
     endcase
   endfunction
 
@@ -40,37 +71,10 @@ module mde_fft_twiddle (
       saturate = value[15:0];
   endfunction
 
-  // coefficient c + jd of exp(-j*2*pi*k/64) by quadrant
-  logic [4:0]         residue;
-  logic signed [15:0] cosine_near;
-  logic signed [15:0] cosine_far;
   logic signed [15:0] coefficient_c;
   logic signed [15:0] coefficient_d;
 
-  assign residue = {1'b0, in_exponent[3:0]};
-  assign cosine_near = quarter_cosine(residue);
-  assign cosine_far = quarter_cosine(5'd16 - residue);
-
-  always_comb begin
-    case (in_exponent[5:4])
-      2'd0: begin
-        coefficient_c = cosine_near;
-        coefficient_d = -cosine_far;
-      end
-      2'd1: begin
-        coefficient_c = -cosine_far;
-        coefficient_d = -cosine_near;
-      end
-      2'd2: begin
-        coefficient_c = -cosine_near;
-        coefficient_d = cosine_far;
-      end
-      default: begin
-        coefficient_c = cosine_far;
-        coefficient_d = cosine_near;
-      end
-    endcase
-  end
+  assign {coefficient_d, coefficient_c} = coefficient(in_exponent);
 
   // operand register
   logic signed [15:0] re_a;
