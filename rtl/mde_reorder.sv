@@ -154,8 +154,13 @@ module mde_reorder
 
   assign push = in_claim || in_end;
 
-  always_ff @(posedge clk)
-    if (push) begin
+  // entries are reset so that the head's flags are known while the queue is empty
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int e = 0; e < DEPTH; e++)
+        entry_tag[e] <= '0;
+      entry_half <= '0;
+    end else if (push) begin
       entry_tag[tail] <= in_tag;
       entry_half[tail] <= write_half;
     end

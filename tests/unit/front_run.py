@@ -4,7 +4,9 @@ Each testbench is built with Verilator by default. With --command (or the
 environment variable SIMULATOR_COMMAND) that template is run instead, with
 {files} replaced by a file list, {top} by the testbench and {seed} by the
 seed; it runs in the vector directory and must exit 0 only on a pass. A
-bench passes only when its log holds its PASS line and no FAIL line.
+bench passes only when its log holds its PASS line and no FAIL line. The
+reset bench needs a four-state simulator, so it runs only when named, with
+such a command, and fails under a two-state one.
 """
 import argparse
 import os
@@ -31,7 +33,9 @@ BENCHES = {
     "reorder": ["mde_reorder.sv"],
     "ingest": ["mde_ingest.sv"],
     "chain": ["mde_ingest.sv"] + FFT + ["mde_reorder.sv", "mde_chest.sv"],
+    "reset": ["mde_ingest.sv"] + FFT + ["mde_reorder.sv", "mde_chest.sv"],
 }
+FOUR_STATE = ["reset"]
 
 
 RTL = ROOT / "rtl"
@@ -99,7 +103,7 @@ def run(bench, seed, command):
 def main():
     global RTL
     parser = argparse.ArgumentParser()
-    parser.add_argument("benches", nargs="*", default=list(BENCHES))
+    parser.add_argument("benches", nargs="*", default=[bench for bench in BENCHES if bench not in FOUR_STATE])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--command", default=os.environ.get("SIMULATOR_COMMAND"))
     parser.add_argument("--rtl", type=pathlib.Path, default=RTL, help="RTL folder, such as a copy with a fault put in")

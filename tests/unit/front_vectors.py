@@ -484,8 +484,13 @@ def chain_case(rng, directory):
     return {"beats": len(writer.beats), "entries": len(entries), "words": len(words), "h_words": len(h_words)}
 
 
+def reset_case(rng, directory):
+    return {"none": 0}
+
+
 CASES = {
     "chain": chain_case,
+    "reset": reset_case,
     "fft": fft_case,
     "chest": chest_case,
     "reorder": reorder_case,
