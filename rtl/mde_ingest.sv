@@ -67,6 +67,22 @@ module mde_ingest
   logic [31:0] pending_data;
   logic       pending_last;
 
+  // inverse and retire pulses come from the far side of the core: registered here
+  logic       inverse_done;
+  logic       inverse_done_ctx;
+  logic [1:0] retire;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      inverse_done <= 1'b0;
+      inverse_done_ctx <= 1'b0;
+      retire <= '0;
+    end else begin
+      inverse_done <= inv_done;
+      inverse_done_ctx <= inv_ctx;
+      retire <= ctx_retire;
+    end
+
   // queue towards the FFT
   item_t                    queue [DEPTH];
   logic [$clog2(DEPTH)-1:0] queue_head;
@@ -240,7 +256,7 @@ module mde_ingest
       for (int c = 0; c < 2; c++)
         if (descriptor_event && next_ctx == 1'(c))
           ctx_busy[c] <= 1'b1;
-        else if (ctx_retire[c])
+        else if (retire[c])
           ctx_busy[c] <= 1'b0;
       if (descriptor_event) begin
         ctx_table[next_ctx].n_sym <= descriptor[7:0];
@@ -255,7 +271,7 @@ module mde_ingest
       if (frame_start) begin
         inverse_pending <= 1'b1;
         inverse_ctx <= next_ctx;
-      end else if (clear_inverse || (inv_done && inv_ctx == inverse_ctx)) begin
+      end else if (clear_inverse || (inverse_done && inverse_done_ctx == inverse_ctx)) begin
         inverse_pending <= 1'b0;
       end
     end
@@ -298,8 +314,8 @@ module mde_ingest
     else
       state_after = state;
     next_after = next_ctx ^ descriptor_event;
-    busy_after = ctx_busy[next_after] && !ctx_retire[next_after];
-    inverse_after = frame_start || (inverse_pending && !clear_inverse && !(inv_done && inv_ctx == inverse_ctx));
+    busy_after = ctx_busy[next_after] && !retire[next_after];
+    inverse_after = frame_start || (inverse_pending && !clear_inverse && !(inverse_done && inverse_done_ctx == inverse_ctx));
   end
 
   always_ff @(posedge clk or negedge rst_n)
