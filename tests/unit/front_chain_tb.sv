@@ -177,10 +177,12 @@ module front_chain_tb;
   endfunction
 
   logic [36:0] beats [MAX_BEATS];
+  logic [36:0] prefix [MAX_BEATS];
   logic [13:0] entries [MAX_ENTRIES];
   logic [31:0] words [MAX_WORDS];
   logic [43:0] h_words [MAX_WORDS];
-  logic [31:0] counts [4];
+  logic [31:0] counts [5];
+  int prefix_count;
   int beat_count;
   int entry_count;
   int word_count;
@@ -285,26 +287,50 @@ module front_chain_tb;
   end
 
   initial begin
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 5; k++)
       counts[k] = '0;
     $readmemh("counts.hex", counts);
     beat_count = int'(counts[0]);
     word_count = int'(counts[2]);
     h_count = int'(counts[3]);
+    prefix_count = int'(counts[4]);
     if (beat_count == 0)
       $fatal(1, "FAIL no vectors");
     $readmemh("beats.hex", beats);
     $readmemh("entries.hex", entries);
     $readmemh("words.hex", words);
     $readmemh("h_words.hex", h_words);
+    $readmemh("prefix.hex", prefix);
     s_axis_tvalid = 1'b0;
     s_axis_tdata = '0;
     s_axis_tlast = 1'b0;
     s_axis_tuser = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+
+    // a frame cut by a core reset in mid-traffic; its remains must not show
+    for (int n = 0; n < prefix_count; n++) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tuser = prefix[n][33];
+      s_axis_tlast = prefix[n][32];
+      s_axis_tdata = prefix[n][31:0];
+      #1;
+      while (!s_axis_tready) begin
+        @(negedge clk);
+        #1;
+      end
+      @(negedge clk);
+    end
+    #2;
+    rst_n = 1'b0;
+    #1;
+    if (s_axis_tready)
+      $display("FAIL tready high in reset");
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
     entry_count = int'(counts[1]);
 
+    // the first beat after the reset is presented at once
     for (int n = 0; n < beat_count; n++) begin
       if (!beats[n][34] && $urandom_range(0, 15) == 0) begin
         s_axis_tvalid = 1'b0;
@@ -334,7 +360,9 @@ module front_chain_tb;
       $display("FAIL frame_active after every frame retired");
     $display("front_chain: %0d beats, %0d entries, %0d FFT words and %0d H words checked, %0d frames inverted, %0d errors",
              beat_count, popped, words_checked, h_checked, frames_inverted, errors);
-    if (errors != 0 || popped != entry_count || words_checked != word_count || h_checked != h_count || frame_active)
+    if (prefix_count == 0)
+      $display("FAIL no reset in mid-traffic");
+    if (errors != 0 || prefix_count == 0 || popped != entry_count || words_checked != word_count || h_checked != h_count || frame_active)
       $fatal(1, "FAIL front_chain");
     $display("PASS front_chain");
     $finish;

@@ -437,6 +437,10 @@ def ingest_case(rng, directory):
 def chain_case(rng, directory):
     from model import frame as frame_model
 
+    # a frame cut by a core reset in its second training symbol, before the checked beats
+    prefix = BeatWriter(rng)
+    prefix.frame(2, 0, cut=600, cut_kind="user")
+
     writer = BeatWriter(rng)
     writer.frame(2, 3, scale=2048)
     writer.frame(1, 0, scale=300)
@@ -478,10 +482,12 @@ def chain_case(rng, directory):
         entries.append(pack_tag(ctx, KIND_END, demodulated, frame.code))
 
     write_hex(os.path.join(directory, "beats.hex"), writer.words(), 10)
+    write_hex(os.path.join(directory, "prefix.hex"), prefix.words(), 10)
     write_hex(os.path.join(directory, "entries.hex"), entries, 4)
     write_hex(os.path.join(directory, "words.hex"), words, 8)
     write_hex(os.path.join(directory, "h_words.hex"), h_words, 11)
-    return {"beats": len(writer.beats), "entries": len(entries), "words": len(words), "h_words": len(h_words)}
+    return {"beats": len(writer.beats), "entries": len(entries), "words": len(words), "h_words": len(h_words),
+            "prefix": len(prefix.beats)}
 
 
 def reset_case(rng, directory):
