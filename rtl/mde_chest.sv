@@ -31,7 +31,7 @@ module mde_chest
   // long training sequence in used-index order, bit u set where L[u] = -1
   localparam logic [USED-1:0] LTF_NEGATIVE = 52'b0000_1010_1100_1111_1010_1001_1000_0010_1001_1000_0001_0100_1100;
 
-  // rows of the training matrix, bit t set where P[s][t] = -1
+  // where P[s][t] = -1 in the training matrix
   function automatic logic training_negative(input logic [1:0] s, input logic [1:0] t);
     case (s)
       2'd0: training_negative = (t != 2'd0);

@@ -24,8 +24,7 @@ module mde_fft
   input  logic        data_sink_ready
 );
 
-  // token stage on which each butterfly computes; the macro read of stage 1 is
-  // issued from stage 0 and lands two cycles later
+  // token stage of each butterfly, after two stages that cover the macro read
   localparam int TWIDDLE_1_STAGES = 3;
   localparam int TWIDDLE_2_STAGES = 3;
   localparam int BF1 = 2;

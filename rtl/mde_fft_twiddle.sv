@@ -8,8 +8,8 @@ module mde_fft_twiddle (
   output logic signed [15:0] out_im
 );
 
-  // {d, c} of exp(-j*2*pi*k/64) = (c + jd) / 16384, c = round(16384 * cos(2*pi*k/64)),
-  // d = round(-16384 * sin(2*pi*k/64)); a 64-point stage uses k = 0 .. 45
+  // {d, c} of exp(-j*2*pi*k/64) = (c + jd) / 16384, with c = round(16384 * cos(2*pi*k/64))
+  // and d = round(-16384 * sin(2*pi*k/64)), for the k = 0 .. 45 of a 64-point stage
   function automatic logic [31:0] coefficient(input logic [5:0] k);
     case (k)
       6'd0:  coefficient = {16'sd0, 16'sd16384};

@@ -67,7 +67,7 @@ module mde_ingest
   logic [31:0] pending_data;
   logic       pending_last;
 
-  // inverse and retire pulses come from the far side of the core: registered here
+  // inverse and retire pulses, registered because they cross the core
   logic       inverse_done;
   logic       inverse_done_ctx;
   logic [1:0] retire;
@@ -92,9 +92,9 @@ module mde_ingest
   item_t                    push_item;
   logic                     pop;
 
-  // Descriptors: the port shows tready on a descriptor only when it can be
-  // accepted; the configuration inputs gate it directly so that a disable or a
-  // configuration reset takes effect in the same cycle.
+  // The port shows tready on a descriptor only when it can be accepted. The
+  // configuration inputs gate it directly, so that a disable or a configuration
+  // reset takes effect in the same cycle.
   logic take;
   logic descriptor_allowed;
 
@@ -245,7 +245,7 @@ module mde_ingest
       end
     end
 
-  // contexts, retired by the egress; the inverse of the last frame with training
+  // contexts, and the inverse of the last frame with training
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       ctx_busy <= '0;

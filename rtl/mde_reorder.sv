@@ -57,7 +57,7 @@ module mde_reorder
       in_word <= {fo_im, fo_re};
     end
 
-  // halves: a DATA block takes the next half at its first output, the array frees it with the pop
+  // halves, taken by a DATA block at its first output and freed by the pop
   logic       write_half;
   logic       block_half;
   logic       target_half;
@@ -144,7 +144,8 @@ module mde_reorder
     else
       data_sink_ready <= !busy[write_half] || (release_half && rq_half == write_half);
 
-  // queue of DATA and END entries for the array; two frames in flight give at most two of each
+  // Queue of DATA and END entries for the array. Two frames in flight give at
+  // most two of each.
   sym_tag_t                 entry_tag [DEPTH];
   logic [DEPTH-1:0]         entry_half;
   logic [$clog2(DEPTH)-1:0] head;
