@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan swap global place picture check early equivalence ci clean-flow versions
+.PHONY: all synth floorplan swap global place picture check early equivalence test-flow signoff-front ci clean-flow versions
 .DELETE_ON_ERROR:
 
 all: place
@@ -63,9 +63,12 @@ $(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef scripts/antenna_lef.py
 	python3 scripts/antenna_lef.py $< $@
 
 # synthesis
+# Synthesis reads only the period of the flow settings, kept in a file of its own.
 SYNTH_OUT := $(BUILD)/synth/$(DESIGN).v
+PERIOD_FILE := $(BUILD)/synth/period
+$(shell mkdir -p $(BUILD)/synth; echo $(FLOW_PERIOD) | cmp -s - $(PERIOD_FILE) || echo $(FLOW_PERIOD) > $(PERIOD_FILE))
 synth: $(BUILD)/synth/stamp
-$(BUILD)/synth/stamp: $(RTL) $(SYNTH_SCRIPT) $(SDC_ALL) $(SETTINGS) $(MACRO_LIBS) $(MACRO_LEFS)
+$(BUILD)/synth/stamp: $(RTL) $(SYNTH_SCRIPT) $(SDC_ALL) $(PERIOD_FILE) $(MACRO_LIBS) $(MACRO_LEFS)
 	$(call stage,$@,$^,\
 	  SYNTH_DIR=$(BUILD)/synth FLOW_PERIOD=$(FLOW_PERIOD) \
 	  $(call SYNTH_COMMAND,$(BUILD)/synth/$(DESIGN)) > $(BUILD)/synth/synth.log 2>&1 || \
@@ -90,6 +93,33 @@ $(BUILD)/global/stamp: flow/global.tcl flow/stitch.tcl $(COMMON) $(BUILD)/swap/s
 place: $(BUILD)/place/stamp
 $(BUILD)/place/stamp: flow/place.tcl $(COMMON) $(BUILD)/global/stamp
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/global/global.odb,$(call PNR_STAGE,place))
+
+# checks of the placed design
+LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+check: $(BUILD)/place/stamp
+	python3 scripts/check_floorplan --def $(BUILD)/place/placed.def --entering $(BUILD)/swap/swap.def \
+	  $(foreach lef,$(LEFS),--lef $(lef)) --settings $(SETTINGS) --limits signoff/$(DESIGN).limits.toml
+
+early: $(BUILD)/place/stamp
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
+
+equivalence: $(BUILD)/place/stamp
+	$(call EQUIVALENCE_CHECK,$(BUILD)/place/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equivalence)
+
+test-flow: $(BUILD)/synth/stamp $(BUILD)/place/stamp
+	PNR_RUN="$(PNR_RUN)" tests/flow/flow_checks.sh
+
+signoff-front:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff_front
+
+# layout picture
+picture: runs/placed.png
+runs/placed.png: $(BUILD)/place/stamp scripts/picture.tcl
+	PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
+
+# The tests that continuous integration runs, in order of their cost.
+ci: signoff-front place check test-flow early equivalence
 
 clean-flow:
 	rm -rf $(BUILD)

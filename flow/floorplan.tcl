@@ -88,7 +88,14 @@ proc side_nets {inst side} {
   return $count
 }
 
+# The macros' supply rails run along their short edges on met4, under the met5 straps, so they may
+# only be mirrored, never turned.
 set all_rows [list north $north_row $north_orientation south $south_row $south_orientation]
+foreach {row names orientation} $all_rows {
+  if {$orientation ni {R0 MX MY R180}} {
+    error "the $row row is turned $orientation; its supply rails must run north to south"
+  }
+}
 set outer_nets [dict create north 0 south 0]
 foreach {row names orientation} $all_rows {
   foreach name $names {

@@ -1,6 +1,6 @@
 # supplies
-add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+add_global_connection -net VDD -pin_pattern "^([join $power_pins |])\$" -power
+add_global_connection -net VSS -pin_pattern "^([join $ground_pins |])\$" -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -9,8 +9,8 @@ set core_margin 10.0
 set site unithd
 
 # macro rows, west to east; the north row is mirrored so that every read port faces the central channel
-set north_row {u_fft_ram_a u_bank0 u_bank1 u_evm_ram}
-set south_row {u_fft_ram_b u_reorder_ram u_bank2 u_bank3}
+set north_row {u_fft.u_ram_128 u_array.u_bank0 u_array.u_bank1 u_back.u_evm.u_evm_ram}
+set south_row {u_fft.u_ram_64 u_reorder.u_ram u_array.u_bank2 u_array.u_bank3}
 set north_orientation MX
 set south_orientation R0
 
@@ -37,6 +37,8 @@ set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
 # power grid
+set power_pins {VPWR VPB vccd1}
+set ground_pins {VGND VNB vssd1}
 set rail_width 0.48
 set strap_width 1.6
 set met4_pitch 54.28

@@ -1,4 +1,4 @@
-# Arguments through the environment: PICTURE_DEF, PICTURE_PNG, PICTURE_WIDTH, and the LEFs as for the flow.
+# usage: openroad -exit scripts/picture.tcl, with PICTURE_DEF, PICTURE_PNG and PICTURE_WIDTH set
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
@@ -6,18 +6,11 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Layers/met5" visible false
-gui::set_display_controls "Layers/met4" visible false
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# cells and macros over the rows, without the grid and the taps
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Layers/met4 false} \
+  -display_option {Layers/met5 false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(PICTURE_PNG)

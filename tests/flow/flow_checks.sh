@@ -1,0 +1,93 @@
+#!/bin/bash
+# Runs the floorplan stage and the floorplan check on deliberately broken inputs; each must fail with
+# its own message, and the unbroken inputs must pass. Needs the synthesized netlist, the placed design
+# and PNR_RUN, the command that runs a layout script.
+set -u
+root=$(pwd)
+scratch=$root/$BUILD/tests
+rm -rf "$scratch"
+mkdir -p "$scratch"
+passed=0
+failed=0
+
+expect() {
+  local name=$1 pattern=$2 log=$3 status=$4
+  if [ "$status" -ne 0 ] && grep -q -- "$pattern" "$log"; then
+    echo "pass: $name fails with '$pattern'"
+    passed=$((passed + 1))
+  else
+    echo "FAIL: $name (exit $status) did not fail with '$pattern'; see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+# floorplan stage on a broken copy of one input
+floorplan_case() {
+  local name=$1 pattern=$2
+  local folder=$scratch/$name
+  mkdir -p "$folder/synth" "$folder/floorplan" "$folder/constraints"
+  ln -sf "$root/$BUILD/synth/$DESIGN.v" "$folder/synth/$DESIGN.v"
+  cp constraints/*.sdc "$folder/constraints/"
+  cp "$SETTINGS" "$folder/settings.tcl"
+  case $name in
+    sdc_name) echo 'set_false_path -from [get_ports no_such_port]' >> "$folder/constraints/func.sdc" ;;
+    unconstrained) sed -i '/set_output_delay .* -max 4.8 \$result_out/d' "$folder/constraints/func.sdc" ;;
+    macro_turned) sed -i 's/^set north_orientation .*/set north_orientation R90/' "$folder/settings.tcl" ;;
+    macro_overlap) sed -i 's/^set outer_channel_min .*/set outer_channel_min 900.0/' "$folder/settings.tcl" ;;
+    supply_open) sed -i 's/^set power_pins .*/set power_pins {VPWR VPB}/' "$folder/settings.tcl" ;;
+  esac
+  BUILD=$folder SETTINGS=$folder/settings.tcl SDC_FUNC=$folder/constraints/func.sdc \
+    $PNR_RUN flow/floorplan.tcl > "$folder/floorplan.log" 2>&1
+  expect "floorplan $name" "$pattern" "$folder/floorplan.log" $?
+}
+
+floorplan_case sdc_name "matches nothing"
+floorplan_case unconstrained "unconstrained endpoints"
+floorplan_case macro_turned "is turned R90"
+floorplan_case macro_overlap "overlap"
+floorplan_case supply_open "vccd1 has no supply"
+
+# floorplan check on a broken copy of the placed design or the settings
+lefs=()
+for lef in $TECH_LEF $CELL_LEF $MACRO_LEFS; do
+  lefs+=(--lef "$lef")
+done
+check_case() {
+  local name=$1 pattern=$2
+  local folder=$scratch/check_$name
+  mkdir -p "$folder"
+  cp "$BUILD/place/placed.def" "$folder/placed.def"
+  cp "$SETTINGS" "$folder/settings.tcl"
+  case $name in
+    clean) ;;
+    turned) sed -i '0,/u_macro sky130_sram_\(.*\) ) FS ;/s//u_macro sky130_sram_\1 ) E ;/' "$folder/placed.def" ;;
+    off_grid) sed -i '0,/\(u_macro sky130_sram_[^(]*( [0-9]*\)0 \([0-9]*\) )/s//\11 \2 )/' "$folder/placed.def" ;;
+    pin_side) sed -i '/^    - s_axis_tvalid /,/;/s/PLACED ( [0-9-]* \([0-9-]*\) )/PLACED ( 1500000 \1 )/' "$folder/placed.def" ;;
+    layers) sed -i 's/^set signal_layers .*/set signal_layers met1-met5/' "$folder/settings.tcl" ;;
+    chain) sed -i '0,/ ( \([^ ]*\) SCD )/s///' "$folder/placed.def" ;;
+  esac
+  python3 scripts/check_floorplan --def "$folder/placed.def" --entering "$BUILD/swap/swap.def" "${lefs[@]}" \
+    --settings "$folder/settings.tcl" --limits "signoff/$DESIGN.limits.toml" > "$folder/check.log" 2>&1
+  local status=$?
+  if [ "$name" = clean ]; then
+    if [ $status -eq 0 ]; then
+      echo "pass: check passes the placed design"
+      passed=$((passed + 1))
+    else
+      echo "FAIL: check fails the placed design; see $folder/check.log"
+      failed=$((failed + 1))
+    fi
+    return
+  fi
+  expect "check $name" "$pattern" "$folder/check.log" $status
+}
+
+check_case clean ""
+check_case turned "is turned E"
+check_case off_grid "off the manufacturing grid"
+check_case pin_side "port s_axis_tvalid lies on the"
+check_case layers "signal layers met1-met5"
+check_case chain "ends at None"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
