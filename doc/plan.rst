@@ -22,6 +22,11 @@ The FFT structure (R2^2SDF) is Yoshizawa et al., "Development and outdoor
 evaluation of an experimental platform in an 80-MHz bandwidth 2x2 MIMO-OFDM
 system at 5.2-GHz band", Section II and Fig. 2.
 
+The ports, the ingress frame format with its checks, the output records and
+the registers are specified in ``doc/interface.rst``. The faults found in the
+architecture plan before design work, with their fixes and tests, are listed
+in ``doc/design_review.rst``.
+
 Fixed names
 -----------
 
@@ -39,272 +44,218 @@ throughput figure      ``FIGURE symbol_cycles N``
 overhead figure        ``FIGURE frame_overhead_cycles N``
 =====================  ====================================================
 
-Ports
------
+Units and pipeline
+------------------
 
-Every port is synchronous to ``clk`` except the AXI4-Lite channels, which are
-synchronous to ``cfg_clk``, and the two resets.
+Data flows west to east through the ingest, the FFT, the reorder buffer, the
+inversion and equalization array, the rotator, the EVM unit and the egress.
+The channel estimator takes the FFT outputs of the training symbols and writes
+the banks of the array. The phase tracker takes the equalized pilots from the
+array and gives the rotator one coefficient per stream and data symbol. The
+register slave is the only unit in the ``cfg_clk`` domain.
 
-=======================  ===  =====  ===============================================
-port                     dir  width  meaning
-=======================  ===  =====  ===============================================
-``clk``                  in   1      core clock
-``cfg_clk``              in   1      AXI4-Lite clock, ``clk`` divided by two
-``rst_n``                in   1      core reset, asynchronous assert
-``cfg_rst_n``            in   1      configuration reset, asynchronous assert
-``s_axis_tdata``         in   32     sample: I in [11:0], Q in [27:16], two's complement
-``s_axis_tvalid``        in   1
-``s_axis_tready``        out  1
-``s_axis_tlast``         in   1      last beat of a frame
-``s_axis_tuser``         in   1      descriptor beat (first beat of a frame)
-``m_axis_tdata``         out  64     result record
-``m_axis_tvalid``        out  1
-``m_axis_tready``        in   1
-``m_axis_tlast``         out  1      last record of a frame (the status record)
-``m_axis_tuser``         out  2      record type
-``s_axil_awaddr``        in   12
-``s_axil_awvalid``       in   1
-``s_axil_awready``       out  1
-``s_axil_wdata``         in   32
-``s_axil_wstrb``         in   4
-``s_axil_wvalid``        in   1
-``s_axil_wready``        out  1
-``s_axil_bresp``         out  2
-``s_axil_bvalid``        out  1
-``s_axil_bready``        in   1
-``s_axil_araddr``        in   12
-``s_axil_arvalid``       in   1
-``s_axil_arready``       out  1
-``s_axil_rdata``         out  32
-``s_axil_rresp``         out  2
-``s_axil_rvalid``        out  1
-``s_axil_rready``        in   1
-``scan_en``              in   1      scan shift enable
-``test_mode``            in   1      test mode, bypasses the reset synchronizers
-``scan_in``              in   16     chain inputs
-``scan_out``             out  16     chain outputs (tied low in the RTL)
-=======================  ===  =====  ===============================================
+The cell counts below come from a separate synthesis of each unit at 12 ns,
+at ``LANES`` 4. The counts of the first synthesis of the whole design will
+replace them.
 
-Bits [15:12] and [31:28] of ``s_axis_tdata`` are ignored on sample beats.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 16 14
 
-Frame format
-------------
+   * - module
+     - function
+     - macros
+     - cells
+   * - ``mde_ingest``
+     - AXI4-Stream slave, descriptor and frame checks, guard removal, pad and
+       flush blocks, frame contexts
+     -
+     - 1,215
+   * - ``mde_fft``
+     - 64-point R2^2SDF, four channels interleaved, driven by samples
+       (2,953 registers)
+     - ``u_ram_128``, ``u_ram_64``
+     - 10,235
+   * - ``mde_reorder``
+     - ping-pong reorder buffer, bit-reversed to natural order, queue of
+       symbols for the array
+     - ``u_ram``
+     - 477
+   * - ``mde_chest``
+     - training words into the banks, channel matrices through the training
+       matrix
+     -
+     - 2,406
+   * - ``mde_array``
+     - banks, lanes, inverse and equalization sequencers, pivot reciprocal
+       (6,543 registers)
+     - ``u_bank0`` to ``u_bank3``
+     - 38,093
+   * - ``mde_lane``
+     - within the array, once per lane, the complex multiply-accumulate lane
+       with four 16x16 multipliers (about 2,000 cells) and 1,148 registers
+     -
+     - 6,058
+   * - ``mde_array_inverse``
+     - within the array, the Gauss-Jordan sequencer, pivot search and
+       singular test
+     -
+     - 6,371
+   * - ``mde_array_recip``
+     - within the array, the pivot reciprocal on one shared multiplier
+     -
+     - 3,000
+   * - ``mde_array_equalizer``
+     - within the array, the equalization sequencer, pilot results and
+       bundles to the rotator
+     -
+     - 3,205
+   * - ``mde_phase``
+     - pilot sums, one iterative CORDIC (822 cells) and a divider (1,514
+       cells) for the coefficients
+     -
+     - 5,812
+   * - ``mde_back``
+     - ``mde_rotator`` (4,739), ``mde_evm`` (3,143) and ``mde_egress`` (946)
+     - ``u_evm_ram``
+     - 8,856
+   * - ``mde_regs``
+     - AXI4-Lite slave and registers, ``cfg_clk`` domain
+     -
+     - 458
+   * - wrappers
+     - ``mde_sram_256x32``, ``mde_sram_512x32``, ``mde_clock_gate``
+       (``sky130_fd_sc_hd__sdlclkp``), ``mde_reset_sync``
+     -
+     -
 
-A frame is one descriptor beat (``tuser`` high), ``skip`` beats that are
-dropped, four training symbols and N data symbols (1 to 255). Each symbol is
-320 beats: 80 samples of each of the four receive channels, interleaved, so
-beat b of a symbol carries channel ``b mod 4``, sample ``b div 4``. Samples 0
-to 15 of each channel (beats 0 to 63) are the guard interval and are dropped.
-The other 256 beats are kept and go to the FFT. ``tlast`` marks the last beat
-of the frame, which is beat ``1 + skip + 320 * (4 + N) - 1`` counted from the
-descriptor.
+The top-level units add to about 67,600 cells, far above the planned
+38,000. At three
+lanes the array takes 33,169 cells, and the lanes then set the rate (see
+Schedule), so ``LANES`` stays at 4 and the planned size is corrected to the
+first synthesis of the whole design. ``LANES`` 5 and 6 build four lanes and
+behave exactly like 4 (see Changes from the architecture plan). The RTL works
+at every legal value.
 
-Descriptor beat fields (``s_axis_tdata``):
+Frame context
+-------------
 
-=========  ======================================================
-bits       field
-=========  ======================================================
-[7:0]      N, data symbols, 1 to 255 (0 is illegal)
-[15:8]     skip, beats dropped after the descriptor, 0 to 255
-[18:16]    modulation of stream 0
-[21:19]    modulation of stream 1
-[24:22]    modulation of stream 2
-[27:25]    modulation of stream 3
-[31:28]    ignored
-=========  ======================================================
+A descriptor, when accepted, is copied into one of two frame context entries,
+used alternately, together with the configuration that the frame keeps:
 
-Modulation codes: 0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM, 4 256-QAM; 5 to 7 are
-illegal.
+======================  ======  ===========================
+field                   bits    source
+======================  ======  ===========================
+``n_sym``               8       descriptor N
+``mod0`` to ``mod3``    3 each  descriptor modulations
+``points_enable``       1       CTRL.points_enable
+``threshold``           16      THRESHOLD
+``seq``                 8       frame sequence number
+======================  ======  ===========================
 
-Checks and aborts. The ingest checks every frame:
+An entry is busy from the acceptance of its descriptor until two cycles after
+the handshake of its frame's status record. The ingest exports both entries
+(``ctx_table``) to the units that need them. Two frames can be in flight
+behind the FFT, so every symbol carries a tag (``sym_tag_t``) with its
+context index, its kind, its index and, at the end of a frame, its end code.
 
-=====  ==================  ==============================================================
-code   name                condition
-=====  ==================  ==============================================================
-0      ok                  the frame ended with ``tlast`` on its computed last beat
-1      early_last         ``tlast`` on a beat before the computed last beat
-2      missing_last       the computed last beat came without ``tlast``
-3      user_inside        ``tuser`` on a beat after the descriptor
-4      bad_descriptor     N is 0 or a modulation code is illegal
-=====  ==================  ==============================================================
-
-On code 1 and 2 the offending beat is consumed and ends the frame. On code 3
-the offending beat is not part of the frame: it is taken as the next
-descriptor. On code 4 the frame ends at its descriptor. After codes 1, 2 and
-4, beats are dropped up to the next beat with ``tuser`` high. A beat with
-``tuser`` low that arrives while no frame is open is dropped.
-
-Every data symbol whose 320 beats were all accepted before the offending beat
-(or, for code 2, including it) is demodulated and its records are sent. A
-symbol that was only partly received is discarded. If the four training
-symbols are not complete, no data symbol is demodulated. An aborted frame
-sends no EVM records, only its status record with the code.
-
-Frame context. When a descriptor is accepted, N, the modulations, and the
-configuration fields (``points_enable``, ``threshold``) are copied into one of
-two context entries, chosen alternately. Every symbol carries its entry's
-index. A later write of the configuration registers does not change a frame
-that has started.
-
-Descriptor acceptance. A descriptor is accepted (``tready`` high on it) only
-when all of these hold: the core is out of reset, the configuration domain is
-out of reset and ``CTRL.enable`` is 1, the previous frame's inverse is
-complete or the previous frame was aborted before it, and the context entry
-that the new frame will use has been retired (its frame's status record has
-been sent).
-
-Output records
---------------
-
-All records are 64 bits. ``m_axis_tuser`` gives the type. ``tlast`` is high
-only on the status record, which ends each frame.
-
-Per frame, in this order:
-
-1. For each data symbol n = 0 .. N-1: its point records (only if
-   ``points_enable`` was set for the frame), in data-subcarrier order, four
-   streams each (stream fastest), then its phase record.
-2. The EVM records (only for a frame that ended with code 0): for each data
-   subcarrier d = 0 .. 47 the four stream sums (stream fastest), then the four
-   stream totals.
-3. The status record.
-
-Point record (``tuser`` = 0):
-
-=========  ============================================================
-bits       field
-=========  ============================================================
-[15:0]     I of the corrected point, Q4.12 (1.0 = training amplitude)
-[31:16]    Q of the corrected point, Q4.12
-[37:32]    FFT bin of the subcarrier (0 to 63)
-[39:38]    stream
-[47:40]    data symbol index n
-[48]       singular: the subcarrier's channel matrix was singular
-[63:49]    zero
-=========  ============================================================
-
-Phase record (``tuser`` = 1): [15:0], [31:16], [47:32] and [63:48] hold the
-common phase of streams 0 to 3 as a 16-bit binary angle (0x8000 is pi),
-the angle of the pilot sum p.
-
-EVM record (``tuser`` = 2):
-
-=========  ============================================================
-bits       field
-=========  ============================================================
-[31:0]     sum of squared errors, unsigned, saturating at 0xFFFFFFFF
-[37:32]    FFT bin of the subcarrier (zero on totals)
-[39:38]    stream
-[40]       1 on a stream total
-[63:41]    zero
-=========  ============================================================
-
-Status record (``tuser`` = 3, ``tlast`` = 1):
-
-=========  ============================================================
-bits       field
-=========  ============================================================
-[7:0]      code (table above)
-[15:8]     data symbols demodulated
-[21:16]    singular subcarriers in the frame (0 to 52)
-[31:24]    frame sequence number, counts accepted descriptors from reset
-[63:32]    zero
-=========  ============================================================
-
-Registers
----------
-
-AXI4-Lite slave in the ``cfg_clk`` domain, 12-bit byte address, 32-bit data.
-Only word accesses are meaningful; ``wstrb`` is honoured per byte.
-
-=======  ===========  ====  ==========  =========================================================
-addr     name         acc   reset       fields
-=======  ===========  ====  ==========  =========================================================
-0x000    ID           RO    0x4D444501  constant
-0x004    CTRL         RW    0x00000002  [0] enable, [1] points_enable, [8] clear_counters (write 1, reads 0)
-0x008    THRESHOLD    RW    0x00000040  [15:0] singular threshold for the pivot magnitude
-0x00C    STATUS       RO    -           [0] frame_active, [1] core_reset_active
-0x010    FRAMES       RO    0           frames ended with code 0
-0x014    ERRORS       RO    0           frames ended with a code other than 0
-0x018    SINGULAR     RO    0           singular subcarriers, all frames
-0x01C    LAST_CODE    RO    0           [7:0] code of the last ended frame
-0x020    SCRATCH      RW    0           [31:0] free for software
-=======  ===========  ====  ==========  =========================================================
-
-The counters FRAMES, ERRORS and SINGULAR are 32-bit, in the core domain, wrap
-at 2^32 and are cleared by ``rst_n`` and by ``clear_counters``. Any other
-address answers SLVERR (``resp`` = 2) and writes nothing; reads of it return
-zero.
-
-Units
------
-
-One module per file, ``rtl/NAME.sv``. Data flows west to east.
-
-================  ===============================================================
-module            function
-================  ===============================================================
-bergamot_mde      top: ports, units, reset synchronizers
-mde_pkg           parameters and shared types
-mde_ingest        AXI4-Stream slave, descriptor, checks, guard removal, flush, frame context
-mde_fft           64-point R2^2SDF, four channels interleaved, sample-driven
-mde_reorder       ping-pong reorder buffer, bit-reversed to natural order, pilot-ready flags
-mde_chest         training samples into the banks, channel matrices through the +/-1 matrix
-mde_array         banks, operand crossbar, lanes, pivot reciprocal, inverse and equalization sequencer
-mde_lane          complex multiply-accumulate lane
-mde_phase         pilot sums, CORDIC vectoring, phase coefficients
-mde_rotator       complex multiply of each point by its stream's coefficient
-mde_evm           slicer to 256-QAM, squared error, sums in the EVM RAM, EVM readout
-mde_egress        record serialization, output register slice
-mde_regs          AXI4-Lite slave, registers, counters read
-mde_sram_256x32   wrapper of sky130_sram_1kbyte_1rw1r_32x256_8
-mde_sram_512x32   wrapper of sky130_sram_2kbyte_1rw1r_32x512_8
-mde_clock_gate    wrapper of sky130_fd_sc_hd__sdlclkp
-mde_reset_sync    reset synchronizer with test bypass
-================  ===============================================================
-
-Units may have sub-modules of their own (``mde_fft_*``, ``mde_array_*`` and so
-on).
+The ingest feeds the FFT in blocks of exactly 256 samples. A TRAIN block
+(index 0 to 3) or a DATA block (index n) is a kept symbol. A DROP block is a
+symbol cut short by an abort after its first kept sample, completed with
+zeros. Every frame, bad descriptors included, ends with one END block of 256
+zero samples, the flush, which pushes the last data symbol out of the FFT. Its
+tag carries the end code and the number of demodulated data symbols. The
+outputs of DROP and END blocks are not written anywhere, but the END tag
+travels in order with the data symbols to the egress, where it becomes the
+status record.
 
 Word formats and scaling
 ------------------------
 
-Every rounding and saturation below is part of the specification, and the
-reference model does exactly the same integer arithmetic.
+Every rounding and saturation below is part of the specification. The
+reference model (``model/``) does exactly the same integer arithmetic, and
+where a rule below leaves an order of operations open, the model's order is
+the specification.
 
-Samples. I and Q are 12-bit two's complement. The ingest passes each kept
-sample to the FFT as 16-bit I and Q equal to the sample times 2.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
 
-FFT. Radix-2^2 single-path delay feedback, 64 points, three stages of two
-butterflies (BF2I, BF2II) with delay lines of 32, 16, 8, 4, 2 and 1 samples
-per channel, so 128, 64, 32, 16, 8 and 4 words with four channels
-interleaved. The 128- and 64-word delay lines are the two 256x32 macros; the
-rest are flip-flops. Data is 16-bit I and Q throughout. BF2I adds without
-scaling, BF2II adds and shifts right by one (floor), and every butterfly
-output saturates to [-32768, 32767]. The two twiddle multipliers use 16-bit
-coefficients, ``round(16384 * cos(2*pi*k/64))`` and
-``round(-16384 * sin(2*pi*k/64))``; each real part of a product is
-``(a*c - b*d + 8192) >> 14``, saturated to 16 bits, and likewise the
-imaginary part. The result per bin is the DFT divided by 4 (gain 2 at the
-input, 1/8 in the butterflies), with the rounding above. The FFT output order
-is bit-reversed, four channels interleaved. The exact sequence of operations
-is given by the reference model's FFT, which is the specification.
+   * - quantity
+     - bits
+     - format and scale
+   * - FFT input
+     - 16 + 16
+     - ingress sample times 2
+   * - FFT data and output y
+     - 16 + 16
+     - two's complement, in bit-reversed order
+   * - H (channel estimate)
+     - 16 + 16
+     - two's complement, stored as ``{Q, I}``
+   * - bank word (intermediate rows, W)
+     - 32
+     - ``{e[5:0], Q[12:0], I[12:0]}``, value ``(I + jQ) * 2^(e - 44)``
+   * - datapath operand
+     - 16 + 16 + 6
+     - mantissas m and exponent x, value ``m * 2^(x - 47)``
+   * - equalized x
+     - 16 + 16
+     - Q4.12, 4096 is the training amplitude
+   * - pilot sum p
+     - 18 + 18
+     - units of x
+   * - CORDIC x and y
+     - 22 each
+     - two's complement, p times 4
+   * - CORDIC angle z
+     - 18
+     - binary angle, 0x20000 is pi
+   * - phase angle
+     - 16
+     - binary angle, 0x8000 is pi
+   * - coefficient c
+     - 16 + 16
+     - Q1.14, limited to magnitude 1.0 per part
+   * - rotated point
+     - 16 + 16
+     - Q4.12
+   * - squared error
+     - 31
+     - unsigned, exact
+   * - EVM sums and totals
+     - 32
+     - unsigned, saturating at 2^32 - 1
 
-The FFT is driven by samples: its delay lines and every register between them
-advance only when a sample enters. Its sample latency (from a symbol's first
-sample to its first output) is at most 256 samples, so the 256 zero samples
-of the flush push every output of the last symbol out.
+FFT
+~~~
 
-Subcarriers. A symbol uses 52 subcarriers, -26 to -1 and 1 to 26, which are
-FFT bins 38 to 63 and 1 to 26. The used index u = 0 .. 51 runs in that order
-(bin 38 first). The pilots are subcarriers -21, -7, 7, 21 (bins 43, 57, 7,
-21), pilot index j = 0 .. 3 in that order, with values +1, +1, +1, -1 on every
-stream and symbol. The 48 others are the data subcarriers, data index
-d = 0 .. 47 in used-index order.
+The FFT is radix-2^2 single-path delay feedback with three stages of two
+butterflies (BF2I, BF2II) and delay lines of 32, 16, 8, 4, 2 and 1 samples per
+channel, so 128, 64, 32, 16, 8 and 4 words with four channels interleaved.
+The two longest are macros and the other four are flip-flops. BF2I adds
+without scaling, BF2II adds and shifts right by one (floor), and every
+butterfly output saturates to 16 bits. The multiplication by -j inside BF2II
+is exact. The first twiddle multiplier uses the 16-bit coefficients
+``round(16384 * cos(2*pi*k/64))`` and ``round(-16384 * sin(2*pi*k/64))``, and
+each part of a product is ``(a*c - b*d + 8192) >> 14``, saturated to 16 bits.
+The second multiplier needs only the magnitudes 16384, 15137, 11585 and 6270
+and is specialized to them, with the same rounding. With the gain of 2 at the
+input and 1/8 in the butterflies, each bin is the DFT divided by 4.
 
-Training. Transmitter s sends ``P[s][t] * L[u]`` in training symbol t, with
-the long training sequence L of 802.11a on subcarriers -26 .. 26 (+1/-1,
-listed in the model) and the matrix of Xiang et al., Section 3:
+The FFT advances only when a sample enters. Its registers and delay lines
+load only then. The outputs leave in bit-reversed order, four channels
+interleaved, so output position q (0 to 255) holds channel ``q mod 4`` of bin
+``bitrev6(q div 4)``. A 3-sample output delay puts a block's first output out
+with the block's own last sample, so the sample latency is 255 samples, and
+the pipeline adds 13 cycles from that sample's handshake to the first output.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+Transmitter s sends ``P[s][t] * L[u]`` in training symbol t, with the long
+training sequence L of IEEE Std 802.11a-1999, Section 17.3.3, on the used
+subcarriers and the matrix of Xiang et al., Section 3, equation (2):
 
 ::
 
@@ -313,174 +264,458 @@ listed in the model) and the matrix of Xiang et al., Section 3:
         [ 1, -1,  1,  1],
         [ 1,  1, -1,  1]]
 
-The channel estimate per receive row r, transmitter s and used subcarrier u is
-``H[r][s][u] = (L[u] * sum over t of P[s][t] * Y_t[r][u]) >> 2`` in each of I
-and Q (floor), where Y_t is the FFT output of training symbol t.
+For receive row r, transmitter s and used index u (u = 0 to 51 over the used
+bins in the order of the interface's subcarrier plan), each of I and Q is
+``H[r][s][u] = (L[u] * sum over t of P[s][t] * Y_t[r][u]) >> 2`` (floor),
+where ``Y_t`` is the FFT output of training symbol t. No row of P has four
+equal signs, so the 18-bit sum divided by 4 fits 16 bits without saturation.
+The channel estimator reads each training word once per column, 832 reads per
+frame.
 
-Inverse. Gauss-Jordan with partial pivoting, per used subcarrier, in the
-array. At each step the remaining row with the largest ``|I| + |Q|`` in the
-pivot column is the pivot (the lowest row wins a tie). A subcarrier is
-singular when a pivot's magnitude, in the normalized scale that the model
-defines, is below ``threshold``. A singular subcarrier's W is zero and its
-points are flagged and left out of the EVM sums. The array's own number
-format (normalization, reciprocal, rounding) is defined by the reference
-model's inverse, which is the specification. W is written back to the banks
-with row s (stream s) in bank s, so equalization needs no permutation.
+Array number format
+~~~~~~~~~~~~~~~~~~~
 
-Equalization. ``x[s] = sum over r of W[s][r] * y[r]`` for each stream s,
-where y is the FFT output of the four receive channels at the subcarrier. The
-result is Q4.12 (1.0 = the training amplitude), rounded and saturated to 16
-bits as the model defines.
+The banks hold the intermediate rows of the inverse and W in the bank word
+format. Mantissas are normalized so that the larger of ``|I|`` and ``|Q|`` has
+12 significant bits, and zero is the all-zero word. The word 0xFC000000 (e = 63
+with zero mantissas) marks a singular subcarrier. The datapath unpacks a bank
+word to ``m = mantissa << 3`` and ``x = e``, and a 16-bit H or y word to its
+own value with ``x = 47``.
 
-Phase. For each stream, ``p[s] = sum over pilots of value[j] * x[s][pilot j]``.
-The CORDIC gives the angle of p[s]. The coefficient is
-``c[s] = conj(p[s]) / |p[s]|``, 16-bit Q1.14, and every data point of the
-symbol is multiplied by it in the rotator, rounded and saturated to 16 bits.
+A lane operation of the inverse is ``A + M*B``. The complex product keeps all
+33 bits at scale ``xM + xB``. The addend's mantissa sits 16 bits up, at scale
+``xA + 31``. The term with the smaller scale is shifted right (floor) onto the
+other, and the sum is exact. The normalizing shift is the sum's significant
+bits minus 12, and the exponent is the scale minus 50 plus that shift.
+Mantissas are rounded half up, and +4096 is clamped to 4095. An exponent below
+0 gives the zero word. An exponent above the limit (63, or 32 in the last step,
+which writes W) is held at the limit with the mantissas kept. Each lane's
+running sum stays in carry-save form, so the accumulator loop is one full
+adder deep, and each 16x16 product is split on a byte boundary of one factor
+and summed a stage later.
 
-Constellations. In Q4.12 the levels on each axis are odd multiples of a step
-g: BPSK (I only) and QPSK g = 2048, levels +/-1; 16-QAM g = 1024, levels +/-1,
-+/-3; 64-QAM g = 512, levels up to +/-7; 256-QAM g = 256, levels up to +/-15.
-A point on the grid has coordinates ``level * g``. The slicer rounds each
-axis to the nearest odd multiple of g, clamped to the outermost level (a tie
-goes away from zero). BPSK slices Q to zero. The squared error is
-``(I - I_ref)^2 + (Q - Q_ref)^2``, unsigned, and is added to the stream and
-subcarrier sum and to the stream total, each saturating at 2^32 - 1.
+The pivot reciprocal gives ``-1/p``. The pivot's mantissas are normalized to
+15 significant bits (a, b), and ``a^2 + b^2`` is normalized to
+``[2^31, 2^32)``, whose top 16 bits are f. The seed is ``y0 = SEED[f[14:8]]``
+with ``SEED[k] = round(2^16 / (128.5 + k))``. One Newton step gives
+``t = 2^25 - f*y0`` and ``y1 = floor(y0 * t / 2^17)``. The result
+``(-a*y1, b*y1)`` is rounded half up to 16-bit mantissas and clamped at
++/-32767, and its exponent is the output shift plus the square's leading shift
+minus the exponent of the normalized pivot plus 47. An exponent below 0 gives
+zero, and one above 63 is held at 63.
+
+Gauss-Jordan inverse
+~~~~~~~~~~~~~~~~~~~~
+
+The rows stay in place. At step k (0 to 3) the pivot is the unused row with the
+largest ``|I| + |Q|`` in column k, compared exactly, with the lowest row
+winning a tie. With ``nr = -1/a_pk``, every row i gets ``m_i = nr * a_ik``
+(and the pivot row ``m_p = nr * (-1)``), each rounded to a word and written to
+column k. The other columns get ``a_ij + m_i * a_pj``, and the pivot row gets
+``m_p * a_pj``. In the last step element (i, j) goes to ``W[q_i][p_j]``, where
+``q_i`` is the step at which row i was the pivot and ``p_j`` the pivot row of
+step j. W row s therefore lands in bank s, and equalization needs no
+permutation.
+
+Singular test
+~~~~~~~~~~~~~
+
+Let top be the bit length of the largest ``|I| + |Q|`` of the 16 H entries of
+the subcarrier. A pivot is below the threshold when its ``|I| + |Q|``,
+expressed in H units, is less than ``threshold * 2^(top - 12)``. The reset
+value 0x40 therefore sets the threshold between 1/64 and 1/32 of the largest
+entry. A subcarrier with a pivot below the threshold at any step is singular.
+The marker word is written into all 16 of its W words, the lanes produce
+``x = 0`` for it and flag its points, and it counts in the frame's singular
+count.
+
+Equalization
+~~~~~~~~~~~~
+
+For each stream s, ``x[s] = sum over r of W[s][r] * y[r]``. Each term
+``(m << 3) * y`` is shifted right (floor) by ``32 - e``, the four terms are
+summed exactly, and ``x = sat16((sum + 4) >> 3)`` in each of I and Q. W holds
+``inv(H)`` in units of 1/H, and this step applies the factor 4096 of Q4.12.
+
+Phase
+~~~~~
+
+The pilot sum of stream s is ``p[s] = x0 + x1 + x2 - x3`` over the pilots
+j = 0 to 3. One CORDIC in vectoring mode serves the four streams in order,
+with 12 micro-rotations per stream. It starts from ``(x, y) = 4p`` and
+``z = 0``. When ``Re p < 0`` the vector is first turned by pi, folded into
+micro-rotation 0. Micro-rotation i turns clockwise when ``y >= 0`` and
+counterclockwise otherwise, with arithmetic shifts, and adds or subtracts
+``round(atan(2^-i) * 2^17 / pi)`` to z. The angle sent is ``(z + 2) >> 2``
+modulo 2^16.
+
+The magnitude is ``D = (x * 39797 + 2^15) >> 16``, where 39797 is
+``round(2^16 / 1.64676)``, the inverse gain of the 12 micro-rotations. A
+radix-4 divider of the phase unit forms each coefficient part as
+``min(((|part| * 2^17 div D) + 1) >> 1, 16384)``. ``c_re`` takes the sign of
+``Re p`` and ``c_im`` the opposite sign of ``Im p``, so ``c = conj(p)/|p|``.
+When p is 0 the coefficient is (16384, 0) and the angle 0. At ``|p|`` = 16384
+the coefficient is within -80 dB of ``conj(p)/|p|``, down to ``|p|`` = 4096
+within -70 dB, and the angle is within 7 LSB.
+
+Rotation, slicer and EVM sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rotator multiplies each data point by its stream's coefficient. Each part
+is ``(products + 2^13) >> 14``, saturated to 16 bits.
+
+The slicer works on each axis with the step g and the outermost level of the
+stream's modulation:
+
+==========  =====  ==========
+modulation  g      outer level
+==========  =====  ==========
+BPSK        2048   1
+QPSK        2048   1
+16-QAM      1024   3
+64-QAM      512    7
+256-QAM     256    15
+==========  =====  ==========
+
+The reference level is ``min(2 * floor(|v| / 2g) + 1, outer)``, times g, with
+the sign of v, so a tie goes away from zero and v = 0 slices to +g. BPSK
+slices Q to 0. The squared error ``(I - I_ref)^2 + (Q - Q_ref)^2`` is exact and
+is added to the sum of its data subcarrier and stream and to the stream total,
+each saturating. A point of a singular subcarrier adds 0. The first data
+symbol of a frame writes its sums without reading them.
 
 Memories
 --------
 
-Read data of every macro leaves after the falling edge and is registered at
-the next rising edge with no logic between, so an address presented in cycle
-k gives its data in a flip-flop at the start of cycle k + 2. A read and a
-write of one address in one cycle never happen. Every macro writes on port 0
-and reads on port 1. Words are ``{Q[15:0], I[15:0]}`` unless stated.
+Every macro writes on port 0 and reads on port 1, so ``dout0`` is unused and
+the write mask is always full. Read data leaves the macro after the falling
+edge and is registered in the wrapper at the next rising edge with no logic
+between, so every macro read has half a period, and an address presented in
+cycle k gives its data in a flip-flop at the start of cycle k + 2. A read and
+a write of one address in one cycle never happen. Words are
+``{Q[15:0], I[15:0]}`` unless stated.
 
-==============  ====================  ======================================================
-instance        macro                 contents
-==============  ====================  ======================================================
-u_fft_ram_a     32x256 (1 kbyte)      FFT delay line 128, addresses 0 to 127
-u_fft_ram_b     32x256 (1 kbyte)      FFT delay line 64, addresses 0 to 63
-u_reorder_ram   32x512 (2 kbyte)      half h: ``h*256 + channel*64 + bin``
-u_bank0 .. 3    32x512 (2 kbyte)      see below
-u_evm_ram       32x256 (1 kbyte)      ``d*4 + s`` sums (0 to 191), ``192 + s`` totals
-==============  ====================  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
 
-Bank r (receive row r during training, stream row r after the inverse):
+   * - instance
+     - macro
+     - contents, writer and readers
+   * - ``u_fft/u_ram_128/u_macro``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - delay line of the first BF2I, addresses 0 to 127 (sample count modulo
+       128), written and read by the FFT
+   * - ``u_fft/u_ram_64/u_macro``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - delay line of the first BF2II, addresses 0 to 63, written and read by
+       the FFT
+   * - ``u_reorder/u_ram/u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - data symbol bins at ``half*256 + channel*64 + bin``, written from the
+       FFT, read by the equalization sequencer. The halves alternate per DATA
+       block.
+   * - ``u_array/u_bank0/u_macro`` to ``u_array/u_bank3/u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - bank map below. Port 0 is written by the channel estimator, or by the
+       inverse while it runs. Port 1 is read by the channel estimator, the
+       inverse and the equalization sequencer.
+   * - ``u_back/u_evm/u_evm_ram/u_macro``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - EVM sums at ``4*d + s`` (0 to 191), read, added and written back by
+       the EVM unit, then read out. The stream totals are in flip-flops.
 
-===========  ==============================================================
-address      contents
-===========  ==============================================================
-0 .. 207     training sample of symbol t, subcarrier u: ``t*52 + u``
-208 .. 415   H row r, then W row r: ``208 + u*4 + column``, in the array's format
-416 .. 467   per-subcarrier word of the array (the model defines it)
-===========  ==============================================================
+Bank r holds receive row r during training and stream row r after the
+inverse:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - address
+     - contents
+   * - 0 to 207
+     - training word of symbol t at used index u, at ``t*52 + u``. While the
+       inverse runs, steps 0 and 2 write their rows here at ``4*u + column``.
+   * - 208 to 415
+     - H row r at ``208 + 4*u + s``, then the rows of steps 1 and 3, which
+       leave W row r at ``208 + 4*u + column`` in the bank word format
+   * - 416 to 467
+     - the state word of subcarrier u at ``416 + u``, in bank 0 only
+   * - 468 to 511
+     - unused
+
+The state word is written at steps 0 to 2 and holds the pivot row of step 0
+in bits [1:0], of step 1 in [3:2] and of step 2 in [5:4], the singular flag as
+of step 2 in bit 8 and top in bits [13:9]. The other bits are zero.
 
 Schedule
 --------
 
-Steady state, four lanes, egress always ready. The FFT outputs of data symbol
-n are written to reorder half ``n mod 2`` while symbol n+1 enters. The pilot
-bins of symbol n are all written 28 cycles before its last bin (the pilots
-come out at bit-reversed positions 39, 42, 53 and 56). The array works
-through symbols in order: the 16 pilot MACs of symbol n as soon as its pilots
-are in the reorder buffer, then its 192 data MACs once the symbol is complete.
-The phase unit turns the pilot results into coefficients within 64 cycles,
-and the rotator holds the first data point until they are ready. Window
-budget from a symbol's last bin: about 65 cycles until the coefficients, 192
-cycles of data MACs, then the reorder half is free about 60 cycles before the
-FFT needs it again. The ingest never lets an FFT output be lost: it stalls a
-kept sample whose output would go to a reorder half that is not free.
+Data symbol
+~~~~~~~~~~~
 
-Frame: training symbols go to the banks (chest); after the fourth, chest
-forms H (once the previous frame's data symbols have all been equalized, as
-they share the W region), the array inverts the 52 matrices, and data symbols
-wait meanwhile in the reorder buffer, which holds two, so the ingress stalls
-once per frame. Every frame ends with a flush symbol of 256 zero samples,
-whose FFT outputs are dropped and whose tag carries the frame's end (and its
-code) down the pipeline in order with the data symbols.
+In steady state at four lanes, with the egress always ready, one data symbol
+takes the cycles below, counted from the first output F of its block. The
+figures are from the workload case.
 
-Clocks, resets and test
------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-``clk`` and ``cfg_clk`` are created on their ports with aligned rising edges,
-and every path between them is timed; no synchronizers are used between them.
+   * - cycle
+     - event
+   * - F - 13
+     - the block's last sample enters the FFT, which checks that a reorder
+       half is free
+   * - F
+     - first output, and the block claims its reorder half
+   * - F + 65 to F + 319
+     - outputs 1 to 255, one with each kept sample of the next symbol after
+       its guard interval
+   * - F + 293
+     - last pilot bin written (bit-reversed position 56, channel 3), 28
+       cycles before the last bin
+   * - F + 312 to F + 324
+     - the four pilot results, from 16 pilot MAC cycles
+   * - F + 342
+     - first data bundle offered to the rotator, which waits for the
+       coefficients
+   * - F + 386
+     - coefficients ready, 62 cycles after the fourth pilot result
+   * - F + 386 to F + 582
+     - the 48 data bundles through the rotator, one every four cycles, from
+       192 data MAC cycles
+   * - F + 583
+     - the symbol leaves the queue, and its reorder half is free
+   * - F + 627
+     - the FFT asks for that half for the symbol two later, 44 cycles after
+       it was freed
+   * - F + 640
+     - the next symbol but one claims the half
+
+The pilots of a symbol are therefore equalized as soon as their bins are
+written, at the end of the previous symbol's window, and the phase chain
+overlaps the window boundary. Without waiting for coefficients, the array's
+own time from queue head to pop is 239 cycles at four lanes and 311 at three.
+In the system the rotator paces the bundles, so the symbol takes 290 cycles
+from its pilots to the pop, within the 320 beats of the next symbol. At three
+lanes the lanes set the rate. The workload case then gives 362 cycles per data
+symbol and a frame overhead of 2,736 cycles, with the testbench's instance
+built at ``LANES`` 3.
+
+Frame
+~~~~~
+
+The events of one frame are counted from T, the last output of training
+symbol 3, which comes 1,614 cycles after the descriptor at skip 0. The figures
+are from the first frame of the workload case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycle
+     - event
+   * - T
+     - the channel estimator holds all training words
+   * - T + 2
+     - combination granted, once no context holds an inverse or a W that its
+       frame has not yet released
+   * - T + 693
+     - the reorder buffer holds data symbols 0 and 1, so data symbol 2 cannot
+       leave the FFT and the ingress stalls
+   * - T + 841
+     - H written, 839 cycles after the grant
+   * - T + 2349
+     - inverse complete, 1,508 cycles after H, which ends the next
+       descriptor's wait for the inverse
+   * - T + 2638
+     - data symbol 0 leaves the queue and the ingress resumes
+
+Each subcarrier and step of the inverse takes a slot of seven cycles at four
+lanes, bounded by the bank reads. At three lanes the slot is eight cycles and
+the inverse takes 1,721 cycles. After the frame's last beat the
+ingest feeds the flush. At skip 0 the next descriptor and the guard interval
+of its first training symbol, 65 beats, pass meanwhile, and the ingress then
+stalls 191 cycles. Once the last data symbol is done, the EVM unit reads out
+its 196 records at one per cycle, and the status record follows. In the
+workload the status record left 783 cycles after the frame's last beat. When
+N is 1 or 2 the reorder buffer holds every data symbol, and the wait moves to
+the next descriptor.
+
+The workload case (two frames of 256-QAM, N = 16, no gaps) gives
+``FIGURE symbol_cycles 320`` over the middle data symbols of a frame and
+``FIGURE frame_overhead_cycles 1947``. The overhead figure is counted from one
+descriptor to the next, less the frame's beats, over the case's one pair of
+frames. It therefore equals the stall behind the inverse in the frame table
+and leaves out the flush stall, which falls after the second descriptor.
+
+Changes from the architecture plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes do only the multiply-accumulates of the inverse and of
+equalization. A separate rotator in the back end makes the 192 rotations of a
+data symbol, because the rotation rounds a Q1.14 product to Q4.12, which the
+lanes' normalized operand format does not do. A data symbol then needs 832
+lane MACs, 208 cycles at four lanes.
+
+The phase unit forms its coefficients with its own small divider on the CORDIC
+magnitude, not with the array's pivot reciprocal, to keep the phase chain
+independent of the inverse. The chain is then shorter than the 78 cycles
+planned after the pilot MACs.
+
+``LANES`` 5 and 6 build four lanes. The inverse reads one word per bank and
+cycle, four in all, and four lanes already take them, so more lanes would add
+cells and no speed.
+
+The EVM stream totals are kept in flip-flops, so the EVM macro holds only the
+192 sums.
+
+A descriptor also waits for its frame context entry, so at most two frames are
+between descriptor and status record.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``cfg_clk`` come from one source, with ``cfg_clk`` divided by two
+and its rising edges aligned with those of ``clk``. Both are created on their
+ports, every path between them is timed, and no synchronizer is used between
+them. The allowed arrival skew between the two clock ports and the port
+budgets are given in the integration notes.
+
 Each reset asserts asynchronously and is released through ``mde_reset_sync``
-in its own domain. Registers that the other domain reads take a synchronous
-reset from their own domain's synchronizer.
+(two flip-flops) in its own domain. Registers that the other domain reads
+take a synchronous reset from their own domain's synchronizer, so that every
+change on a crossing path happens at a timed edge. These are ``cfg_enable``,
+``cfg_points_enable``, ``cfg_threshold``, ``cfg_clear_counters`` and
+``cfg_ready`` in the configuration domain, and the counters and ``last_code``
+in the egress. ``cfg_ready`` is a ``cfg_clk`` flip-flop that is 0 in reset
+and 1 after it. ``cfg_clear_counters`` is held for one ``cfg_clk`` cycle, and
+the core acts on its rising edge. Two status bits break the rule.
+``core_reset_active`` is the synchronized core reset itself, and
+``frame_active`` comes from context flags with an asynchronous reset, so both
+change asynchronously when ``rst_n`` asserts. The inverse-done and retire
+pulses are registered at the ingest's input, since they cross the core.
 
-A reset of the core domain alone clears every frame in flight, the frame
-contexts and the counters; the egress drops ``tvalid`` and the ingress holds
-``tready`` low until the synchronizer releases. Registers keep their values.
-A reset of the configuration domain alone returns the registers to their
-reset values (so ``enable`` is 0 and no descriptor is accepted) and holds
-the AXI4-Lite ready and valid outputs low; frames already started complete
-with the context that they captured.
+What a reset of each domain alone does at the ports is specified in
+``doc/interface.rst``.
 
-Every flop is a scan flop. Clock gates are ``sdlclkp`` with the test enable
-on ``scan_en``. There are 16 chains, each in one clock domain. In ``shift``
-both clocks run at 50 ns and ``scan_en`` and ``test_mode`` are 1; in ``func``
-both are 0.
+Test
+----
+
+Every flip-flop is a scan flip-flop after scan insertion. There are 16 chains
+(``scan_in[15:0]`` to ``scan_out[15:0]``), each in one clock domain, so no
+lockup latches are needed. ``scan_out`` is tied low in the RTL and connected
+when the chains are stitched. Clock gates are ``sky130_fd_sc_hd__sdlclkp``
+behind ``mde_clock_gate``, with the test enable on ``scan_en``. There are
+five in the FFT (the delay lines of 32, 16, 8 and 4 words and the output
+delay), one in each lane and one in the pivot reciprocal, and they stop the
+datapath registers while these are idle. In ``shift``, ``scan_en`` and
+``test_mode`` are 1, and ``test_mode`` bypasses the reset synchronizers. In
+``func`` both are 0 by case analysis.
+
+EVM floor
+---------
+
+The engine's own EVM floor is measured on noiseless 256-QAM frames through
+the bit-accurate model. EVM is the total squared error of every non-singular
+point against the point that was sent, over the number of such points times
+the mean power of the 256-QAM grid (170 times 256^2), in dB. The reported
+figure is computed from the EVM totals of the records and is checked against
+the errors of the points. The floor must stay at least 10 dB below the -32 dB
+that 256-QAM needs, so at or below -42 dB.
+
+The channel classes are random (three taps), permutation and h00 40 dB down,
+at a level of 400 LSB RMS in each of I and Q of a receive channel. A 4x4 channel with Gaussian
+entries has no bounded mean noise gain under zero forcing, so random and h00
+draws are limited to a condition number of 10 on every used subcarrier. A
+permutation has condition number 1. ``python3 -m model.floor`` (16 channels
+per class, N = 4, seed 1) gives:
+
+================  ======  ==============  ===========
+class             engine  floating chain  own error
+================  ======  ==============  ===========
+random            -46.5   -52.5           -47.8
+permutation       -52.9   -59.3           -54.2
+h00 40 dB down    -46.3   -51.9           -47.9
+================  ======  ==============  ===========
+
+The floating chain runs the same 12-bit samples through a floating-point FFT,
+inverse and phase correction, and the own error is the engine against it, all
+in dB. No subcarrier is singular and no sample clips. With
+``--channels 32`` the engine gives -46.9, -53.0 and -46.4 dB. Without the
+condition limit the random class reaches -40.4 dB and the h00 class -41.3 dB
+with wrong decisions, and even the floating chain only reaches -45.4 dB on
+the random class. The FFT's rounding is the largest part of the engine's own
+error. The array alone, against floating-point zero forcing on the same
+integer H and y, is at -64.5 dB (random), -74.9 dB (permutation) and -65.0 dB
+(h00 down), from ``PYTHONPATH=. python3 tests/unit/array_precision.py``.
+
+Floorplan
+---------
+
+Utilization is the area of the standard cells entering placement (scan
+flip-flops and clock gates in, taps and fill out) plus the macro footprints,
+over the core area. The outline is a 3:2 rectangle, wider than tall, at 48%.
+The eight macros cover 1.995 mm2. Macros are placed at R0, MX, MY or R180
+only, so that their met4 supply rails stay vertical under the met5 straps.
+The core size, the macro rows, the channel widths and the pin placement
+follow from the first placement and will be derived here.
 
 Unit interfaces
 ---------------
 
-All signals below are in the ``clk`` domain, active high, and every unit has
-``clk`` and ``rst_n`` (asynchronous assert, released by the core reset
-synchronizer). Types are from ``mde_pkg``. A valid/ready pair transfers when
-both are high at a rising edge. ``sym_tag_t`` holds the context index, the
-kind (TRAIN, DATA, END, DROP), the symbol index (training 0 to 3, data n) and,
-on END, the frame's code.
+All signals below are in the ``clk`` domain and active high. Every unit has
+``clk`` and ``rst_n`` (the synchronized core reset), and types are from
+``mde_pkg``. A valid/ready pair transfers when both are high at a rising edge.
 
 Ingest to FFT:
 
 ================  ===  =======================================================
 signal            dir  meaning
 ================  ===  =======================================================
-smp_valid         out  one kept sample, or one zero sample of a flush or pad
-smp_re, smp_im    out  16-bit, sample times 2 (zero for flush and pad)
-smp_first         out  first sample of a 256-sample block
+smp_valid         out  one kept sample, or one zero sample of a pad or flush
+smp_re, smp_im    out  16 bits, the sample times 2, or zero
+smp_first         out  first sample of a block
 smp_tag           out  the block's tag, valid with smp_first
-fft_ready         in   the FFT can take a sample now (its output, if any, has a place)
+smp_drop          out  a pad zero, which makes its block a DROP block
+fft_ready         in   the FFT can take the sample now
 ================  ===  =======================================================
 
-The ingest feeds blocks of exactly 256 samples. A block is TRAIN or DATA (a
-kept symbol), DROP (zeros that complete a symbol cut short by an abort) or
-END (the flush, 256 zeros, carrying the frame's code). Every frame ends with
-one END block.
-
-FFT outputs (to chest and reorder):
+FFT outputs, to the channel estimator and the reorder buffer:
 
 ================  ===  =======================================================
 fo_valid          out  one output
-fo_re, fo_im      out  16-bit
+fo_re, fo_im      out  16 bits
 fo_chan           out  channel 0 to 3
-fo_bin            out  natural FFT bin 0 to 63
+fo_bin            out  natural bin 0 to 63
 fo_first          out  first output of a block
 fo_last           out  last output of a block
 fo_tag            out  the block's tag, valid with every output
-data_sink_ready   in   from reorder: a DATA output can be written now
+data_sink_ready   in   from the reorder buffer, the half that the next DATA
+                       block will take is free
 ================  ===  =======================================================
 
-``fft_ready`` is low only when the sample would push out a DATA output and
-``data_sink_ready`` is low. TRAIN outputs go to chest, DATA outputs to
-reorder; END and DROP outputs are dropped, but chest and reorder both see
-the END tag on its ``fo_first``.
+The FFT presents every output of every block with its tag, and each sink keeps
+the kinds it needs. ``fft_ready`` is low only on the last sample of a DATA
+block, not a pad, while ``data_sink_ready`` is low.
 
-Reorder to array:
+Reorder buffer to array:
 
 ================  ===  =======================================================
-rq_valid          out  the queue head is valid
-rq_tag            out  head entry: a DATA symbol or a frame END
+rq_valid          out  the queue head is valid (four entries, DATA or END)
+rq_tag            out  the head's tag
 rq_half           out  reorder half of a DATA head
-rq_pilots_ready   out  the head's pilot bins are all written
-rq_full           out  the head's 256 bins are all written
-rq_pop            in   the array is done with the head (frees a DATA half)
+rq_pilots_ready   out  the head's pilot bins are written (1 for END)
+rq_full           out  the head's 256 bins are written (1 for END)
+rq_pop            in   the array is done with the head, which frees its half
 ro_rd_en          in   read request on port 1
-ro_rd_addr        in   9-bit address (``half*256 + channel*64 + bin``)
+ro_rd_addr        in   9-bit address
 ro_rd_data        out  read data, two cycles after the request
 ================  ===  =======================================================
 
-Chest and array share the banks, which the array owns:
+Channel estimator and array, which owns the banks:
 
 ================  ===  =======================================================
 ch_wr_en          in   4 bits, one per bank, write on port 0
@@ -489,59 +724,86 @@ ch_wr_data        in   4 x 32 bits, one word per bank
 ch_rd_en          in   read request on port 1 of all four banks
 ch_rd_addr        in   9-bit address
 bank_rd_data      out  4 x 32 bits, two cycles after any bank read
-combine_grant     out  W region free: the previous frame's data symbols are all equalized
-h_ready           in   pulse: H of the context ``h_ctx`` is written
-h_ctx             in
-inv_done          out  pulse: the inverse of context ``inv_ctx`` is complete
-inv_ctx           out
+combine_grant     out  no context holds an inverse or an unreleased W
+h_ready           in   pulse, H of context ``h_ctx`` is written
+h_ctx             in   context of H
+inv_done          out  pulse, the inverse of context ``inv_ctx`` is complete
+inv_ctx           out  context of the inverse
 ================  ===  =======================================================
 
-Chest writes training words as their outputs arrive. After the fourth
-training symbol it waits for ``combine_grant``, then reads the training
-words, writes H, and pulses ``h_ready``. It never drives the banks while the
-array inverts or equalizes; the array never drives them between the first
-training output of a frame and ``h_ready``.
+The channel estimator writes training words into the training region as
+their outputs arrive. The array uses that region only while it inverts, and
+the descriptor rule keeps the next frame's training behind the inverse. After
+the fourth training symbol the channel estimator waits for ``combine_grant``,
+reads the training words, writes H and pulses ``h_ready`` one cycle after the
+last H write. ``combine_grant`` drops the cycle after ``h_ready``, and bank
+writes come from the inverse while it runs. An END entry waits in the array
+until its context's inverse is done. If that context has no inverse, it waits
+until the channel estimator has written all 208 words of a last training
+symbol without an ``h_ready``, then 16 cycles more, and leaves with a singular
+count of 0. The array takes one idle cycle after each ``rq_pop``.
 
-Array to phase (pilots, no backpressure, four streams of one pilot at a time):
+Array to phase tracker, with no backpressure:
 
 ================  ===  =======================================================
-pil_valid         out
+pil_valid         out  one pilot of the four streams
 pil_tag           out  the symbol's tag
 pil_j             out  pilot index 0 to 3
 pil_x             out  4 x 32 bits, ``{Q, I}`` of streams 0 to 3, Q4.12
 ================  ===  =======================================================
 
-Array to rotator (bundles, in order):
+A pilot set must not begin before the previous set has started in the phase
+tracker. The array sends a symbol's pilots only after the previous symbol's
+bundles, which guarantees it. Data work starts after the fourth pilot, once
+``rq_full`` is high.
 
-================  ===  =======================================================
-bd_valid, bd_ready     handshake
-bd_kind           out  POINTS, SYMBOL_END (after a symbol's last bundle), FRAME_END
-bd_tag            out  the symbol's tag (FRAME_END: the END tag with its code)
-bd_d              out  data index 0 to 47
-bd_singular       out  the subcarrier is singular
-bd_x              out  4 x 32 bits, ``{Q, I}`` of streams 0 to 3, Q4.12
-bd_singular_count out  FRAME_END: singular subcarriers of the frame, 0 to 52
-================  ===  =======================================================
+Array to rotator, in order:
 
-Phase to rotator: ``cf_valid``, ``cf_ready``, ``cf_tag``, ``cf_coef`` (4 x 32
-bits, ``{Q, I}`` Q1.14) and ``cf_angle`` (4 x 16 bits), once per data symbol.
-The rotator takes a coefficient set with the first POINTS bundle of its
-symbol and releases it with SYMBOL_END, whose record carries the angles.
+=================  ===  ======================================================
+bd_valid           out  handshake with bd_ready
+bd_ready           in
+bd_kind            out  POINTS, SYMBOL_END after a symbol's 48th bundle, or
+                        FRAME_END
+bd_tag             out  the symbol's tag, or the END tag with its code
+bd_d               out  data index 0 to 47
+bd_singular        out  the subcarrier is singular
+bd_x               out  4 x 32 bits, ``{Q, I}`` of streams 0 to 3, Q4.12
+bd_singular_count  out  on FRAME_END, singular subcarriers of the frame
+=================  ===  ======================================================
 
-Back end to the ports: the rotator, evm and egress pass one point at a time
-with valid/ready. Egress holds the output register slice and the counters
-that the registers read. It pulses ``ctx_retire`` (with the context) when a
-status record is sent.
+The array keeps two finished bundles. When both wait, new results are dropped
+and computed again, which costs time only.
 
-Frame contexts live in the ingest, which exports both entries
-(``ctx_table``). Ingest takes ``inv_done`` and ``ctx_retire`` for the
-descriptor rule.
+The phase tracker hands the rotator ``cf_valid``, ``cf_ready``, ``cf_tag``,
+``cf_coef`` (4 x 32 bits, ``{Q, I}`` in Q1.14) and ``cf_angle`` (4 x 16
+bits) once per data symbol. The rotator takes the head coefficient set with a
+symbol's first POINTS bundle and releases it with the symbol's SYMBOL_END,
+which becomes the phase record. A set left over from a discarded symbol is dropped at its
+frame's FRAME_END, or before the next POINTS bundle whose context and index
+differ from its own.
 
-Configuration into the core (from ``mde_regs``, ``cfg_clk`` domain):
-``cfg_enable``, ``cfg_points_enable``, ``cfg_threshold``,
-``cfg_clear_counters`` (held for one ``cfg_clk`` cycle), ``cfg_ready`` (the
-configuration domain is out of reset). From the core: ``cnt_frames``,
-``cnt_errors``, ``cnt_singular``, ``last_code``, ``frame_active``,
-``core_reset_active``.
+In the back end the rotator, the EVM unit and the egress pass one point at a
+time with valid and ready. The egress holds the output register slice and the
+counters. One cycle after the handshake of a status record it updates the
+counters and pulses ``ctx_retire`` (one bit per context), which the ingest
+registers.
 
-Units that gate clocks take ``scan_en`` for the clock gates' test enable.
+``mde_regs`` drives ``cfg_enable``, ``cfg_points_enable``, ``cfg_threshold``,
+``cfg_clear_counters`` and ``cfg_ready`` into the core, and ``cfg_enable`` and
+``cfg_ready`` gate ``s_axis_tready`` directly between frames. The core returns
+``cnt_frames``, ``cnt_errors``, ``cnt_singular``, ``last_code``,
+``frame_active`` and ``core_reset_active``. Units that gate clocks take
+``scan_en`` as the clock gates' test enable.
+
+Open items
+----------
+
+These are not yet measured or derived:
+
+* the cell count of the first synthesis of the whole design, which replaces
+  the unit figures above and corrects the planned size,
+* the floorplan derivation and every layout figure (core size, macro
+  placement, channels, pins, power grid, timing, IR drop), from the first
+  placement,
+* ``frame_overhead_cycles`` over a frame that follows another, which would
+  include the flush stall.
