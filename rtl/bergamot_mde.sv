@@ -76,6 +76,14 @@ module bergamot_mde #(
   logic [31:0] cnt_singular;
   logic [7:0]  last_code;
   logic        frame_active;
+  logic        frame_active_sync;
+  logic        core_out_of_reset;
+
+  // status read by the configuration domain: synchronous reset, so it changes only at timed edges
+  always_ff @(posedge clk) begin
+    core_out_of_reset <= core_rst_n;
+    frame_active_sync <= core_rst_n & frame_active;
+  end
 
   mde_regs u_regs (
     .cfg_clk            (cfg_clk),
@@ -106,8 +114,8 @@ module bergamot_mde #(
     .cnt_errors         (cnt_errors),
     .cnt_singular       (cnt_singular),
     .last_code          (last_code),
-    .frame_active       (frame_active),
-    .core_reset_active  (~core_rst_n)
+    .frame_active       (frame_active_sync),
+    .core_reset_active  (~core_out_of_reset)
   );
 
   // ingest
