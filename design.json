@@ -54,7 +54,7 @@
       "+test=core_reset +cases=workload,single +reset_at=30 +seed=5",
       "+test=cfg_reset +cases=single,skip +seed=6",
       "+test=stream +cases=workload +long_stalls +stalls=5 +seed=7",
-      "+test=registers +cases=single +seed=8",
+      "+test=registers +cases=single,back_to_back +seed=8",
       "+test=stream +cases=fullscale,skip +gaps=15 +stalls=15 +seed=9",
       "+test=stream +cases=back_to_back,malformed,channels +gaps=40 +stalls=50 +cfg_poke +seed=11",
       "+test=core_reset +cases=back_to_back,malformed +reset_at=70 +seed=12"
