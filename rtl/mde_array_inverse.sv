@@ -97,8 +97,10 @@ module mde_array_inverse
   function automatic logic [7:0] step_of_row(input logic [7:0] pivots);
     logic [7:0] result;
     result = '0;
-    for (int j = 0; j < 4; j++)
-      result[2 * pivots[2 * j +: 2] +: 2] = 2'(j);
+    for (int row = 0; row < 4; row++)
+      for (int j = 0; j < 4; j++)
+        if (pivots[2 * j +: 2] == 2'(row))
+          result[2 * row +: 2] = 2'(j);
     return result;
   endfunction
 
@@ -153,8 +155,9 @@ module mde_array_inverse
   function automatic logic [5:0] with_pivot(input logic [5:0] list, input logic [1:0] step, input logic [1:0] row);
     logic [5:0] result;
     result = list;
-    if (step != 2'd3)
-      result[2 * step +: 2] = row;
+    for (int position = 0; position < 3; position++)
+      if (step == 2'(position))
+        result[2 * position +: 2] = row;
     return result;
   endfunction
 

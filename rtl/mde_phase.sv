@@ -182,10 +182,14 @@ module mde_phase
   always_ff @(posedge clk) begin
     if (start)
       entry_tag[write_pointer] <= sums_tag;
-    if (result_valid)
-      entry_angle[write_pointer][16*result_stream +: 16] <= zero[result_stream] ? 16'd0 : angle_rounded[17:2];
-    if (divide_done)
-      entry_coef[write_pointer][32*divide_stream +: 32] <= zero[divide_stream] ? {16'd0, UNITY} : {quotient_im, quotient_re};
+    // constant part-selects, so that every front end reads the same writes
+    for (int entry = 0; entry < 2; entry++)
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (result_valid && write_pointer == 1'(entry) && result_stream == 2'(stream))
+          entry_angle[entry][16*stream +: 16] <= zero[stream] ? 16'd0 : angle_rounded[17:2];
+        if (divide_done && write_pointer == 1'(entry) && divide_stream == 2'(stream))
+          entry_coef[entry][32*stream +: 32] <= zero[stream] ? {16'd0, UNITY} : {quotient_im, quotient_re};
+      end
   end
 
   always_ff @(posedge clk or negedge rst_n)
