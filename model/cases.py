@@ -6,7 +6,9 @@ import sys
 import numpy
 
 from model import frame, transmit
-from model.frame import SYMBOL_BEATS
+from model.frame import SYMBOL_BEATS, TRAINING_SYMBOLS
+
+TRAINING_BEATS = SYMBOL_BEATS * TRAINING_SYMBOLS
 
 BPSK, QPSK, QAM16, QAM64, QAM256 = range(5)
 CTRL_ENABLE = 0x1
@@ -14,6 +16,10 @@ CTRL_POINTS = 0x2
 THRESHOLD = 0x40
 FULL_SCALE = 2047.0
 OVERDRIVE = 10.0
+
+# outputs 5 and 7 of the FFT's third butterfly, a sum and a difference, are the ones that full-scale
+# samples take furthest (to 46,328), past both ends of 16 bits in both parts
+BUTTERFLY_TARGETS = [(position, part, sign) for position in (5, 7) for part in (0, 1) for sign in (1, -1)]
 
 # rough cycles per frame beyond its beats (flush, inverse and the stall
 # behind it) and once per case to drain the last frame, from the first RTL
@@ -52,9 +58,9 @@ def source(seed):
 
 
 def workload():
-    case = Case('workload', 'two back-to-back 256-QAM frames of N = 16 over random channels, for symbol_cycles and frame_overhead_cycles')
+    case = Case('workload', 'four back-to-back 256-QAM frames of N = 16 over random channels, for symbol_cycles and frame_overhead_cycles')
     rng, generator = source(11)
-    for k in range(2):
+    for k in range(4):
         response = transmit.channel('random', generator)
         case.add(transmit.frame(rng, response, [QAM256] * 4, 16, drift=(0.02, -0.03, 0.05, -0.01), upper='sign'))
     return case
@@ -140,7 +146,8 @@ def malformed():
 def fullscale():
     case = Case('fullscale', '256-QAM frame of N = 2 whose largest sample is at full scale, ignored sample bits random; '
                 'then a frame of N = 3 whose corner points are sent at 10 times the training amplitude, so that '
-                'points, rotations and EVM sums saturate')
+                'points, rotations and EVM sums saturate; then a frame of N = 2 whose data symbols are full-scale '
+                'patterns that saturate the FFT')
     rng, generator = source(16)
     response = transmit.channel('random', generator)
     points = [[transmit.random_points(rng, QAM256, len(frame.DATA_BINS)) for s in range(4)] for n in range(2)]
@@ -152,6 +159,15 @@ def fullscale():
     probe = transmit.frame(random.Random(0), response, [QAM256] * 4, 3, points=corners, gain=OVERDRIVE)
     level = transmit.LEVEL * FULL_SCALE / probe.peak
     case.add(transmit.frame(rng, response, [QAM256] * 4, 3, level=level, points=corners, gain=OVERDRIVE, drift=(0.0, 0.01, 0.0, -0.01)))
+
+    # data symbols that saturate the FFT, after a normal training
+    symbols = len(BUTTERFLY_TARGETS) // 4
+    transmission = transmit.frame(rng, response, [QAM256, QAM64, QAM16, QPSK], symbols)
+    start = 1 + TRAINING_BEATS
+    transmission.beats[start:] = transmit.overdrive_symbols(BUTTERFLY_TARGETS, rng)
+    tuser, tlast, tdata = transmission.beats[-1]
+    transmission.beats[-1] = (tuser, 1, tdata)
+    case.add(transmission)
     return case
 
 

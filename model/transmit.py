@@ -2,9 +2,9 @@ import math
 
 import numpy
 
-from model import chest
+from model import chest, fft
 from model.back import OUTER, STEP
-from model.frame import DATA_BINS, PILOT_BINS, PILOT_VALUES, SYMBOL_BEATS, TRAINING_SYMBOLS, USED_BINS
+from model.frame import DATA_BINS, GUARD_BEATS, PILOT_BINS, PILOT_VALUES, SYMBOL_BEATS, TRAINING_SYMBOLS, USED_BINS
 
 ONE = 4096
 
@@ -181,3 +181,55 @@ def frame(rng, response, mods, symbols, level=LEVEL, skip=0, drift=(0.0, 0.0, 0.
     tuser, tlast, tdata = transmission.beats[-1]
     transmission.beats[-1] = (tuser, 1, tdata)
     return transmission
+
+
+def third_butterfly(block):
+    """Sums and differences of the FFT's third radix-2 butterfly for 64 FFT inputs, before saturation."""
+    data = [(int(re), int(im)) for re, im in block]
+    data = fft.bf2i(data, 32)
+    data = fft.bf2ii(data, 16)
+    data = fft.rotate(data, 1)
+    data = fft.bf2i(data, 8)
+    data = fft.bf2ii(data, 4)
+    data = fft.rotate(data, 2)
+    result = list(data)
+    for m in range(fft.POINTS):
+        if not m & 2:
+            (a_re, a_im), (b_re, b_im) = data[m], data[m + 2]
+            result[m] = (a_re + b_re, a_im + b_im)
+            result[m + 2] = (a_re - b_re, a_im - b_im)
+    return result
+
+
+def overdrive(position, part, sign):
+    """64 samples at full scale that push one part (0 real, 1 imaginary) of one output of the third butterfly
+    as far as they can in the direction of sign. No input takes the two twiddle multipliers or the first two
+    butterflies beyond 16 bits, so this butterfly is the FFT's only saturation that a frame reaches."""
+    probe = 1 << 12
+    samples = []
+    for n in range(fft.POINTS):
+        weights = []
+        for unit in [(probe, 0), (0, probe)]:
+            block = [(0, 0)] * fft.POINTS
+            block[n] = unit
+            weights.append(third_butterfly(block)[position][part])
+        samples.append(tuple(SAMPLE_LIMIT if w * sign >= 0 else -SAMPLE_LIMIT - 1 for w in weights))
+    return samples
+
+
+def overdrive_symbols(targets, rng):
+    """Beats of data symbols whose receive channels carry overdrive blocks, one (position, part, sign) each,
+    with a cyclic guard; the FFT sees twice each sample."""
+    beats = []
+    for symbol in range(0, len(targets), 4):
+        channels = [overdrive(*target) for target in targets[symbol:symbol + 4]]
+        for r, samples in enumerate(channels):
+            block = [(2 * i, 2 * q) for i, q in samples]
+            level = third_butterfly(block)[targets[symbol + r][0]][targets[symbol + r][1]]
+            if abs(level) <= 32768 or (level > 0) != (targets[symbol + r][2] > 0):
+                raise ValueError(f'overdrive {targets[symbol + r]} reaches only {level}')
+        for b in range(SYMBOL_BEATS):
+            n = (b - GUARD_BEATS) // 4 if b >= GUARD_BEATS else fft.POINTS - GUARD_BEATS // 4 + b // 4
+            i, q = channels[b % 4][n]
+            beats.append((0, 0, pack(i, q, 'zero', rng)))
+    return beats
