@@ -57,7 +57,7 @@
       "+test=registers +cases=single,back_to_back +seed=8",
       "+test=stream +cases=fullscale,skip +gaps=15 +stalls=15 +seed=9",
       "+test=stream +cases=back_to_back,malformed,channels +gaps=40 +stalls=50 +cfg_poke +seed=11",
-      "+test=core_reset +cases=back_to_back,malformed +reset_at=70 +seed=12"
+      "+test=core_reset +cases=back_to_back,malformed +reset_at=70 +resets=4 +test_mode +hold +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
