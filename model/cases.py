@@ -175,7 +175,7 @@ def skip():
     case = Case('skip', 'frame of N = 1 with skip 255, ignored descriptor bits set, points_enable 0', ctrl=CTRL_ENABLE)
     rng, generator = source(17)
     response = transmit.channel('random', generator)
-    transmission = transmit.frame(rng, response, [QAM256, QAM16, QAM64, BPSK], 1, skip=255, drift=(0.3, -0.3, 0.6, -0.6))
+    transmission = transmit.frame(rng, response, [QAM256, QAM16, QAM64, BPSK], 1, skip=255, drift=(2.2, -2.6, 0.6, -3.0))
     tuser, tlast, tdata = transmission.beats[0]
     transmission.beats[0] = (tuser, tlast, tdata | 0xA << 28)
     case.add(transmission)
