@@ -172,7 +172,8 @@ def fullscale():
 
 
 def skip():
-    case = Case('skip', 'frame of N = 1 with skip 255, ignored descriptor bits set, points_enable 0', ctrl=CTRL_ENABLE)
+    case = Case('skip', 'frame of N = 1 with skip 255, ignored descriptor bits set, points_enable 0, three streams turned past a quarter turn',
+                ctrl=CTRL_ENABLE)
     rng, generator = source(17)
     response = transmit.channel('random', generator)
     transmission = transmit.frame(rng, response, [QAM256, QAM16, QAM64, BPSK], 1, skip=255, drift=(2.2, -2.6, 0.6, -3.0))
