@@ -24,8 +24,8 @@ their plusargs in ``design.json``.
      - Every frame ends with an END block of 256 zero samples, whose outputs
        are dropped and whose tag carries the frame's end and code. Its time
        counts in ``frame_overhead_cycles``.
-     - bench run ``test=single``: one frame with nothing after it, every
-       record and the status record out
+     - bench run ``test=stream +cases=single``: one frame with nothing after
+       it, every record and the status record out
    * - R2
      - Frames overlap behind the FFT. With N = 1 the next frame's training
        overwrites the banks before the inverse reads them, and a 256-QAM frame
@@ -35,8 +35,8 @@ their plusargs in ``design.json``.
        complete and its context entry is retired. The descriptor's settings
        travel in a two-entry frame context. Chest forms H only when the
        previous frame's data symbols are all equalized.
-     - bench run ``test=back_to_back``: N = 1 and N = 2 back to back with
-       alternating modulations
+     - bench run ``test=stream +cases=back_to_back``: N = 1 and N = 2 back to
+       back with alternating modulations
    * - R3
      - Gauss-Jordan without pivoting divides by zero on a permutation channel,
        and reaches -37.6 dB with h00 40 dB down. A singular channel has no
@@ -46,8 +46,9 @@ their plusargs in ``design.json``.
        threshold marks the subcarrier singular: W is zero, its points are
        flagged and left out of the EVM sums, and the status record and a
        counter give the count.
-     - model floor study per channel class, bench run ``test=channels``
-       (permutation, zero column, h00 40 dB down, random)
+     - EVM floor study of the model per channel class, bench run
+       ``test=stream +cases=channels`` (permutation, zero column, h00 40 dB
+       down, random)
    * - R4
      - A descriptor says N = 10 and ``tlast`` comes after symbol 7. Counting
        eats the next frame; honouring ``tlast`` leaves the array waiting.
@@ -57,9 +58,9 @@ their plusargs in ``design.json``.
        with an END block carrying the code, complete data symbols are still
        demodulated, beats are dropped up to the next descriptor, and a
        counter counts the error.
-     - bench run ``test=malformed``: early and missing ``tlast``, ``tuser``
-       inside a frame, N = 0 and an illegal modulation, each followed by a
-       good frame
+     - bench run ``test=stream +cases=malformed``: early and missing
+       ``tlast``, ``tuser`` inside a frame, N = 0 and an illegal modulation,
+       each followed by a good frame
    * - R5
      - Before a symbol's first rotation come 16 pilot MACs, the combination,
        four vectorings and four coefficient pairs: 334 cycles, over 320.
@@ -77,7 +78,8 @@ their plusargs in ``design.json``.
      - medium
      - Banks read on port 1 and write on port 0, so banks need pin access on
        both long edges.
-     - ``frame_overhead_cycles`` at ``LANES`` 4 and 6 (lanes sweep)
+     - inverse cycles at ``LANES`` 3 to 6 (array unit bench) and the lanes sweep
+       of the top level (``tests/lanes``)
    * - R7
      - A ``cfg_rst_n`` just before the descriptor's capture edge gives a mix
        of old and reset configuration bits, and frames taken during a
@@ -86,7 +88,7 @@ their plusargs in ``design.json``.
      - Registers read by the other domain take a synchronous reset from their
        own domain's synchronizer. No descriptor is accepted while the
        configuration domain is in reset or not enabled.
-     - bench runs ``test=reset_core`` and ``test=reset_cfg``: each reset
+     - bench runs ``test=core_reset`` and ``test=cfg_reset``: each reset
        alone in mid-traffic, with an access in the first cycle after it ends
    * - R8
      - Turned 90 degrees, a macro's met4 supply rails run parallel to the met5

@@ -544,12 +544,13 @@ workload the status record left 783 cycles after the frame's last beat. When
 N is 1 or 2 the reorder buffer holds every data symbol, and the wait moves to
 the next descriptor.
 
-The workload case (two frames of 256-QAM, N = 16, no gaps) gives
+The workload case (four frames of 256-QAM, N = 16, no gaps) gives
 ``FIGURE symbol_cycles 320`` over the middle data symbols of a frame and
-``FIGURE frame_overhead_cycles 1947``. The overhead figure is counted from one
-descriptor to the next, less the frame's beats, over the case's one pair of
-frames. It therefore equals the stall behind the inverse in the frame table
-and leaves out the flush stall, which falls after the second descriptor.
+``FIGURE frame_overhead_cycles 2138``. The overhead figure is counted from one
+descriptor to the next, less the frame's beats, over the frames that follow
+another and precede a third. It is the 1,947-cycle stall behind the inverse
+plus the 191-cycle flush stall, and both measured frames give the same
+figure.
 
 Changes from the architecture plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -804,6 +805,4 @@ These are not yet measured or derived:
   the unit figures above and corrects the planned size,
 * the floorplan derivation and every layout figure (core size, macro
   placement, channels, pins, power grid, timing, IR drop), from the first
-  placement,
-* ``frame_overhead_cycles`` over a frame that follows another, which would
-  include the flush stall.
+  placement.
