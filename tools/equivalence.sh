@@ -1,8 +1,7 @@
 #!/bin/sh
 # usage: tools/equivalence.sh NETLIST STAGES FOLDER
-# Proves a scan-stitched netlist equal to the RTL in functional mode. The checker refuses paths
-# through links and inputs in its working folder, so it runs in the folder's real path with the
-# inputs one folder below.
+# The checker refuses paths through links and inputs in its working folder, so it runs in the
+# folder's real path with the inputs one folder below.
 set -e
 netlist=$1
 stages=$2
@@ -14,7 +13,7 @@ work=$(cd "$folder" && pwd -P)
 libs="$STD_LIB $MACRO_LIBS"
 
 # reference without the scan outputs, which the RTL ties low
-gatesyn ref --top "$DESIGN" --names slang $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) \
+gatesyn ref --top "$DESIGN" $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) \
   --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/reference.v" $RTL_FILES \
   > "$work/reference.log" 2>&1
 
@@ -51,14 +50,18 @@ quote() {
   done
   echo "]"
   echo "mode: replace"
-  echo "golden_x: free"
+  # The reference holds x where an index can pass the end of an array, so an x may take any value.
+  echo "golden_x: dont_care"
   echo "coarse_cells: true"
   echo "clock: ['clk', 'cfg_clk']"
   echo "constants: {scan_en: 0}"
+  # Without the resets the netlist may start in states that the RTL never reaches.
+  echo "reset: {rst_n: 0, cfg_rst_n: 0}"
+  echo "reset_cycles: 4"
   echo "control_rule: off"
   echo "hints: ['in/stages']"
   echo "threads: $THREADS"
-  echo "budget_wall_s: 3600"
+  echo "budget_wall_s: ${EQUIVALENCE_BUDGET:-3600}"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
 } > "$work/job.yaml"

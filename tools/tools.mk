@@ -16,4 +16,5 @@ SIMULATE = $(SIMULATOR) sim --seed $(2) --top $(1)
 EQUIVALENCE := eqcheck
 EQUIVALENCE_CHECK = tools/equivalence.sh $(1) $(2) $(3)
 
+TOOLS := $(SYNTHESIZER) $(PNR) $(SIMULATOR) $(EQUIVALENCE)
 TOOL_VERSIONS = $(SYNTHESIZER) --version; $(PNR) -version; $(SIMULATOR) --version; $(EQUIVALENCE) --version
