@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan swap global place picture check early equivalence test-flow signoff-front ci clean-flow versions
+.PHONY: all synth floorplan swap global place picture check early equivalence test-flow test-equivalence signoff-front ci tools-present clean-flow versions
 .DELETE_ON_ERROR:
 
 all: place
@@ -109,6 +109,10 @@ equivalence: $(BUILD)/place/stamp
 test-flow: $(BUILD)/synth/stamp $(BUILD)/place/stamp
 	PNR_RUN="$(PNR_RUN)" tests/flow/flow_checks.sh
 
+# about five minutes, so outside continuous integration
+test-equivalence: $(BUILD)/place/stamp
+	tests/flow/equivalence_mutant.sh
+
 signoff-front:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff_front
 
@@ -119,7 +123,12 @@ runs/placed.png: $(BUILD)/place/stamp scripts/picture.tcl
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
 
 # The tests that continuous integration runs, in order of their cost.
-ci: signoff-front place check test-flow early equivalence
+ci: tools-present signoff-front place check test-flow early equivalence
+
+tools-present:
+	@for tool in $(TOOLS) openroad signoff verilator python3; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not on PATH"; exit 1; }; \
+	done
 
 clean-flow:
 	rm -rf $(BUILD)

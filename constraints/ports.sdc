@@ -19,8 +19,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # design rule
-# Sets the slew bound for the SRAM address, mask and select pins too, whose own 0.04 ns limit no cell can meet.
-set_max_transition 0.75 [current_design]
+# The SRAMs allow 0.5 ns on most of their inputs; their address and mask pins carry a 0.04 ns limit that
+# no cell can meet, and are held to this bound instead.
+set_max_transition 0.5 [current_design]
 
 # derates
 set_timing_derate -early 0.95
