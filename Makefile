@@ -117,9 +117,9 @@ signoff-front:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff_front
 
 # layout picture
-picture: runs/placed.png
-runs/placed.png: $(BUILD)/place/stamp scripts/picture.tcl
-	PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+picture: runs/placed.jpg
+runs/placed.jpg: $(BUILD)/place/stamp scripts/picture.tcl
+	PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
 
 # The tests that continuous integration runs, in order of their cost.

@@ -30,6 +30,9 @@ proc load_design {source} {
   read_checked_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports scan_en]
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[file extension $source] eq ".odb"} {
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  }
 }
 
 # Reads constraints with every object query made strict: a pattern that matches nothing stops the

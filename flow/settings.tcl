@@ -59,5 +59,5 @@ set scan_config_chains {15}
 set scan_sync_first_stages {*reset*stage1*}
 
 # placement
-set place_density 0.62
+set place_density 0.42
 set timing_repair_margin 0.0

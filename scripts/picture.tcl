@@ -1,4 +1,4 @@
-# usage: openroad -exit scripts/picture.tcl, with PICTURE_DEF, PICTURE_PNG and PICTURE_WIDTH set
+# usage: openroad -exit scripts/picture.tcl, with PICTURE_DEF, PICTURE_FILE and PICTURE_WIDTH set
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
@@ -13,4 +13,4 @@ save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Layers/met4 false} \
   -display_option {Layers/met5 false} \
   -display_option {Instances/Physical/* false} \
-  $::env(PICTURE_PNG)
+  $::env(PICTURE_FILE)
