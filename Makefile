@@ -101,7 +101,7 @@ check: $(BUILD)/place/stamp
 	  $(foreach lef,$(LEFS),--lef $(lef)) --settings $(SETTINGS) --limits signoff/$(DESIGN).limits.toml
 
 early: $(BUILD)/place/stamp
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
 
 equivalence: $(BUILD)/place/stamp
 	$(call EQUIVALENCE_CHECK,$(BUILD)/place/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equivalence)
@@ -114,7 +114,7 @@ test-equivalence: $(BUILD)/place/stamp
 	tests/flow/equivalence_mutant.sh
 
 signoff-front:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff_front
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_front
 
 # layout picture
 picture: runs/placed.jpg
