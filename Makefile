@@ -122,7 +122,7 @@ runs/placed.jpg: $(BUILD)/place/stamp scripts/picture.tcl
 	PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
 
-# The tests that continuous integration runs, in order of their cost.
+# the tests of continuous integration
 ci: tools-present signoff-front place check test-flow early equivalence
 
 tools-present:

@@ -65,8 +65,8 @@ proc find_macro {name} {
   return [lindex $found 0]
 }
 
-# Signal nets that leave the macro from the pins of one side, in the master's own orientation. The port 0 pins lie on its
-# south and west edges, the port 1 pins on its north and east edges.
+# Signal nets that leave the macro from the pins of one side, in the master's own orientation. The
+# port 0 pins lie on its south and west edges, the port 1 pins on its north and east edges.
 proc side_nets {inst side} {
   set master [$inst getMaster]
   set width [$master getWidth]

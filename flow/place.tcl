@@ -25,5 +25,5 @@ report_design_area
 
 check_constrained
 write_stage place
-file copy -force $build/place/place.def $build/place/placed.def
+file rename -force $build/place/place.def $build/place/placed.def
 write_verilog $build/place/$design.v

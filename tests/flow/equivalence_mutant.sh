@@ -1,9 +1,10 @@
 #!/bin/bash
-# The equivalence check must fail on the placed netlist with one gate changed (a nand2 of the
-# register block made a nor2).
+# usage: make test-equivalence
 set -u
 folder=$BUILD/equivalence_mutant
 mkdir -p "$folder"
+
+# one nand2 of the register block becomes a nor2
 sed '0,/sky130_fd_sc_hd__nand2_1 \\u_regs\./s//sky130_fd_sc_hd__nor2_1 \\u_regs./' \
   "$BUILD/place/$DESIGN.v" > "$folder/$DESIGN.v"
 if cmp -s "$BUILD/place/$DESIGN.v" "$folder/$DESIGN.v"; then

@@ -1,7 +1,5 @@
 #!/bin/bash
-# Runs the floorplan stage and the floorplan check on deliberately broken inputs; each must fail with
-# its own message, and the unbroken inputs must pass. Needs the synthesized netlist, the placed design
-# and PNR_RUN, the command that runs a layout script.
+# usage: make test-flow (PNR_RUN is the command that runs a layout script)
 set -u
 root=$(pwd)
 scratch=$root/$BUILD/tests
