@@ -26,12 +26,13 @@ set_max_transition 0.5 [current_design]
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM macros have a typical view only, so their own delays and checks get twice the margin.
+# The SRAM macros have a typical view only, so their own delays get twice the margin.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 
 # resets
-# Both resets assert asynchronously and are released through a synchronizer in their own domain, so the
-# port is bounded by a maximum delay from its pin and has no hold requirement.
+# Both resets assert asynchronously and are released through a synchronizer in their own domain, so
+# each port is bounded by a maximum delay from its pin.
 set_max_delay 12.0 -ignore_clock_latency -from $resets
+# The reset ports have no clock, so they carry no hold requirement.
 set_false_path -hold -from $resets
