@@ -33,8 +33,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.5, "target_ns": 12.0},
-    {"port": "cfg_clk", "period_ns": 25.0, "target_ns": 24.0}
+    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "cfg_clk", "period_ns": 25.0, "target_ns": 25.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
