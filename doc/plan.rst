@@ -54,88 +54,97 @@ the banks of the array. The phase tracker takes the equalized pilots from the
 array and gives the rotator one coefficient per stream and data symbol. The
 register slave is the only unit in the ``cfg_clk`` domain.
 
-The cell counts below come from a separate synthesis of each unit at 12 ns,
-at ``LANES`` 4. The counts of the first synthesis of the whole design will
-replace them.
+The cell counts below come from the first synthesis of the whole design at
+the flow's 12.0 ns, at ``LANES`` 4, counted by top-level instance with the
+reset synchronizers and the top's own cells in the last row. Area is standard
+cells only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 16 14
+   :widths: 14 44 18 8 8 8
 
-   * - module
+   * - instance
      - function
      - macros
      - cells
-   * - ``mde_ingest``
+     - flops
+     - um2
+   * - ``u_ingest``
      - AXI4-Stream slave, descriptor and frame checks, guard removal, pad and
        flush blocks, frame contexts
      -
-     - 1,215
-   * - ``mde_fft``
+     - 1,241
+     - 344
+     - 13,724
+   * - ``u_fft``
      - 64-point R2^2SDF, four channels interleaved, driven by samples
-       (2,953 registers)
      - ``u_ram_128``, ``u_ram_64``
-     - 10,235
-   * - ``mde_reorder``
+     - 10,839
+     - 2,953
+     - 122,390
+   * - ``u_reorder``
      - ping-pong reorder buffer, bit-reversed to natural order, queue of
        symbols for the array
      - ``u_ram``
-     - 477
-   * - ``mde_chest``
+     - 449
+     - 210
+     - 6,406
+   * - ``u_chest``
      - training words into the banks, channel matrices through the training
        matrix
      -
-     - 2,406
-   * - ``mde_array``
-     - banks, lanes, inverse and equalization sequencers, pivot reciprocal
-       (6,543 registers)
+     - 2,782
+     - 536
+     - 26,150
+   * - ``u_array``
+     - banks, four lanes (``mde_lane``), the Gauss-Jordan sequencer
+       (``mde_array_inverse``), the pivot reciprocal (``mde_array_recip``)
+       and the equalization sequencer (``mde_array_equalizer``)
      - ``u_bank0`` to ``u_bank3``
-     - 38,093
-   * - ``mde_lane``
-     - within the array, once per lane, the complex multiply-accumulate lane
-       with four 16x16 multipliers (about 2,000 cells) and 1,148 registers
+     - 44,891
+     - 7,006
+     - 410,799
+   * - ``u_phase``
+     - pilot sums, one iterative CORDIC and a divider for the coefficients
      -
-     - 6,058
-   * - ``mde_array_inverse``
-     - within the array, the Gauss-Jordan sequencer, pivot search and
-       singular test
-     -
-     - 6,371
-   * - ``mde_array_recip``
-     - within the array, the pivot reciprocal on one shared multiplier
-     -
-     - 3,000
-   * - ``mde_array_equalizer``
-     - within the array, the equalization sequencer, pilot results and
-       bundles to the rotator
-     -
-     - 3,205
-   * - ``mde_phase``
-     - pilot sums, one iterative CORDIC (822 cells) and a divider (1,514
-       cells) for the coefficients
-     -
-     - 5,812
-   * - ``mde_back``
-     - ``mde_rotator`` (4,739), ``mde_evm`` (3,143) and ``mde_egress`` (946)
+     - 6,794
+     - 1,025
+     - 59,373
+   * - ``u_back``
+     - ``mde_rotator``, ``mde_evm`` and ``mde_egress``
      - ``u_evm_ram``
-     - 8,856
-   * - ``mde_regs``
+     - 10,091
+     - 1,984
+     - 103,616
+   * - ``u_regs``
      - AXI4-Lite slave and registers, ``cfg_clk`` domain
      -
-     - 458
-   * - wrappers
-     - ``mde_sram_256x32``, ``mde_sram_512x32``, ``mde_clock_gate``
-       (``sky130_fd_sc_hd__sdlclkp``), ``mde_reset_sync``
+     - 489
+     - 138
+     - 5,538
+   * - top
+     - reset synchronizers (``mde_reset_sync``) and status flops
      -
+     - 355
+     - 6
+     - 2,088
+   * - total
      -
+     - eight
+     - 77,931
+     - 14,202
+     - 750,084
 
-The top-level units add to about 67,600 cells, far above the planned
-38,000. At three
-lanes the array takes 33,169 cells, and the lanes then set the rate (see
-Schedule), so ``LANES`` stays at 4 and the planned size is corrected to the
-first synthesis of the whole design. ``LANES`` 5 and 6 build four lanes and
-behave exactly like 4 (see Changes from the architecture plan). The RTL works
-at every legal value.
+The wrappers ``mde_sram_256x32``, ``mde_sram_512x32`` and ``mde_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``) sit inside the units.
+
+The design is twice the 38,000 cells of the statement of work, and the array
+alone is 58% of it, mostly its multipliers and their pipeline registers. At
+three lanes the array is about 5,000 cells smaller, but the lanes then set
+the rate (see Schedule), so ``LANES`` stays at 4 and the planned size is
+corrected to 77,900 cells, close to the 76,000 of the sign-off limits.
+``LANES`` 5 and 6 build four lanes and behave exactly like 4 (see Changes from
+the architecture plan). The RTL works at every legal value.
 
 Frame context
 -------------
@@ -661,8 +670,45 @@ flip-flops and clock gates in, taps and fill out) plus the macro footprints,
 over the core area. The outline is a 3:2 rectangle, wider than tall, at 48%.
 The eight macros cover 1.995 mm2. Macros are placed at R0, MX, MY or R180
 only, so that their met4 supply rails stay vertical under the met5 straps.
-The core size, the macro rows, the channel widths and the pin placement
-follow from the first placement and will be derived here.
+The cells enter placement, as scan flops, at about 840,000 um2 of standard cells, against
+750,084 um2 from synthesis. With the macros that is 2.835 mm2, so 48% asks
+for a core of 5.9 mm2. At 3:2 the core is 2,980.34 x 1,977.44 um (5.89 mm2,
+48.1%) inside a die of 3,000.83 x 2,000.55 um with a 10 um margin. The flow
+derives these figures from the netlist (``flow/floorplan.tcl``, settings in
+``flow/settings.tcl``), so a later netlist gives its own outline until RTL
+freeze fixes it.
+
+The macros stand in two rows along the data flow, flush with the north and
+south core edges. The north row holds, west to east, the FFT's 128-word delay
+line, banks 0 and 1 and the EVM RAM, mirrored (MX) so that their read ports
+face the central channel. The south row holds the FFT's 64-word delay line,
+the reorder buffer and banks 2 and 3 (R0). The central channel, about
+1,019 um high, holds the logic: ingest and FFT in the west, the array between
+the banks, the phase tracker, rotator, EVM unit and egress in the east. The
+outer channels along the north and south edges are about 62 um and reach the
+port 0 pins. The gaps between macros, 148.6 um in the north row and 98.0 um in
+the south row, carry the vertical tracks that the nets crossing each gap
+need at half occupancy, and each gap and its mouth has a soft placement
+blockage. The east corridor is 189 um (north) and 137 um (south) wide for the
+69 egress pins. Every macro's top edge lies 0.8 um above a multiple of
+6.9 um, and no row beside a macro is narrower than 14 um.
+
+Ingress pins are on the west edge and egress pins on the east edge (met3);
+AXI4-Lite, clocks and resets on the north edge and test pins on the south
+edge (met2). The placer's target density is 0.42: at 0.62 the cells packed
+into the middle of the central channel and global routing overflowed on 15
+edges around the array, at 0.42 none did (``runs/flow-place-1.rst``). Placed
+utilization with taps and repair buffers is 52.1%.
+
+Power grid
+----------
+
+The standard-cell rows have met1 rails. Straps of 1.6 um run on met4
+(vertical, 54.28 um pitch) and met5 (horizontal, 27.2 um pitch), and the met5
+straps cross every macro onto its met4 supply rails. The supply pins are the
+10 um ends of each met5 strap at the west and east edges, 144 for ``vccd1``
+and 146 for ``vssd1``, which are the feed points of the static IR-drop check.
+Taps stand every 14 um.
 
 Unit interfaces
 ---------------
@@ -799,10 +845,6 @@ registers.
 Open items
 ----------
 
-These are not yet measured or derived:
-
-* the cell count of the first synthesis of the whole design, which replaces
-  the unit figures above and corrects the planned size,
-* the floorplan derivation and every layout figure (core size, macro
-  placement, channels, pins, power grid, timing, IR drop), from the first
-  placement.
+These are not yet measured or derived: the clock trees, routed timing at
+every corner, hold, the static IR drop, DRC and LVS, which follow from the
+first routed layout and the first whole sign-off run.
