@@ -11,6 +11,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 STD_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
@@ -27,7 +29,7 @@ VIEWS := $(BUILD)/views
 MACRO_LIBS := $(foreach macro,$(MACROS),$(VIEWS)/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(VIEWS)/$(macro).lef)
 
-export DESIGN PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF STD_LIB SIGNOFF_DIR THREADS
+export DESIGN PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF STD_LIB FAST_LIB TYPICAL_LIB SIGNOFF_DIR THREADS
 export MACRO_LIBS MACRO_LEFS SDC_FUNC SDC_SHIFT SETTINGS BUILD
 export RTL_FILES := $(RTL)
 
@@ -45,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan swap global place picture check early equivalence test-flow test-equivalence signoff-front ci tools-present clean-flow versions
+.PHONY: all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff check early equivalence test-flow test-equivalence signoff-front ci tools-present clean-flow versions
 .DELETE_ON_ERROR:
 
 all: place
@@ -94,8 +96,81 @@ place: $(BUILD)/place/stamp
 $(BUILD)/place/stamp: flow/place.tcl $(COMMON) $(BUILD)/global/stamp
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/global/global.odb,$(call PNR_STAGE,place))
 
-# checks of the placed design
+cts: $(BUILD)/cts/stamp
+$(BUILD)/cts/stamp: flow/cts.tcl $(COMMON) $(BUILD)/place/stamp
+	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/place/place.odb,$(call PNR_STAGE,cts))
+
+groute: $(BUILD)/groute/stamp
+$(BUILD)/groute/stamp: flow/groute.tcl $(COMMON) $(BUILD)/cts/stamp
+	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/cts/cts.odb,$(call PNR_STAGE,groute))
+
+route: $(BUILD)/route/stamp
+$(BUILD)/route/stamp: flow/route.tcl $(COMMON) $(BUILD)/groute/stamp
+	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/groute/groute.odb,$(call PNR_STAGE,route))
+
+# GDS of the routed design, with the kit's drawn cells and the SRAMs' own GDS
 LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+GDS := $(BUILD)/final/$(DESIGN).gds
+gds: $(BUILD)/final/stamp
+$(BUILD)/final/stamp: scripts/merge_gds.py $(BUILD)/route/stamp $(LEFS) $(CELL_GDS) $(MACRO_GDS)
+	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/route/route.def,\
+	  python3 scripts/merge_gds.py --def $(BUILD)/route/route.def --technology $(PLATFORM_DIR)/sky130hd.lyt \
+	    --top $(DESIGN) --out $(GDS) $(foreach lef,$(LEFS),--lef $(lef)) \
+	    $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)) > $(BUILD)/final/merge.log 2>&1 || \
+	  { tail $(BUILD)/final/merge.log; exit 1; })
+
+# checks of the routed design
+# The skew check reads the parasitics that the whole sign-off run extracted, at its three corners.
+SIGNOFF_FULL := $(BUILD)/signoff_full
+SKEW_CORNERS := ss_100C_1v60 $(STD_LIB) tt_025C_1v80 $(TYPICAL_LIB) ff_n40C_1v95 $(FAST_LIB)
+SKEW_ALLOWANCE := $(shell sed -n "s/^set clock_pair_skew //p" flow/settings.tcl)
+check-skew: $(BUILD)/route/stamp
+	SKEW_DEF=$(BUILD)/route/route.def SKEW_CORNERS="$(SKEW_CORNERS)" SKEW_ALLOWANCE=$(SKEW_ALLOWANCE) \
+	  SKEW_SPEF_DIR=$(SKEW_SPEF_DIR) SKEW_WORK=$(BUILD)/skew openroad -no_init -exit scripts/check_skew.tcl
+
+check-routed: $(BUILD)/route/stamp
+	python3 scripts/check_floorplan --def $(BUILD)/route/route.def --entering $(BUILD)/swap/swap.def \
+	  $(foreach lef,$(LEFS),--lef $(lef)) --settings $(SETTINGS) --limits signoff/$(DESIGN).limits.toml
+
+scan-routed: $(BUILD)/route/stamp
+	SIMULATE_COMMAND="$(call SIMULATE,scan_shift_tb,1)" tests/scan/run.sh $(BUILD)/route/$(DESIGN).v build/dft/scan
+
+scan-placed: $(BUILD)/place/stamp
+	SIMULATE_COMMAND="$(call SIMULATE,scan_shift_tb,1)" tests/scan/run.sh $(BUILD)/place/$(DESIGN).v build/dft/scan_placed
+
+xcheck:
+	SIMULATE_COMMAND="$(call SIMULATE,xcheck_tb,1)" tests/xcheck/run.sh build/dft/xcheck
+
+test-skew: $(BUILD)/cts/stamp
+	PNR_RUN="$(PNR_RUN)" SKEW_CORNERS="$(SKEW_CORNERS)" SKEW_ALLOWANCE=$(SKEW_ALLOWANCE) tests/flow/skew_negative.sh
+
+test-scan: $(BUILD)/route/stamp
+	SIMULATE_COMMAND="$(call SIMULATE,scan_shift_tb,1)" tests/scan/negative.sh $(BUILD)/route/$(DESIGN).v build/dft/scan_negative
+
+test-xcheck:
+	SIMULATE_COMMAND="$(call SIMULATE,xcheck_tb,1)" tests/xcheck/negative.sh build/dft/xcheck_negative
+
+routed-picture: runs/routed.png
+runs/routed.png: $(BUILD)/route/stamp scripts/picture.tcl
+	PICTURE_DEF=$(BUILD)/route/route.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/route/picture.log 2>&1 || { tail $(BUILD)/route/picture.log; exit 1; }
+
+# whole sign-off, outside continuous integration
+# Every check runs, so that one failure leaves the rest judged; the target fails if any did.
+signoff-full: $(BUILD)/final/stamp
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_FULL)
+
+signoff:
+	@status=0; \
+	for target in signoff-full check-routed scan-routed xcheck; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-skew SKEW_SPEF_DIR=$(SIGNOFF_FULL)/parasitics || status=1; \
+	exit $$status
+
+# checks of the placed design
 check: $(BUILD)/place/stamp
 	python3 scripts/check_floorplan --def $(BUILD)/place/placed.def --entering $(BUILD)/swap/swap.def \
 	  $(foreach lef,$(LEFS),--lef $(lef)) --settings $(SETTINGS) --limits signoff/$(DESIGN).limits.toml

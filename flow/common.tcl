@@ -4,8 +4,9 @@ set build $::env(BUILD)
 
 # Loads the libraries and either the synthesized netlist or an earlier stage's database, then the
 # functional constraints at the flow's period with scan_en left free, so that repair also sees the
-# scan paths and buffers the enable.
-proc load_design {source} {
+# scan paths and buffers the enable. With the fast corner as well, the slow one stays first, and
+# the SRAMs take their only, typical view at both.
+proc load_design {source {corners slow}} {
   global design
   set_thread_count $::env(THREADS)
   if {[file extension $source] eq ".odb"} {
@@ -17,9 +18,19 @@ proc load_design {source} {
       read_lef $lef
     }
   }
-  read_liberty $::env(STD_LIB)
-  foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
+  if {$corners eq "slow"} {
+    read_liberty $::env(STD_LIB)
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty $lib
+    }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners library [list $::env(STD_LIB) $::env(FAST_LIB)] {
+      read_liberty -corner $corner $library
+      foreach lib $::env(MACRO_LIBS) {
+        read_liberty -corner $corner $lib
+      }
+    }
   }
   if {[file extension $source] ne ".odb"} {
     read_verilog $source
@@ -66,14 +77,28 @@ proc read_checked_sdc {file} {
   }
 }
 
-# Stops the stage when timing has an endpoint that no constraint reaches.
+# Stops the stage when timing has an endpoint that no constraint reaches. Once the input delays
+# count from a register's clock pin, the timer lists the inputs that the design leaves unread as
+# endpoints of their own; those are dropped here.
 proc check_constrained {} {
   set report [file join $::build unconstrained.rpt]
   check_setup -verbose -unconstrained_endpoints -no_clock > $report
-  set text [string trim [read [set channel [open $report]]]]
+  set lines [split [string trim [read [set channel [open $report]]]] "\n"]
   close $channel
-  if {$text ne ""} {
-    puts $text
+  set block [ord::get_db_block]
+  set kept {}
+  foreach line $lines {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set bterm [$block findBTerm [string trim $line]]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [[$bterm getNet] getITermCount] == 0} {
+      continue
+    }
+    lappend kept $line
+  }
+  if {[llength $kept] > 1 || ([llength $kept] == 1 && ![string match "Warning: There are * unconstrained endpoints." [lindex $kept 0]])} {
+    puts [join $lines "\n"]
     error "unconstrained endpoints or unclocked registers, see $report"
   }
 }

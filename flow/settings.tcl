@@ -61,3 +61,26 @@ set scan_sync_first_stages {*reset*stage1*}
 # placement
 set place_density 0.42
 set timing_repair_margin 0.0
+
+# clock tree
+# The bound covers each tree's own skew; the two trees must also meet each other within the
+# allowance between the clock ports that the constraints add to every path between them.
+set clock_tree_skew 0.15
+set clock_pair_skew 0.15
+set tie_cell sky130_fd_sc_hd__conb_1
+set clock_delay_cell sky130_fd_sc_hd__buf_4
+
+# repair behind the tree
+set hold_repair_margin 0.10
+
+# global routing
+set global_route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set diode_cell sky130_fd_sc_hd__diode_2
+
+# detailed routing
+set bottom_routing_layer met1
+set top_routing_layer met4
+set route_seed 1
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -4,13 +4,17 @@ design = "design.json"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [files]
 synth = "build/flow/synth/bergamot_mde.v"
+def = "build/flow/route/route.def"
+gds = "build/flow/final/bergamot_mde.gds"
 
 [[mode]]
 name = "func"
@@ -29,3 +33,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan twins after the floorplan and are stitched into 16 chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through mde_reset_sync, two flip-flops in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan, so the reset ports drive the flops directly; the tester holds them steady while the clocks run"

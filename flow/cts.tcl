@@ -1,0 +1,230 @@
+source [file join [file dirname [info script]] common.tcl]
+load_design $build/place/place.odb {slow fast}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The source port of a net reached up through buffers and inverters, or an empty string where a
+# clock gate or other logic lies on the way.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1 || ![regexp {__(buf|inv|clkbuf|clkinv)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# macro clock pins
+# The tree builder clocks the SRAMs on a branch of their own, apart from the registers that capture
+# their half-period reads. Their clock pins leave the clock before the tree is built and join its
+# leaves after it, so that an SRAM is clocked with the registers around it.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [clock_source $net] ni $clock_ports} {
+      continue
+    }
+    lappend macro_clock_pins [list $iterm [clock_source $net]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $macro_clock_pins] SRAM clock pins taken off the clocks"
+
+# clock trees
+set_placement_padding -masters $tie_cell -left 1 -right 1
+clock_tree_synthesis -max_skew $clock_tree_skew
+set_propagated_clock [all_clocks]
+
+# tree balance
+# The configuration tree is far shallower than the core tree, and the constraints allow the two
+# clocks only clock_pair_skew apart. Buffers of the tree's own family are chained at the root of
+# cfg_clk, beside its port, while that brings the mean arrivals at the registers of the two trees
+# closer at the corner where they lie further apart.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set config_port [$block findBTerm cfg_clk]
+set port_net [$config_port getNet]
+lassign [$config_port getFirstPinLocation] found port_x port_y
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set delay_master [[ord::get_db] findMaster $clock_delay_cell]
+set chain 0
+set gaps {}
+foreach corner {slow fast} {
+  lappend gaps [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival cfg_clk $corner]}]
+}
+set worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+while {[lindex $gaps 0] > 0} {
+  set buffer [odb::dbInst_create $block $delay_master "clock_delay_$chain"]
+  set net [odb::dbNet_create $block "clock_delay_net_$chain"]
+  $net setSigType [$port_net getSigType]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $port_x [expr {$port_y - round((4 + $chain / 4) * $row_height)}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set before $gaps
+  set gaps {}
+  foreach corner {slow fast} {
+    lappend gaps [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival cfg_clk $corner]}]
+  }
+  set now [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+  incr chain
+
+  # a buffer that widened the gap comes out
+  if {$now > $worst} {
+    incr chain -1
+    set input_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm X] disconnect
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    set gaps $before
+    break
+  }
+  set worst $now
+}
+set gap [lindex $gaps 0]
+puts [format "clock tree: %d buffers at the root of cfg_clk; mean arrivals %.3f ns apart" $chain $gap]
+foreach corner {slow fast} {
+  puts [format "clock tree: %s corner, clk %.3f ns, cfg_clk %.3f ns" $corner \
+    [mean_clock_arrival clk $corner] [mean_clock_arrival cfg_clk $corner]]
+}
+
+# leaves for the macros
+# Each clock pin joins the ungated leaf net of its clock whose driver lies nearest; the read port's
+# pin takes the leaf of the registers that capture the read data where there is one.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [$inst findITerm GATE] ne "NULL"} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL"} {
+    continue
+  }
+  if {![dict exists $leaves $net]} {
+    dict set leaves $net [clock_source $net]
+  }
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getAvgXY]
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getFirstPinLocation]
+}
+
+proc capture_leaf {macro} {
+  set count [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set clock_pin [[$load getInst] findITerm CLK]
+      if {[[$load getMTerm] getName] eq "D" && $clock_pin ne "NULL"} {
+        dict incr count [$clock_pin getNet]
+      }
+    }
+  }
+  if {![dict size $count]} {
+    return NULL
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+}
+
+foreach entry $macro_clock_pins {
+  lassign $entry iterm port
+  set macro [$iterm getInst]
+  set leaf [capture_leaf $macro]
+  if {[string match clk1 [[$iterm getMTerm] getName]] && $leaf ne "NULL" && [dict get $leaves $leaf] eq $port} {
+    $iterm connect $leaf
+  } else {
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    dict for {net source} $leaves {
+      if {$source ne $port} {
+        continue
+      }
+      lassign [driver_location $net] found driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $net
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      error "no ungated leaf of $port for [$macro getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $nearest
+  }
+  puts [format "clock tree: %s/%s on %s" [$macro getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+}
+
+# constraints behind the tree
+# Port budgets count from the mean clock arrival at the registers once the tree stands.
+read_checked_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# repair
+# Setup is repaired at the flow's period; hold at both corners, with a margin for the routing to come.
+repair_design
+repair_timing -setup -setup_margin $timing_repair_margin
+repair_timing -hold -hold_margin $hold_repair_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# report
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -corner $corner -format end -group_path_count 1
+}
+report_checks -path_delay max -group_path_count 10 -corner slow > $build/cts/setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast > $build/cts/hold.rpt
+report_clock_skew
+report_design_area
+
+check_constrained
+write_stage cts
