@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff check early equivalence test-flow test-equivalence signoff-front ci tools-present clean-flow versions
+.PHONY: all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff check early equivalence equivalence-routed test-flow test-equivalence signoff-front ci tools-present clean-flow versions
 .DELETE_ON_ERROR:
 
 all: place
@@ -125,6 +125,7 @@ $(BUILD)/final/stamp: scripts/merge_gds.py $(BUILD)/route/stamp $(LEFS) $(CELL_G
 # The skew check reads the parasitics that the whole sign-off run extracted, at its three corners.
 SIGNOFF_FULL := $(BUILD)/signoff_full
 SKEW_CORNERS := ss_100C_1v60 $(STD_LIB) tt_025C_1v80 $(TYPICAL_LIB) ff_n40C_1v95 $(FAST_LIB)
+SKEW_SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 SKEW_ALLOWANCE := $(shell sed -n "s/^set clock_pair_skew //p" flow/settings.tcl)
 check-skew: $(BUILD)/route/stamp
 	SKEW_DEF=$(BUILD)/route/route.def SKEW_CORNERS="$(SKEW_CORNERS)" SKEW_ALLOWANCE=$(SKEW_ALLOWANCE) \
@@ -167,7 +168,7 @@ signoff:
 	for target in signoff-full check-routed scan-routed xcheck; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-skew SKEW_SPEF_DIR=$(SIGNOFF_FULL)/parasitics || status=1; \
+	$(MAKE) --no-print-directory check-skew || status=1; \
 	exit $$status
 
 # checks of the placed design
@@ -180,6 +181,9 @@ early: $(BUILD)/place/stamp
 
 equivalence: $(BUILD)/place/stamp
 	$(call EQUIVALENCE_CHECK,$(BUILD)/place/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equivalence)
+
+equivalence-routed: $(BUILD)/route/stamp
+	$(call EQUIVALENCE_CHECK,$(BUILD)/route/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equivalence_routed)
 
 test-flow: $(BUILD)/synth/stamp $(BUILD)/place/stamp
 	PNR_RUN="$(PNR_RUN)" tests/flow/flow_checks.sh

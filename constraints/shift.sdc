@@ -38,3 +38,8 @@ set_input_delay {*}$config -max $budget $config_all_in
 set_input_delay {*}$config -min 0.0 $config_all_in
 set_output_delay {*}$config -max $budget $config_all_out
 set_output_delay {*}$config -min 0.0 $config_all_out
+
+# resets
+# With the synchronizers bypassed, cfg_rst_n reaches the write and read ready outputs through gates
+# alone. The tester holds both resets inactive while it shifts, so that path carries no transition.
+set_false_path -setup -from [get_ports cfg_rst_n] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]

@@ -121,8 +121,11 @@ foreach corner {slow fast} {
 }
 
 # leaves for the macros
-# Each clock pin joins the ungated leaf net of its clock whose driver lies nearest; the read port's
-# pin takes the leaf of the registers that capture the read data where there is one.
+# Each SRAM clock pin gets a buffer of its own beside it, a twin of the driver of an ungated leaf
+# net of its clock and driven from the same net, so that it sits at the depth of the registers. The
+# read port's pin takes the twin of the leaf of the registers that capture the read data, the write
+# port's that of the nearest leaf. A pin hung on a leaf net itself slowed the edges of that leaf's
+# registers beyond the clock slew limit.
 set leaves [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -167,17 +170,17 @@ proc capture_leaf {macro} {
   return [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
 }
 
+set twins 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm port
   set macro [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set leaf [capture_leaf $macro]
-  if {[string match clk1 [[$iterm getMTerm] getName]] && $leaf ne "NULL" && [dict get $leaves $leaf] eq $port} {
-    $iterm connect $leaf
-  } else {
-    set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set nearest ""
+  if {[[$iterm getMTerm] getName] ne "clk1" || $leaf eq "NULL" || ![dict exists $leaves $leaf] ||
+      [dict get $leaves $leaf] ne $port} {
+    set leaf ""
     set best 0
     dict for {net source} $leaves {
       if {$source ne $port} {
@@ -185,17 +188,34 @@ foreach entry $macro_clock_pins {
       }
       lassign [driver_location $net] found driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $net
+      if {$leaf eq "" || $distance < $best} {
+        set leaf $net
         set best $distance
       }
     }
-    if {$nearest eq ""} {
-      error "no ungated leaf of $port for [$macro getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect $nearest
   }
-  puts [format "clock tree: %s/%s on %s" [$macro getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+  if {$leaf eq ""} {
+    error "no ungated leaf of $port for [$macro getName]/[[$iterm getMTerm] getName]"
+  }
+
+  set driver ""
+  foreach pin [$leaf getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  set input [lindex [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+  set output [lindex [lmap pin [$driver getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+  set twin [odb::dbInst_create $block [$driver getMaster] "clock_macro_$twins"]
+  set net [odb::dbNet_create $block "clock_macro_net_$twins"]
+  $net setSigType [$leaf getSigType]
+  [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$twin findITerm [[$output getMTerm] getName]] connect $net
+  $iterm connect $net
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  incr twins
+  puts [format "clock tree: %s/%s on a twin of %s" [$macro getName] [[$iterm getMTerm] getName] [$driver getName]]
 }
 
 # constraints behind the tree

@@ -175,10 +175,15 @@ dict for {chain members} $chain_members {
     set net [q_net $inst]
   }
 
-  # The scan output leaves its constant for the last flop's output; a tie cell left idle goes.
+  # The scan output leaves its constant for the last flop's output; a tie cell left idle goes. Where
+  # the constant also feeds other pins, its net keeps the port's name from synthesis, which would read
+  # as the port's own net in a netlist written from the layout, so it is renamed.
   set tie [$out_port getNet]
   $out_port disconnect
   $out_port connect $net
+  if {$tie ne "NULL" && [$tie getName] eq [$out_port getName]} {
+    $tie rename "scan_tie_$chain"
+  }
   if {$tie ne "NULL" && [$tie getBTermCount] == 0 && [$tie getITermCount] == 1} {
     set driver [[lindex [$tie getITerms] 0] getInst]
     odb::dbNet_destroy $tie

@@ -44,6 +44,7 @@ def main():
         sys.exit(f"merge: no cell {arguments.top} in {arguments.def_file}")
     if top.bbox().empty():
         sys.exit(f"merge: {arguments.top} is empty")
+    placed = top.child_instances()
 
     # drawn cells in place of the abstracts
     drawn = set()
@@ -64,7 +65,10 @@ def main():
     # cells of the libraries that the design does not use
     for index in list(layout.each_top_cell()):
         if index != top.cell_index():
-            layout.delete_cell_rec(index)
+            layout.prune_cell(index, -1)
+
+    if top.child_instances() != placed:
+        sys.exit(f"merge: {top.child_instances()} of the {placed} instances of the DEF are left")
 
     # The port shapes come on the pin datatype alone; they are copied to the drawing datatype so that
     # the wires that end on them connect in the drawn metal.

@@ -45,3 +45,13 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in scan, so the reset ports drive the flops directly; the tester holds them steady while the clocks run"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the register block decodes addr[11:2] of its byte address and ignores addr[1:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "bits [31:28] of a sample beat and of a descriptor beat are ignored by the stream format"
