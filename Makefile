@@ -97,15 +97,15 @@ $(BUILD)/place/stamp: flow/place.tcl $(COMMON) $(BUILD)/global/stamp
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/global/global.odb,$(call PNR_STAGE,place))
 
 cts: $(BUILD)/cts/stamp
-$(BUILD)/cts/stamp: flow/cts.tcl $(COMMON) $(BUILD)/place/stamp
+$(BUILD)/cts/stamp: flow/cts.tcl flow/balance.tcl $(COMMON) $(BUILD)/place/stamp
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/place/place.odb,$(call PNR_STAGE,cts))
 
 groute: $(BUILD)/groute/stamp
-$(BUILD)/groute/stamp: flow/groute.tcl $(COMMON) $(BUILD)/cts/stamp
+$(BUILD)/groute/stamp: flow/groute.tcl flow/balance.tcl $(COMMON) $(BUILD)/cts/stamp
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/cts/cts.odb,$(call PNR_STAGE,groute))
 
 route: $(BUILD)/route/stamp
-$(BUILD)/route/stamp: flow/route.tcl $(COMMON) $(BUILD)/groute/stamp
+$(BUILD)/route/stamp: flow/route.tcl flow/balance.tcl $(COMMON) $(BUILD)/groute/stamp
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/groute/groute.odb,$(call PNR_STAGE,route))
 
 # GDS of the routed design, with the kit's drawn cells and the SRAMs' own GDS
@@ -129,7 +129,7 @@ SKEW_SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 SKEW_ALLOWANCE := $(shell sed -n "s/^set clock_pair_skew //p" flow/settings.tcl)
 check-skew: $(BUILD)/route/stamp
 	SKEW_DEF=$(BUILD)/route/route.def SKEW_CORNERS="$(SKEW_CORNERS)" SKEW_ALLOWANCE=$(SKEW_ALLOWANCE) \
-	  SKEW_SPEF_DIR=$(SKEW_SPEF_DIR) SKEW_WORK=$(BUILD)/skew openroad -no_init -exit scripts/check_skew.tcl
+	  SKEW_SPEF_DIR=$(SKEW_SPEF_DIR) openroad -no_init -exit scripts/check_skew.tcl
 
 check-routed: $(BUILD)/route/stamp
 	python3 scripts/check_floorplan --def $(BUILD)/route/route.def --entering $(BUILD)/swap/swap.def \
@@ -193,7 +193,7 @@ test-equivalence: $(BUILD)/place/stamp
 	tests/flow/equivalence_mutant.sh
 
 signoff-front:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_front
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_front
 
 # layout picture
 picture: runs/placed.jpg
@@ -202,7 +202,7 @@ runs/placed.jpg: $(BUILD)/place/stamp scripts/picture.tcl
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
 
 # the tests of continuous integration
-ci: tools-present signoff-front place check test-flow early equivalence
+ci: tools-present signoff-front xcheck place check test-flow early equivalence scan-placed
 
 tools-present:
 	@for tool in $(TOOLS) openroad signoff verilator python3; do \

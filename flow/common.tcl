@@ -148,3 +148,44 @@ proc place_ports {} {
   set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:*
   place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical
 }
+
+# Gives each signal port a buffer as the only cell on its net where repair left other cells there, as
+# it does with the reset pins that it moves next to the port.
+proc isolate_ports {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::port_buffer_cell]
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set cells [$net getITerms]
+    if {![llength $cells]} {
+      continue
+    }
+    set first [[lindex $cells 0] getInst]
+    if {[llength $cells] == 1 && [regexp {__(buf|clkbuf)_} [[$first getMaster] getName]]} {
+      continue
+    }
+    set inner [odb::dbNet_create $block "port_net_$added"]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$added"]
+    foreach iterm $cells {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm X] connect $net
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "ports: $added buffers added next to ports"
+}

@@ -56,76 +56,18 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -max_skew $clock_tree_skew
 set_propagated_clock [all_clocks]
 
-# tree balance
-# The configuration tree is far shallower than the core tree, and the constraints allow the two
-# clocks only clock_pair_skew apart. Buffers of the tree's own family are chained at the root of
-# cfg_clk, beside its port, while that brings the mean arrivals at the registers of the two trees
-# closer at the corner where they lie further apart.
+# tree balance, a first time on the bare trees
+source [file join [file dirname [info script]] balance.tcl]
 set ::clock_tree_built 1
-estimate_parasitics -placement
-set config_port [$block findBTerm cfg_clk]
-set port_net [$config_port getNet]
-lassign [$config_port getFirstPinLocation] found port_x port_y
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set delay_master [[ord::get_db] findMaster $clock_delay_cell]
-set chain 0
-set gaps {}
-foreach corner {slow fast} {
-  lappend gaps [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival cfg_clk $corner]}]
-}
-set worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
-while {[lindex $gaps 0] > 0} {
-  set buffer [odb::dbInst_create $block $delay_master "clock_delay_$chain"]
-  set net [odb::dbNet_create $block "clock_delay_net_$chain"]
-  $net setSigType [$port_net getSigType]
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm X] connect $net
-  $buffer setLocation $port_x [expr {$port_y - round((4 + $chain / 4) * $row_height)}]
-  $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
-  set before $gaps
-  set gaps {}
-  foreach corner {slow fast} {
-    lappend gaps [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival cfg_clk $corner]}]
-  }
-  set now [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
-  incr chain
-
-  # a buffer that widened the gap comes out
-  if {$now > $worst} {
-    incr chain -1
-    set input_net [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm X] disconnect
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    estimate_parasitics -placement
-    set gaps $before
-    break
-  }
-  set worst $now
-}
-set gap [lindex $gaps 0]
-puts [format "clock tree: %d buffers at the root of cfg_clk; mean arrivals %.3f ns apart" $chain $gap]
-foreach corner {slow fast} {
-  puts [format "clock tree: %s corner, clk %.3f ns, cfg_clk %.3f ns" $corner \
-    [mean_clock_arrival clk $corner] [mean_clock_arrival cfg_clk $corner]]
-}
+balance_clock_trees {estimate_parasitics -placement}
 
 # leaves for the macros
-# Each SRAM clock pin gets a buffer of its own beside it, a twin of the driver of an ungated leaf
-# net of its clock and driven from the same net, so that it sits at the depth of the registers. The
+# Each SRAM clock pin gets a buffer of its own, a twin of the driver of an ungated leaf net of its
+# clock, placed beside that driver and driven from the same net, so that it sits at the depth of the
+# registers. The
 # read port's pin takes the twin of the leaf of the registers that capture the read data, the write
 # port's that of the nearest leaf. A pin hung on a leaf net itself slowed the edges of that leaf's
-# registers beyond the clock slew limit.
+# registers beyond the clock slew limit, and a twin beside the pin lengthened the net above it.
 set leaves [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -212,7 +154,7 @@ foreach entry $macro_clock_pins {
   [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
   [$twin findITerm [[$output getMTerm] getName]] connect $net
   $iterm connect $net
-  $twin setLocation $x $y
+  $twin setLocation {*}[$driver getLocation]
   $twin setPlacementStatus PLACED
   incr twins
   puts [format "clock tree: %s/%s on a twin of %s" [$macro getName] [[$iterm getMTerm] getName] [$driver getName]]
@@ -232,6 +174,13 @@ report_clock_latency
 repair_design
 repair_timing -setup -setup_margin $timing_repair_margin
 repair_timing -hold -hold_margin $hold_repair_margin
+detailed_placement
+
+# tree balance, again behind the repair, which moved and sized tree cells
+balance_clock_trees {estimate_parasitics -placement}
+detailed_placement
+repair_timing -hold -hold_margin $hold_repair_margin
+isolate_ports
 detailed_placement
 check_placement -verbose
 global_connect

@@ -19,6 +19,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 repair_design
 repair_timing -setup -setup_margin $timing_repair_margin
 repair_timing -hold -hold_margin $hold_repair_margin
+isolate_ports
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/groute/congestion_repaired.rpt
@@ -36,6 +37,9 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 10 -corner slow > $build/groute/setup.rpt
 report_checks -path_delay min -group_path_count 10 -corner fast > $build/groute/hold.rpt
 report_design_area
+source [file join [file dirname [info script]] balance.tcl]
+puts [format "clock tree: clk less cfg_clk %+.3f ns slow, %+.3f ns fast" \
+  {*}[clock_gaps [lmap corner {slow fast} {mean_clock_arrival clk $corner}]]]
 
 check_constrained
 write_stage groute

@@ -31,6 +31,9 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 10 -corner slow > $build/route/setup.rpt
 report_checks -path_delay min -group_path_count 10 -corner fast > $build/route/hold.rpt
 report_design_area
+source [file join [file dirname [info script]] balance.tcl]
+puts [format "clock tree: clk less cfg_clk %+.3f ns slow, %+.3f ns fast" \
+  {*}[clock_gaps [lmap corner {slow fast} {mean_clock_arrival clk $corner}]]]
 
 check_constrained
 write_stage route

@@ -68,7 +68,8 @@ set timing_repair_margin 0.0
 set clock_tree_skew 0.15
 set clock_pair_skew 0.15
 set tie_cell sky130_fd_sc_hd__conb_1
-set clock_delay_cell sky130_fd_sc_hd__buf_4
+set port_buffer_cell sky130_fd_sc_hd__buf_2
+set clock_delay_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8}
 
 # repair behind the tree
 set hold_repair_margin 0.10

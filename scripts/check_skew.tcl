@@ -1,6 +1,6 @@
 # usage: openroad -exit scripts/check_skew.tcl, with SKEW_DEF, SKEW_CORNERS ("NAME LIBERTY" pairs),
-# SKEW_ALLOWANCE in ns, and SKEW_SPEF_DIR holding NAME.spef for each corner, or else SKEW_WORK for an
-# extraction by the platform's rules at all corners alike. Fails where the mean clock arrivals at the registers of clk and cfg_clk lie
+# SKEW_ALLOWANCE in ns, and SKEW_SPEF_DIR holding NAME.spef for each corner; without it, wires are
+# estimated from the placement by the platform's layer values. Fails where the mean clock arrivals at the registers of clk and cfg_clk lie
 # further apart than the allowance at any corner.
 proc fail {message} {
   puts "SKEW FAIL: $message"
@@ -44,14 +44,8 @@ if {$spef_dir ne ""} {
     read_spef -corner $corner $spef
   }
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  file mkdir $::env(SKEW_WORK)
-  set spef [file join $::env(SKEW_WORK) extracted.spef]
-  write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
 }
 
 set ::clock_tree_built 1

@@ -42,7 +42,7 @@ status=0
 for case in balanced unbalanced; do
   def=$BUILD/cts/cts.def
   [ $case = unbalanced ] && def=$scratch/unbalanced.def
-  SKEW_DEF=$def SKEW_SPEF_DIR= SKEW_WORK=$scratch/$case openroad -no_init -exit scripts/check_skew.tcl > "$scratch/$case.log" 2>&1
+  SKEW_DEF=$def SKEW_SPEF_DIR= openroad -no_init -exit scripts/check_skew.tcl > "$scratch/$case.log" 2>&1
   result=$?
   grep -E '^(ss|tt|ff)_|^SKEW' "$scratch/$case.log"
   if [ $case = balanced ] && [ $result -ne 0 ]; then
