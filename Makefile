@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff check early equivalence equivalence-routed test-flow test-equivalence signoff-front ci tools-present clean-flow versions
+.PHONY: all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff check early equivalence equivalence-routed test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
 .DELETE_ON_ERROR:
 
 all: place
@@ -202,7 +202,12 @@ runs/placed.jpg: $(BUILD)/place/stamp scripts/picture.tcl
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
 
 # the tests of continuous integration
-ci: tools-present signoff-front xcheck place check test-flow early equivalence scan-placed
+ci: tools-present model-tests signoff-front xcheck place check test-flow early equivalence scan-placed
+
+# reference model: its own tests, and the vector files exactly as the generator makes them
+model-tests:
+	python3 -m unittest discover -s tests/model -t tests/model
+	python3 -m model.cases --check
 
 tools-present:
 	@for tool in $(TOOLS) openroad signoff verilator python3; do \
