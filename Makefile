@@ -144,8 +144,9 @@ scan-placed: $(BUILD)/place/stamp
 xcheck:
 	SIMULATE_COMMAND="$(call SIMULATE,xcheck_tb,1)" tests/xcheck/run.sh build/dft/xcheck
 
-test-skew: $(BUILD)/cts/stamp
-	PNR_RUN="$(PNR_RUN)" SKEW_CORNERS="$(SKEW_CORNERS)" SKEW_ALLOWANCE=$(SKEW_ALLOWANCE) tests/flow/skew_negative.sh
+test-skew: $(BUILD)/route/stamp
+	PNR_RUN="$(PNR_RUN)" SKEW_CORNERS="$(SKEW_CORNERS)" SKEW_ALLOWANCE=$(SKEW_ALLOWANCE) SKEW_SPEF_DIR=$(SKEW_SPEF_DIR) \
+	  tests/flow/skew_negative.sh
 
 test-scan: $(BUILD)/route/stamp
 	SIMULATE_COMMAND="$(call SIMULATE,scan_shift_tb,1)" tests/scan/negative.sh $(BUILD)/route/$(DESIGN).v build/dft/scan_negative

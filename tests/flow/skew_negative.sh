@@ -1,7 +1,7 @@
 #!/bin/bash
-# usage: make test-skew (PNR_RUN runs a layout script; SKEW_CORNERS and SKEW_ALLOWANCE as for check-skew)
-# The skew check must pass on the clock tree stage as built and fail once the buffers that delay the
-# cfg_clk tree are taken out.
+# usage: make test-skew (PNR_RUN runs a layout script; SKEW_CORNERS, SKEW_ALLOWANCE and SKEW_SPEF_DIR as
+# for check-skew, the last from a whole sign-off run). The skew check must pass on the routed design and
+# fail once the buffers that delay the cfg_clk tree are taken out of it, with the same parasitics.
 set -u
 root=$(pwd)
 scratch=$root/$BUILD/tests/skew
@@ -9,7 +9,7 @@ rm -rf "$scratch"
 mkdir -p "$scratch"
 
 cat > "$scratch/unbalance.tcl" <<'TCL'
-read_db $::env(BUILD)/cts/cts.odb
+read_db $::env(BUILD)/route/route.odb
 set block [ord::get_db_block]
 set port_net [[$block findBTerm cfg_clk] getNet]
 set removed 0
@@ -34,19 +34,19 @@ TCL
 
 SKEW_SCRATCH=$scratch $PNR_RUN "$scratch/unbalance.tcl" > "$scratch/unbalance.log" 2>&1 || {
   tail "$scratch/unbalance.log"
-  echo "FAIL: no unbalanced copy of the clock tree stage"
+  echo "FAIL: no unbalanced copy of the routed design"
   exit 1
 }
 
 status=0
 for case in balanced unbalanced; do
-  def=$BUILD/cts/cts.def
+  def=$BUILD/route/route.def
   [ $case = unbalanced ] && def=$scratch/unbalanced.def
-  SKEW_DEF=$def SKEW_SPEF_DIR= openroad -no_init -exit scripts/check_skew.tcl > "$scratch/$case.log" 2>&1
+  SKEW_DEF=$def openroad -no_init -exit scripts/check_skew.tcl > "$scratch/$case.log" 2>&1
   result=$?
   grep -E '^(ss|tt|ff)_|^SKEW' "$scratch/$case.log"
   if [ $case = balanced ] && [ $result -ne 0 ]; then
-    echo "FAIL: the skew check fails on the tree as built; see $scratch/$case.log"
+    echo "FAIL: the skew check fails on the routed design; see $scratch/$case.log"
     status=1
   elif [ $case = unbalanced ] && { [ $result -eq 0 ] || ! grep -q 'further apart than' "$scratch/$case.log"; }; then
     echo "FAIL: the skew check passes the unbalanced tree; see $scratch/$case.log"
