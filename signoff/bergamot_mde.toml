@@ -1,20 +1,23 @@
 include = "signoff/bergamot_mde.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [files]
-synth = "build/flow/synth/bergamot_mde.v"
-def = "build/flow/route/route.def"
-gds = "build/flow/final/bergamot_mde.gds"
+synth = "$build/synth/bergamot_mde.v"
+def = "$build/route/route.def"
+gds = "$build/final/bergamot_mde.gds"
 
 [[mode]]
 name = "func"
