@@ -4,10 +4,11 @@
 # its tree. The chain grows or shrinks by one buffer at a time, of the sizes in clock_delay_cells,
 # while that brings the mean arrivals at the registers of the two trees closer at the corner where
 # they lie further apart.
-proc clock_gaps {core} {
+# clk less cfg_clk at the slow and the fast corner, each with an offset that corrects the estimate
+proc clock_gaps {core {offsets {0 0}}} {
   set gaps {}
-  foreach corner {slow fast} arrival $core {
-    lappend gaps [expr {$arrival - [mean_clock_arrival cfg_clk $corner]}]
+  foreach corner {slow fast} arrival $core offset $offsets {
+    lappend gaps [expr {$arrival - [mean_clock_arrival cfg_clk $corner] + $offset}]
   }
   return $gaps
 }
@@ -75,17 +76,17 @@ proc chain_length {} {
   return $count
 }
 
-proc balance_clock_trees {estimate} {
-  set core [lmap corner {slow fast} {mean_clock_arrival clk $corner}]
+proc balance_clock_trees {estimate {offsets {0 0}}} {
   {*}$estimate
-  set gaps [clock_gaps $core]
+  set core [lmap corner {slow fast} {mean_clock_arrival clk $corner}]
+  set gaps [clock_gaps $core $offsets]
 
   # a first length from the buffer of the middle size, then single steps of every size
   set middle [lindex $::clock_delay_cells [expr {[llength $::clock_delay_cells] / 2}]]
   while {[lindex $gaps 0] > 0} {
     add_delay_buffer $middle
     {*}$estimate
-    set next [clock_gaps $core]
+    set next [clock_gaps $core $offsets]
     if {[lindex $next 0] <= 0} {
       remove_delay_buffer
       {*}$estimate
@@ -99,7 +100,7 @@ proc balance_clock_trees {estimate} {
     set removed [remove_delay_buffer]
     if {$removed ne ""} {
       {*}$estimate
-      set trial [clock_gaps $core]
+      set trial [clock_gaps $core $offsets]
       if {[worst_gap $trial] < $best - 0.001} {
         set best [worst_gap $trial]
         set move remove
@@ -109,7 +110,7 @@ proc balance_clock_trees {estimate} {
     foreach master $::clock_delay_cells {
       add_delay_buffer $master
       {*}$estimate
-      set trial [clock_gaps $core]
+      set trial [clock_gaps $core $offsets]
       if {[worst_gap $trial] < $best - 0.001} {
         set best [worst_gap $trial]
         set move $master
@@ -125,10 +126,10 @@ proc balance_clock_trees {estimate} {
       add_delay_buffer $move
     }
     {*}$estimate
-    set gaps [clock_gaps $core]
+    set gaps [clock_gaps $core $offsets]
   }
   {*}$estimate
-  set gaps [clock_gaps $core]
+  set gaps [clock_gaps $core $offsets]
   puts [format "clock tree: %d buffers at the root of cfg_clk; clk less cfg_clk %+.3f ns slow, %+.3f ns fast" \
     [chain_length] {*}$gaps]
   return $gaps

@@ -189,3 +189,11 @@ proc isolate_ports {} {
   }
   puts "ports: $added buffers added next to ports"
 }
+
+# Repairs slew, capacitance and fanout with test_mode free. Under its case analysis the timer holds
+# the nets behind the port constant and leaves their slew alone, while sign-off judges it.
+proc repair_design_rules {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+}

@@ -171,7 +171,7 @@ report_clock_latency
 
 # repair
 # Setup is repaired at the flow's period; hold at both corners, with a margin for the routing to come.
-repair_design
+repair_design_rules
 repair_timing -setup -setup_margin $timing_repair_margin
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement

@@ -16,10 +16,10 @@ estimate_parasitics -global_routing
 report_checks -path_delay min_max -corner slow -format end -group_path_count 1
 global_route -start_incremental
 set_placement_padding -masters $tie_cell -left 1 -right 1
-repair_design
+isolate_ports
+repair_design_rules
 repair_timing -setup -setup_margin $timing_repair_margin
 repair_timing -hold -hold_margin $hold_repair_margin
-isolate_ports
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/groute/congestion_repaired.rpt

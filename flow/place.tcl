@@ -8,7 +8,7 @@ global_placement -timing_driven -incremental -density $place_density
 # Every port that switches gets a buffer of its own, so that the outside sees one cell's pin.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design_rules
 repair_timing -setup -setup_margin $timing_repair_margin
 global_connect
 

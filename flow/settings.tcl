@@ -85,3 +85,9 @@ set bottom_routing_layer met1
 set top_routing_layer met4
 set route_seed 1
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# extraction
+# The kit's rules, maximum at the slow corner and minimum at the fast one, as sign-off takes them.
+set extraction_rules [list \
+  slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]

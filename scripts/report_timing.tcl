@@ -36,7 +36,7 @@ set_propagated_clock [all_clocks]
 
 # paths and summary
 proc worst {corner side} {
-  with_output_to_variable text {report_checks -path_delay $side -corner $corner -group_path_count 1 -format end}
+  with_output_to_variable text {report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end}
   set slacks [regexp -all -inline -- {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text]
   set values [lmap {match value} $slacks {set value}]
   return [tcl::mathfunc::min {*}$values]
@@ -46,9 +46,9 @@ file mkdir $::env(TIMING_OUT)
 foreach corner $corners {
   puts [format "period %s %-14s setup %+.3f ns, hold %+.3f ns" $::env(TIMING_PERIOD) $corner \
     [worst $corner max] [worst $corner min]]
-  report_checks -path_delay max -corner $corner -group_path_count 3 -fields {slew cap fanout} \
+  report_checks -path_delay max -scenes $corner -group_path_count 3 -fields {slew cap fanout} \
     > [file join $::env(TIMING_OUT) $corner.setup.rpt]
-  report_checks -path_delay min -corner $corner -group_path_count 3 -fields {slew cap fanout} \
+  report_checks -path_delay min -scenes $corner -group_path_count 3 -fields {slew cap fanout} \
     > [file join $::env(TIMING_OUT) $corner.hold.rpt]
 }
 report_tns -max
