@@ -13,6 +13,8 @@ repair_timing -setup -setup_margin $timing_repair_margin
 global_connect
 
 # legal places
+# A tie cell next to some cells breaks the rule on npc spacing, so it keeps a site free on each side.
+set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -40,6 +40,7 @@ global_route -start_incremental
 balance_clock_trees {estimate_parasitics -placement} $offsets
 set changed [expr {$chain ne [lsort [lmap inst [$block getInsts] {expr {[string match clock_delay_* [$inst getName]] ? [$inst getName] : [continue]}}]]}]
 if {$changed} {
+  set_placement_padding -masters $tie_cell -left 1 -right 1
   detailed_placement
   foreach net [$block getNets] {
     set touched [expr {[$net getName] eq "cfg_clk" || [string match clock_delay_net_* [$net getName]]}]

@@ -61,14 +61,14 @@ set scan_sync_first_stages {*reset*stage1*}
 # placement
 set place_density 0.42
 set timing_repair_margin 0.0
+set tie_cell sky130_fd_sc_hd__conb_1
+set port_buffer_cell sky130_fd_sc_hd__buf_2
 
 # clock tree
 # The bound covers each tree's own skew; the two trees must also meet each other within the
 # allowance between the clock ports that the constraints add to every path between them.
 set clock_tree_skew 0.15
 set clock_pair_skew 0.15
-set tie_cell sky130_fd_sc_hd__conb_1
-set port_buffer_cell sky130_fd_sc_hd__buf_2
 set clock_delay_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8}
 
 # repair behind the tree

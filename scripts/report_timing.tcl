@@ -36,9 +36,12 @@ set_propagated_clock [all_clocks]
 
 # paths and summary
 proc worst {corner side} {
-  with_output_to_variable text {report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end}
-  set slacks [regexp -all -inline -- {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text]
-  set values [lmap {match value} $slacks {set value}]
+  with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end]
+  set values [lmap {match value} [regexp -all -inline -- {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {set value}]
+  if {![llength $values]} {
+    puts $text
+    error "no $side paths at $corner"
+  }
   return [tcl::mathfunc::min {*}$values]
 }
 
