@@ -11,42 +11,49 @@ configuration is on AXI4-Lite at half the core clock. The block is flat, in
 sky130hd, with eight SRAM macros, at 12.5 ns for the base revision and 12.0 ns
 for the ECO revision.
 
-![placed layout](runs/placed.jpg)
+![routed layout](runs/routed.png)
 
 ## Targets and results
 
-Figures are from commit `FIGURES_COMMIT`. Timing figures at placement use
-ideal clocks and placement parasitics, and every figure that involves an SRAM
-rests on its typical-only view with a 10% derate, so these are estimates.
+Layout and sign-off figures are from the second whole sign-off run
+(`runs/flow-route-2.rst`), on the layout that the flow of commit `0ba56be`
+builds; the RTL, bench, model, coverage and mutant figures hold for the RTL of
+commit `87cb09d`, unchanged since. Every figure that involves an SRAM rests on its typical-only
+view with a 10% derate, so those are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, base revision | 12.5 ns at ss_100C_1v60, 5% OCV | setup +1.32 ns at 12.5 ns, +0.82 ns at 12.0 ns (placed) | `runs/flow-place-1.rst` |
-| core clock, ECO revision | 12.0 ns, at most 3% of instances touched | not started | |
+| core clock, base revision | 12.5 ns, setup at ss_100C_1v60 with 5% OCV, hold at every corner | setup +1.294 ns (ss), hold +0.092 ns (ff), sign-off parasitics | `runs/flow-route-2.rst` |
+| core clock, ECO revision | 12.0 ns by timing ECO, at most 3% of instances | the routed base already gives setup +0.790 ns and hold +0.090 ns at 12.0 ns; the ECO round is not started | `runs/flow-route-2.rst` |
 | throughput | at most 320 cycles per data symbol | 320 | bench, workload run |
 | frame overhead | specification figure | 2,138 cycles | bench, workload run |
 | EVM floor, noiseless 256-QAM | at most -42 dB | -46.5 dB random, -52.9 dB permutation, -46.3 dB h00 40 dB down | `python3 -m model.floor` |
-| size | 38,000 cells planned, 76,000 in the sign-off limits | 77,931 cells synthesized, 14,202 flops | synthesis |
-| outline | 3:2 at 48% starting utilization | 3000.83 x 2000.55 um, 48.1% entering placement, 52.1% placed | `runs/flow-place-1.rst` |
-| pin edges, macro orientation, layers | as the specification | held by `scripts/check_floorplan` | CI |
+| size | 38,000 cells planned, 76,000 in the sign-off limits | 77,931 cells synthesized, 14,202 flops | `runs/flow-place-1.rst` |
+| outline | 3:2 at 48% starting utilization | die 3000.83 x 2000.55 um, 48.1% entering placement, 52.6% routed | `runs/flow-place-1.rst` |
+| pin edges, macro orientation, layers | as the specification | held by `scripts/check_floorplan`; signals on met1 to met4 | CI |
+| clock trees | `clk` and `cfg_clk` within 0.15 ns at the ports' allowance | `cfg_clk` 0.083 to 0.136 ns ahead of `clk` | `runs/flow-route-2.rst` |
 | scan | 16 chains, each in one domain | 15 chains of 937 or 938 flops on `clk`, one of 140 on `cfg_clk`, all shift | `tests/scan` |
-| equivalence | placed netlist equal to the RTL | proved | CI |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.44% on each rail | sign-off `ir` |
+| equivalence | netlist equal to the RTL | placed and routed netlists proved | CI, sign-off `equiv` |
 | coverage | 90% of lines and branches | 97.9% lines, 96.6% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off `mutants` |
-| static IR drop | 3% per rail | not measured yet | |
-| sign-off | SIGNOFF PASS at 12.5 ns and at 12.0 ns | not run in full yet | |
+| sign-off | SIGNOFF PASS at 12.5 ns and at 12.0 ns | not signed off: `crossings` and `electrical` fail, DRC not finished; see `signoff/pending` | `runs/flow-route-2.rst` |
 
 ## State
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the bit-accurate reference model (`model/`),
 the full RTL at `LANES` = 4 with its self-checking testbench, the constraints
-of both modes, and the flow through placement, which meets the placement
-timing gate (within 5% of 12.0 ns).
+of both modes, and the flow from synthesis to GDS. The placed design meets
+the placement gate (within 5% of 12.0 ns), and the routed design meets setup
+and hold at every corner in both modes.
 
-Open: clock tree, routing, GDS and the whole sign-off of the base revision,
-RTL freeze, the ECO revision at 12.0 ns, and the hand-off views. The design is
-not signed off. Open sign-off items stand in `signoff/pending`.
+Open: the reset crossings that the sign-off command reads as synchronizers
+(an RTL matter, so RTL freeze is not declared yet), the slew of the SRAM clock
+leaf buffers and the buffer on `rst_n`, the sign-off DRC, the ECO revision at
+12.0 ns and the hand-off views. The design is not signed off. The level is
+flat, so the sign-off command's own timing is its flat timing. Open sign-off
+items stand in `signoff/pending`.
 
 ## Use
 
@@ -54,11 +61,15 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow
-through placement with its own checks, the equivalence of the placed netlist
-with the RTL, and the sign-off command's early check of the placed design.
+It runs the reference model's tests, the sign-off command's lock, design,
+bench, coverage and mutant checks, the unknown-output check, the flow through
+placement with its own checks, the equivalence of the placed netlist with the
+RTL, the sign-off command's early check of the placed design, and the scan
+shift of every chain on the placed netlist.
 
-Other targets: `make place` (synthesis to placed DEF), `make picture`,
+`make signoff` rebuilds the design to GDS and runs the whole sign-off command
+with the project's own checks; it takes about an hour and runs outside CI.
+Other targets: `make place` (synthesis to placed DEF), `make gds`, `make picture`,
 `python3 -m model.cases` (regenerates `tests/cases`), `python3 -m model.floor`
 (the EVM floor).
 
