@@ -37,7 +37,7 @@ view with a 10% derate, so those are estimates.
 | equivalence | netlist equal to the RTL | placed and routed netlists proved | CI, sign-off `equiv` |
 | coverage | 90% of lines and branches | 97.9% lines, 96.6% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at 12.5 ns and at 12.0 ns | not signed off: `crossings` and `electrical` fail, DRC not finished; see `signoff/pending` | `runs/flow-route-2.rst` |
+| sign-off | SIGNOFF PASS at 12.5 ns and at 12.0 ns | not signed off: 26 checks pass; `crossings`, `electrical`, `drc` (3 npc.2 markers) and `record` fail; see `signoff/pending` | `runs/flow-route-2.rst` |
 
 ## State
 
@@ -50,7 +50,7 @@ and hold at every corner in both modes.
 
 Open: the reset crossings that the sign-off command reads as synchronizers
 (an RTL matter, so RTL freeze is not declared yet), the slew of the SRAM clock
-leaf buffers and the buffer on `rst_n`, the sign-off DRC, the ECO revision at
+leaf buffers, the buffer on `rst_n` and three npc.2 markers (their fixes are in the flow, not yet judged by a whole run), the ECO revision at
 12.0 ns and the hand-off views. The design is not signed off. The level is
 flat, so the sign-off command's own timing is its flat timing. Open sign-off
 items stand in `signoff/pending`.
