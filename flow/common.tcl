@@ -37,6 +37,8 @@ proc load_design {source {corners slow}} {
     link_design $design
   }
 
+  set_dont_use [dict keys $::avoided_cells]
+
   set ::clk_period $::flow_period
   read_checked_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports scan_en]

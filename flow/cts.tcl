@@ -62,12 +62,12 @@ set ::clock_tree_built 1
 balance_clock_trees {estimate_parasitics -placement}
 
 # leaves for the macros
-# Each SRAM clock pin gets a buffer of its own, a twin of the driver of an ungated leaf net of its
-# clock, placed beside that driver and driven from the same net, so that it sits at the depth of the
-# registers. The
-# read port's pin takes the twin of the leaf of the registers that capture the read data, the write
-# port's that of the nearest leaf. A pin hung on a leaf net itself slowed the edges of that leaf's
-# registers beyond the clock slew limit, and a twin beside the pin lengthened the net above it.
+# Each SRAM clock pin gets a buffer of its own, driven from the same net as the driver of an ungated
+# leaf net of its clock and placed beside that driver, so that it sits at the depth of the
+# registers. It is the strongest buffer, since its wire to the SRAM pin can be long. The read port
+# takes the leaf of the registers that capture the read data, the write port the nearest leaf. A pin
+# hung on a leaf net itself slowed the edges of that leaf's registers beyond the clock slew limit,
+# and a buffer beside the pin lengthened the net above it.
 set leaves [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -112,7 +112,7 @@ proc capture_leaf {macro} {
   return [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
 }
 
-set twins 0
+set macro_buffers 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm port
   set macro [$iterm getInst]
@@ -147,17 +147,16 @@ foreach entry $macro_clock_pins {
     }
   }
   set input [lindex [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
-  set output [lindex [lmap pin [$driver getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-  set twin [odb::dbInst_create $block [$driver getMaster] "clock_macro_$twins"]
-  set net [odb::dbNet_create $block "clock_macro_net_$twins"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_macro_cell] "clock_macro_$macro_buffers"]
+  set net [odb::dbNet_create $block "clock_macro_net_$macro_buffers"]
   $net setSigType [$leaf getSigType]
-  [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
-  [$twin findITerm [[$output getMTerm] getName]] connect $net
+  [$buffer findITerm A] connect [$input getNet]
+  [$buffer findITerm X] connect $net
   $iterm connect $net
-  $twin setLocation {*}[$driver getLocation]
-  $twin setPlacementStatus PLACED
-  incr twins
-  puts [format "clock tree: %s/%s on a twin of %s" [$macro getName] [[$iterm getMTerm] getName] [$driver getName]]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  incr macro_buffers
+  puts [format "clock tree: %s/%s on a buffer beside %s" [$macro getName] [[$iterm getMTerm] getName] [$driver getName]]
 }
 
 # constraints behind the tree

@@ -12,6 +12,14 @@ repair_design_rules
 repair_timing -setup -setup_margin $timing_repair_margin
 global_connect
 
+# cells that the layout avoids
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[dict exists $avoided_cells $name]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $avoided_cells $name]]
+  }
+}
+
 # legal places
 # A tie cell next to some cells breaks the rule on npc spacing, so it keeps a site free on each side.
 set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -28,31 +28,26 @@ route_signals
 # tree balance on extracted wires
 # The chain at the root of cfg_clk was set on estimated wires. The extracted gap between the trees
 # corrects the estimate by a constant at each corner, the chain is set again on the corrected
-# estimate, and the nets that it touches are routed again.
+# estimate, and its nets are routed again; trials move the chain's cells, so this runs even where the
+# chain comes out the same.
 extract_corners
 set measured [clock_gaps [lmap corner {slow fast} {mean_clock_arrival clk $corner}]]
 estimate_parasitics -placement
 set estimated [clock_gaps [lmap corner {slow fast} {mean_clock_arrival clk $corner}]]
 set offsets [lmap gap $measured estimate $estimated {expr {$gap - $estimate}}]
 puts [format "clock tree: extracted, clk less cfg_clk %+.3f ns slow, %+.3f ns fast" {*}$measured]
-set chain [lsort [lmap inst [$block getInsts] {expr {[string match clock_delay_* [$inst getName]] ? [$inst getName] : [continue]}}]]
 global_route -start_incremental
 balance_clock_trees {estimate_parasitics -placement} $offsets
-set changed [expr {$chain ne [lsort [lmap inst [$block getInsts] {expr {[string match clock_delay_* [$inst getName]] ? [$inst getName] : [continue]}}]]}]
-if {$changed} {
-  set_placement_padding -masters $tie_cell -left 1 -right 1
-  detailed_placement
-  foreach net [$block getNets] {
-    set touched [expr {[$net getName] eq "cfg_clk" || [string match clock_delay_net_* [$net getName]]}]
-    if {$touched && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+foreach net [$block getNets] {
+  set touched [expr {[$net getName] eq "cfg_clk" || [string match clock_delay_net_* [$net getName]]}]
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
-if {$changed} {
-  route_signals
-}
+route_signals
 set violations [regexp -all {violation type} [read [set channel [open $build/route/drc.rpt]]]]
 close $channel
 

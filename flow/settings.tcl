@@ -64,11 +64,16 @@ set timing_repair_margin 0.0
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer_cell sky130_fd_sc_hd__buf_2
 
+# The npc shape of and2_0 reaches lower and higher than its neighbours', and the kit's deck finds
+# npc spacing faults where it abuts them, so it is replaced by and2_1 of the same footprint and pins.
+set avoided_cells {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+
 # clock tree
 # The bound covers each tree's own skew; the two trees must also meet each other within the
 # allowance between the clock ports that the constraints add to every path between them.
 set clock_tree_skew 0.15
 set clock_pair_skew 0.15
+set clock_macro_cell sky130_fd_sc_hd__buf_16
 set clock_delay_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8}
 
 # repair behind the tree
