@@ -29,12 +29,16 @@ route_signals
 # The chain at the root of cfg_clk was set on estimated wires. The extracted gap between the trees
 # corrects the estimate by a constant at each corner, the chain is set again on the corrected
 # estimate, and its nets are routed again; trials move the chain's cells, so this runs even where the
-# chain comes out the same.
+# chain comes out the same. Sign-off's timer reads the core tree later than the flow's, by a share of
+# its latency (clock_timer_bias), which the correction adds.
 extract_corners
-set measured [clock_gaps [lmap corner {slow fast} {mean_clock_arrival clk $corner}]]
+set core [lmap corner {slow fast} {mean_clock_arrival clk $corner}]
+set measured [clock_gaps $core]
 estimate_parasitics -placement
 set estimated [clock_gaps [lmap corner {slow fast} {mean_clock_arrival clk $corner}]]
-set offsets [lmap gap $measured estimate $estimated {expr {$gap - $estimate}}]
+set offsets [lmap gap $measured estimate $estimated arrival $core {
+  expr {$gap - $estimate + $clock_timer_bias * $arrival}
+}]
 puts [format "clock tree: extracted, clk less cfg_clk %+.3f ns slow, %+.3f ns fast" {*}$measured]
 global_route -start_incremental
 balance_clock_trees {estimate_parasitics -placement} $offsets

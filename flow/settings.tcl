@@ -74,6 +74,9 @@ set avoided_cells {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
 set clock_tree_skew 0.15
 set clock_pair_skew 0.15
 set clock_macro_cell sky130_fd_sc_hd__buf_16
+# Sign-off read clk 3.3 to 4.6% of its latency later against cfg_clk than the flow did, on the same
+# kind of extraction, in two routed runs (runs/flow-route-4.rst).
+set clock_timer_bias 0.04
 set clock_delay_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8}
 
 # repair behind the tree
