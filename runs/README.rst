@@ -10,16 +10,18 @@ markers and, where the sign-off run got that far, the kit's deck. Area is the st
 with taps over the core, macros included. Every figure that involves an SRAM rests on its typical
 view and is an estimate.
 
-=====================  ===============  ========================  =====  ===============  =============  ==============  =====
-run                    stage            setup                     TNS    hold             overflow       DRC             area
-=====================  ===============  ========================  =====  ===============  =============  ==============  =====
-``flow-place-1``       placement        +0.82 at 12.0 (flow)      0      not checked      0, 96%         not run         52.1%
-``flow-route-1``       routed, GDS      +0.64 at 12.0 (flow),     0      +0.093 (ff,      28, 99%        router 0,       53%
-                                        +1.221 at 12.5                   sign-off)                       deck not run
-                                        (sign-off)
-``flow-route-2``       sign-off         see the record            0      see the record   25, 97%        router 0,       52.6%
-                                                                                                         see the record
-=====================  ===============  ========================  =====  ===============  =============  ==============  =====
+==================  ==================  ======================  ====  ==============  ========  ================  =====
+run                 stage               setup (ns)              TNS   hold (ns)       overflow  DRC               area
+==================  ==================  ======================  ====  ==============  ========  ================  =====
+``flow-place-1``    placement           +0.82 at 12.0, flow     0     not checked     0, 96%    not run           52.1%
+``flow-route-1``    sign-off, stopped   +1.221 at 12.5,         0     +0.093          28, 99%   router 0, deck    53%
+                                        +0.64 at 12.0, flow                                     not run
+``flow-route-2``    sign-off            +1.294 at 12.5,         0     +0.092          25, 97%   router 0,         52.5%
+                                        +0.790 at 12.0                                          deck 3 (npc.2)
+``flow-route-3``    sign-off, stopped   not judged              --    not judged      --        npc check 8       --
+``flow-route-4``    sign-off            +0.864 at 12.5,         0     +0.083          31, 98%   router 0,         52.3%
+                                        +0.360 at 12.0                                          deck: see record
+==================  ==================  ======================  ====  ==============  ========  ================  =====
 
 The equivalence jobs of the placed netlist are in ``flow-equivalence-1``.
 

@@ -22,8 +22,12 @@ clocks            16 of 16
 electrical        fail: 20 pins over 0.5 ns of slew, worst ``clock_macro_6/A`` 0.534 ns;
                   ``rst_n`` meets logic with no buffer between
 crossings         fail: ``reset/rst_n``, three reset crossings (pending)
-drc               see below
+drc               fail: 3 markers of ``npc.2`` (npc spacing under 0.27 um)
+record            error: no row in ``runs/signoff.csv`` yet
 ================  =========================================================================
+
+The verdict was SIGNOFF FAIL, with crossings, drc, electrical and record failed and 26 checks
+passed. The whole run took 77 minutes, 60 of them in the kit's DRC deck.
 
 ============================  ==========  ==========  ==========
 functional mode               slow        typical     fast
@@ -48,6 +52,10 @@ Causes and fixes
   reset pin as well as on its buffer. After repair every signal port whose net holds other cells
   gets a buffer of its own. Some of these nets hang behind ``test_mode``, which the flow holds at 0,
   so the timer left their slew alone; the flow now repairs slew and load with ``test_mode`` free.
+- Each ``npc.2`` marker lies where a cell abuts an ``sky130_fd_sc_hd__and2_0``, whose npc shape reaches
+  lower and higher than those of its neighbours (the third run confirmed it at seven of eight
+  markers). The flow keeps ``and2_0`` out: placement swaps it for ``and2_1``, which has the same
+  footprint and pins, and no later repair may use it. Tie cells also keep a free site on each side.
 - The chain that balances the two trees was set on placement estimates before the repair, and the
   repair moved the core tree by 0.3 ns. The chain is now set again behind the repair, and a third
   time on the routed design, on the flow's own extraction with the kit's rules, with the touched
