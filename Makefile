@@ -160,10 +160,10 @@ runs/routed.png: $(BUILD)/route/stamp scripts/picture.tcl
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/route/picture.log 2>&1 || { tail $(BUILD)/route/picture.log; exit 1; }
 
 # whole sign-off, outside continuous integration
-# Every check runs, so that one failure leaves the rest judged; the target fails if any did.
 signoff-full: $(BUILD)/final/stamp
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_FULL)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_FULL)
 
+# Every check runs, so that one failure leaves the rest judged; the target fails if any did.
 signoff:
 	@status=0; \
 	for target in signoff-full check-routed scan-routed xcheck; do \
