@@ -6,9 +6,11 @@ GDS on a loaded machine (clock tree 127 s, detailed routing with the routed tree
 router left no violation, antenna or wiring fault, and the npc check found no marker. Global
 routing left 31 gcell edges one track over the adjusted capacity, the tightest area at 98%.
 
-Sign-off passed every check but three. ``crossings`` stayed open on its pending row.
-``electrical`` failed only on three pending rows under which nothing failed any more, added while
-the run was going; they were removed. The kit's DRC had not ended when this record was written.
+Sign-off passed every check of the design but ``crossings``, which stayed open on its pending row.
+The verdict was still SIGNOFF FAIL: ``electrical``, ``drc`` and ``record`` each failed only on a
+pending row under which nothing failed any more (the slew and port rows, the npc row and the record
+row, written while the run was going), and those rows were removed. The kit's DRC deck found no
+marker (88 minutes for the whole run). The run wrote ``runs/signoff.csv``.
 
 ============================  ==========  ==========  ==========
 functional mode               slow        typical     fast
