@@ -31,8 +31,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/sky130_sram_1kbyte_1
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 
 # resets
-# Both resets assert asynchronously and are released through a synchronizer in their own domain, so
-# each port is bounded by a maximum delay from its pin.
+# Both resets enter the block only through a two-flop synchronizer in their own domain, so each port
+# is bounded by a maximum delay from its pin to the first stage.
 set_max_delay 12.0 -ignore_clock_latency -from $resets
 # The reset ports have no clock, so they carry no hold requirement.
 set_false_path -hold -from $resets

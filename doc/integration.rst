@@ -24,9 +24,11 @@ Resets
 ------
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and may be asserted
-and released at any time, independently. Each is released inside the block
-through a two-stage synchronizer in its own domain, so the block comes out of
-reset two clock edges after the release. The SDC bounds both with
+and released at any time, independently. Both edges of each pass through a
+two-stage synchronizer in its own domain, so the block enters and leaves reset
+two clock edges after the port changes. The clocks must run while a reset is
+asserted, and each reset must be held low for at least four rising edges of
+its own clock. The SDC bounds both with
 ``set_max_delay`` of 12 ns from the port. In test mode (``test_mode`` = 1)
 the synchronizers are bypassed and the resets act directly.
 

@@ -217,9 +217,12 @@ The block has two reset domains. The core domain (``rst_n``) holds the
 ingress, the whole pipeline, the egress and the status counters. The
 configuration domain (``cfg_rst_n``) holds the AXI4-Lite slave and the
 registers CTRL, THRESHOLD and SCRATCH. Each reset may be asserted and released
-at any time, independently of the other. Assertion acts at once. The release
-passes through a two-stage synchronizer, so a domain leaves reset at the second
-rising edge of its own clock after the release. With ``test_mode`` at 1 the
+at any time, independently of the other, while both clocks run. Assertion and
+release both pass through a two-stage synchronizer in the domain's own clock,
+so a domain enters reset at the second rising edge of its clock after the port
+falls and leaves it at the second rising edge after the port rises. A reset
+must be held low for at least four rising edges of its own clock (``cfg_clk``
+for ``cfg_rst_n``); a shorter pulse may be missed. With ``test_mode`` at 1 the
 synchronizers are bypassed and the reset ports act directly. No port accepts
 a transfer while the logic behind it is in reset, with the one exception of
 code 3 described under the ingress stream.
@@ -234,12 +237,12 @@ A reset of one domain alone has these effects:
      - ``rst_n`` alone
      - ``cfg_rst_n`` alone
    * - ingress
-     - ``s_axis_tready`` falls at once. Every frame in flight is discarded
+     - ``s_axis_tready`` falls as the domain enters reset. Every frame in flight is discarded
        without a further record.
      - Frames in flight go on with the configuration they captured. No new
        descriptor is accepted, because CTRL.enable returns to 0.
    * - egress
-     - ``m_axis_tvalid`` falls at once, also under a record that was being
+     - ``m_axis_tvalid`` falls as the domain enters reset, also under a record that was being
        presented.
      - No effect.
    * - frame sequence number
@@ -256,7 +259,7 @@ A reset of one domain alone has these effects:
      - Not readable while in reset.
    * - AXI4-Lite
      - No effect. Accesses complete normally.
-     - Ready and valid outputs fall at once. An access in progress is
+     - Ready and valid outputs fall as the domain enters reset. An access in progress is
        abandoned without a response.
 
 Ingress stream

@@ -594,18 +594,21 @@ ports, every path between them is timed, and no synchronizer is used between
 them. The allowed arrival skew between the two clock ports and the port
 budgets are given in the integration notes.
 
-Each reset asserts asynchronously and is released through ``mde_reset_sync``
-(two flip-flops) in its own domain. Registers that the other domain reads
+Each reset passes through ``mde_reset_sync``, two flip-flops without an
+asynchronous clear in its own domain, so that its assertion is synchronized as
+well as its release. The synchronizer's output drives the asynchronous clears
+of the domain's registers, whose recovery and removal are then timed like any
+other path, and no register of either domain changes between clock edges when
+a reset port moves. Registers that the other domain reads
 take a synchronous reset from their own domain's synchronizer, so that every
 change on a crossing path happens at a timed edge. These are ``cfg_enable``,
 ``cfg_points_enable``, ``cfg_threshold``, ``cfg_clear_counters`` and
 ``cfg_ready`` in the configuration domain, and the counters and ``last_code``
 in the egress. ``cfg_ready`` is a ``cfg_clk`` flip-flop that is 0 in reset
 and 1 after it. ``cfg_clear_counters`` is held for one ``cfg_clk`` cycle, and
-the core acts on its rising edge. Two status bits break the rule.
-``core_reset_active`` is the synchronized core reset itself, and
-``frame_active`` comes from context flags with an asynchronous reset, so both
-change asynchronously when ``rst_n`` asserts. The inverse-done and retire
+the core acts on its rising edge. The status bits ``core_reset_active`` and
+``frame_active`` are registered in the core domain from the synchronized reset
+and the context flags. The inverse-done and retire
 pulses are registered at the ingest's input, since they cross the core.
 
 What a reset of each domain alone does at the ports is specified in

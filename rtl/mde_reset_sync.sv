@@ -8,14 +8,12 @@ module mde_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // No asynchronous clear: assertion is synchronized as well as release, so the domain's reset
+  // and every register behind it change only at timed edges of the domain's own clock.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
+  end
 
   // scan controls the reset directly
   assign rst_sync_n = test_mode ? rst_n : stage2;

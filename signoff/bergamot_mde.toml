@@ -41,7 +41,7 @@ reason = "flops become scan twins after the floorplan and are stitched into 16 c
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through mde_reset_sync, two flip-flops in its own domain"
+reason = "each reset is synchronized, assertion and release, by mde_reset_sync, two flip-flops without asynchronous clear in its own domain"
 
 [[crossing]]
 scheme = "other"
