@@ -13,6 +13,15 @@ set_clock_uncertainty -setup 0.51 -from cfg_clk -to clk
 set_clock_uncertainty -hold 0.20 -from clk -to cfg_clk
 set_clock_uncertainty -hold 0.20 -from cfg_clk -to clk
 
+# The clk port may have a duty cycle anywhere from 45% to 55%, so the falling edge can sit 5% of the
+# period away from the middle. Paths between the two edges of clk (every SRAM read) carry that on top
+# of the uncertainty, which places the falling edge at its worst permitted position for each check.
+set duty_cycle_error [expr {0.05 * $clk_period}]
+set_clock_uncertainty -setup [expr {0.36 + $duty_cycle_error}] -rise_from clk -fall_to clk
+set_clock_uncertainty -setup [expr {0.36 + $duty_cycle_error}] -fall_from clk -rise_to clk
+set_clock_uncertainty -hold [expr {0.05 + $duty_cycle_error}] -rise_from clk -fall_to clk
+set_clock_uncertainty -hold [expr {0.05 + $duty_cycle_error}] -fall_from clk -rise_to clk
+
 # mode
 # Functional mode: scan shift is off and the reset synchronizers are in use.
 set_case_analysis 0 [get_ports scan_en]

@@ -18,6 +18,16 @@ The arrival skew between the ``clk`` and ``cfg_clk`` ports may be at most
 uncertainty on both setup and hold, so the top level must hold the skew of
 the two clock nets at the block's pins within it.
 
+The high and low times of ``clk`` at the block's port must each be at least
+45% of the period at every corner (5.625 ns at 12.5 ns, 5.4 ns at 12.0 ns).
+Every SRAM read is launched by the falling edge and captured at the next
+rising edge, so the low time sets its budget. A plain divide-by-three of a
+250 MHz reference, as proposed for the 12.0 ns revision, is high for one third
+of the period and misses this; such a divider needs a stage on the falling
+edge of the reference to give 50%. The SDC places the falling edge at its
+worst permitted position by adding 5% of the period as uncertainty on every
+path between the two edges of ``clk``.
+
 In scan shift both clocks run at 50 ns.
 
 Resets

@@ -30,7 +30,7 @@ asynchronously.
      - in
      - 1
      -
-     - core clock
+     - core clock, duty cycle 45% to 55%
    * - ``cfg_clk``
      - in
      - 1

@@ -399,9 +399,10 @@ Memories
 Every macro writes on port 0 and reads on port 1, so ``dout0`` is unused and
 the write mask is always full. Read data leaves the macro after the falling
 edge and is registered in the wrapper at the next rising edge with no logic
-between, so every macro read has half a period, and an address presented in
-cycle k gives its data in a flip-flop at the start of cycle k + 2. A read and
-a write of one address in one cycle never happen. Words are
+between, so every macro read has half a period, less the 5% of the period by
+which the integration notes let the duty cycle of ``clk`` depart from 50%.
+An address presented in cycle k gives its data in a flip-flop at the start of
+cycle k + 2. A read and a write of one address in one cycle never happen. Words are
 ``{Q[15:0], I[15:0]}`` unless stated.
 
 .. list-table::
