@@ -183,7 +183,51 @@ def skip():
     return case
 
 
-CASES = [workload, single, back_to_back, channels, malformed, fullscale, skip]
+# beat 100 of training symbol 3 (64 guard beats and 36 samples) counted from the descriptor
+TRAINING_CUT = 1 + 3 * SYMBOL_BEATS + 100
+
+
+def training_user():
+    case = Case('training_user', 'tuser on beat 100 of training symbol 3, where that beat is the descriptor of a good '
+                'frame, then one more good frame')
+    rng, generator = source(18)
+    cut = transmit.frame(rng, transmit.channel('random', generator), [QAM16] * 4, 2)
+    case.add_beats(cut.beats[:TRAINING_CUT])
+    case.add(transmit.frame(rng, transmit.channel('random', generator), [QPSK, QAM16, QAM64, QAM256], 1, drift=(0.05, -0.1, 0.02, 0.08)))
+    case.add(transmit.frame(rng, transmit.channel('random', generator), [QAM64, QAM256, BPSK, QAM16], 1, drift=(-0.06, 0.03, 0.1, -0.02)))
+    return case
+
+
+def training_last():
+    case = Case('training_last', 'tlast with tuser low on beat 100 of training symbol 3, then two good frames')
+    rng, generator = source(19)
+    cut = transmit.frame(rng, transmit.channel('random', generator), [QAM16] * 4, 2)
+    case.add_beats(early_last(cut.beats, TRAINING_CUT))
+    case.add(transmit.frame(rng, transmit.channel('random', generator), [QAM256, QPSK, QAM16, QAM64], 1, drift=(0.05, -0.1, 0.02, 0.08)))
+    case.add(transmit.frame(rng, transmit.channel('random', generator), [BPSK, QAM64, QAM256, QPSK], 1, drift=(-0.06, 0.03, 0.1, -0.02)))
+    return case
+
+
+def contexts():
+    case = Case('contexts', 'three frames of N = 1 over different channels, QPSK, 16-QAM and 64-QAM, for a long egress '
+                'stall while two frames hold the context entries')
+    rng, generator = source(20)
+    for mod in [QPSK, QAM16, QAM64]:
+        case.add(transmit.frame(rng, transmit.channel('random', generator), [mod] * 4, 1, drift=(0.03, -0.05, 0.07, -0.02)))
+    return case
+
+
+def restart():
+    case = Case('restart', 'capture stopped at beat 200 of data symbol 1 of a frame of N = 3, where the next frame\'s '
+                'descriptor arrives, then that frame')
+    rng, generator = source(21)
+    cut = transmit.frame(rng, transmit.channel('random', generator), [QAM64, QAM16, QPSK, QAM256], 3, drift=(0.04, 0.02, -0.03, 0.05))
+    case.add_beats(cut.beats[:1 + 5 * SYMBOL_BEATS + 200])
+    case.add(transmit.frame(rng, transmit.channel('random', generator), [QAM256, QAM64, QAM16, BPSK], 1, drift=(-0.02, 0.06, 0.01, -0.04)))
+    return case
+
+
+CASES = [workload, single, back_to_back, channels, malformed, fullscale, skip, training_user, training_last, contexts, restart]
 
 
 def files(case):

@@ -67,6 +67,19 @@ class RulesTest(unittest.TestCase):
         beats = self.frame_beats(3)[:1 + 5 * SYMBOL_BEATS + 10] + self.frame_beats(1)
         self.assertEqual(ended(beats), [(3, 5, 0), (0, 5, 1)])
 
+    def test_user_inside_training(self):
+        beats = self.frame_beats(2)[:1 + 3 * SYMBOL_BEATS + 100] + self.frame_beats(1)
+        self.assertEqual(ended(beats), [(3, 3, 0), (0, 5, 1)])
+
+    def test_early_last_inside_training(self):
+        beats = self.frame_beats(2)[:1 + 3 * SYMBOL_BEATS + 100] + [(0, 1, 0)] + self.frame_beats(1)
+        self.assertEqual(ended(beats), [(1, 3, 0), (0, 5, 1)])
+
+    def test_training_cut_sends_status_only(self):
+        beats = self.frame_beats(2)[:1 + 3 * SYMBOL_BEATS + 100] + [descriptor(0)]
+        self.assertEqual(frame.run(beats), [(frame.REC_STATUS, 1, frame.CODE_USER_INSIDE),
+                                            (frame.REC_STATUS, 1, 1 << 24 | frame.CODE_BAD_DESCRIPTOR)])
+
     def test_bad_descriptors(self):
         beats = [descriptor(0)] + idle_beats(4) + [descriptor(1, mods=(0, 5, 0, 0))] + idle_beats(2) + self.frame_beats(1)
         self.assertEqual(ended(beats), [(4, 0, 0), (4, 0, 1), (0, 5, 2)])
