@@ -34,5 +34,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/sky130_sram_1kbyte_1r
 # Both resets enter the block only through a two-flop synchronizer in their own domain, so each port
 # is bounded by a maximum delay from its pin to the first stage.
 set_max_delay 12.0 -ignore_clock_latency -from $resets
+# The first stage's data pin is then the only endpoint of each port, and the timer counts an endpoint
+# reached only by an unclocked input as unconstrained, so each port is also given its own clock. The
+# maximum delay above still sets the requirement.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock cfg_clk [get_ports cfg_rst_n]
 # The reset ports have no clock, so they carry no hold requirement.
 set_false_path -hold -from $resets

@@ -15,7 +15,14 @@ module mde_reset_sync (
     stage2 <= stage1;
   end
 
-  // scan controls the reset directly
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // Scan controls the reset directly. The bypass is the kit's multiplexer cell, because synthesis
+  // otherwise merges it with the logic behind it and lets the raw reset reach that logic in
+  // functional mode through a redundant term.
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
