@@ -14,8 +14,8 @@ Ports
 -----
 
 Every port is synchronous to ``clk`` except the AXI4-Lite channels, which are
-synchronous to ``cfg_clk``, and the two resets, which are asserted
-asynchronously.
+synchronous to ``cfg_clk``, and the two resets, which are asynchronous and
+are synchronized inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -579,8 +579,11 @@ captures ``points_enable`` and THRESHOLD for its frame.
 
 ``frame_active`` is 1 while either frame context entry is busy, that is from
 the acceptance of a descriptor until two ``clk`` cycles after the handshake of
-its frame's status record. ``core_reset_active`` is 1 while the core domain is
-in reset, including its synchronizer cycles.
+its frame's status record. Both bits are registered in the core domain, so
+they follow the core domain's reset one ``clk`` edge late: from the first
+``clk`` edge after the domain enters reset, ``core_reset_active`` reads 1 and
+``frame_active`` reads 0, and ``core_reset_active`` returns to 0 at the first
+``clk`` edge after the domain leaves reset.
 
 Requests that meet
 ------------------
@@ -617,14 +620,15 @@ Requests that meet
        clearing enable does not stop it. A descriptor accepted at the edge at
        which a CTRL or THRESHOLD write takes effect gets the old value.
    * - ``rst_n`` during an AXI4-Lite access
-     - The access completes normally. Counters read 0 from the first ``clk``
-       edge in reset. Because ``rst_n`` is asserted asynchronously, a STATUS
-       read that meets the assertion may return either value of both bits.
+     - The access completes normally. Counters read 0, and STATUS reads
+       ``core_reset_active`` 1 and ``frame_active`` 0, from the first ``clk``
+       edge after the core domain enters reset.
    * - ``cfg_rst_n`` during a frame
      - The frame completes with its captured configuration, sends all its
        records and is counted. A descriptor taken at a ``clk`` edge up to and
-       including the first ``cfg_clk`` edge after the assertion gets the
-       configuration from before the reset. Later descriptors wait until
+       including the third ``cfg_clk`` edge after ``cfg_rst_n`` falls (the
+       first edge after the domain enters reset) gets the configuration from
+       before the reset. Later descriptors wait until
        enable is written again.
    * - Egress backpressure
      - Nothing is lost. The pipeline stops, and the ingress stalls with
