@@ -121,3 +121,73 @@ their plusargs in ``design.json``.
      - ``LANES`` is chosen within 4 to 6, and the planned size is corrected
        if four lanes are already above it.
      - first synthesis cell count by unit in the specification
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan against the requirements raised five more
+cases, found on paper with nothing run. Each now has a directed test or a
+timing check on the design as built. Three held already, and two needed a
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 12 28 22
+
+   * - id
+     - case
+     - result
+     - fix or rule
+     - covered by
+   * - R12
+     - A framing error in training symbol 3, after 64 guard beats and 36
+       samples, leaves a partial symbol in the FFT. With ``tuser`` the tag
+       could stay inside and hang the engine. With ``tlast`` the next frame
+       could enter 36 samples off the butterfly phase and give wrong bins.
+     - held
+     - The partial symbol is completed with zeros as a DROP block before the
+       END block's flush, so the FFT is always on a 256-sample boundary.
+     - cases ``training_user`` and ``training_last`` in the bench run with
+       ``+seed=1`` (``training_user`` also in ``+seed=11``): one error record,
+       then two correct frames
+   * - R13
+     - The SRAM reads have the low half of the ``clk`` period. A
+       divide-by-three of 250 MHz for the 12.0 ns revision is low for 4 ns,
+       not 6 ns, and an SDC that places the falling edge at mid-period times
+       2 ns that the silicon lacks.
+     - fixed
+     - The ``clk`` duty cycle is limited to 45% to 55% at the port, and the
+       SDC adds 5% of the period to the uncertainty of every path between the
+       two edges, so the falling edge sits at its worst permitted position.
+     - sign-off ``slack`` on the macro read paths at both periods
+   * - R14
+     - With asynchronous assertion, a reset that falls just before an edge
+       reaches the other, running domain through untimed paths, so some
+       registers there take the reset and others go metastable.
+     - fixed
+     - Both synchronizers lose their asynchronous clear, so assertion is
+       synchronized like release. The test-mode bypass is the kit's
+       multiplexer cell, so that synthesis cannot merge it into the logic
+       behind it.
+     - sign-off ``crossings``; the reset bench runs (``+seed=5``, ``6`` and
+       ``12``), which move each port between edges and fail on the
+       asynchronous entry
+   * - R15
+     - A long egress stall holds frame A's last points in the EVM unit while
+       frame B's inverse completes, so frame C could be accepted into A's
+       context entry and A's points sliced with C's modulation.
+     - held
+     - A descriptor also waits for its context entry, which is freed two
+       ``clk`` cycles after its frame's status record.
+     - case ``contexts`` with a 6,000-cycle stall after 184 and after 300
+       records (``+seed=3`` and ``+seed=9``), and a bench assertion on the
+       entry rule in every run
+   * - R16
+     - A capture stopped inside frame A and restarted with frame B puts B's
+       descriptor where A expects a sample, and whether that beat is dropped
+       or starts B was open.
+     - held
+     - The interface specification settles it: the beat ends A with code 3
+       and is itself B's descriptor, and the model does the same.
+     - case ``restart``, cut 136 beats into a data symbol (``+seed=1`` and
+       ``+seed=11``)
