@@ -159,9 +159,9 @@ runs/routed.png: $(BUILD)/route/stamp scripts/picture.tcl
 	PICTURE_DEF=$(BUILD)/route/route.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/route/picture.log 2>&1 || { tail $(BUILD)/route/picture.log; exit 1; }
 
-# whole sign-off, outside continuous integration
+# whole sign-off, outside continuous integration; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-full: $(BUILD)/final/stamp
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_FULL)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_FULL) $(SIGNOFF_FLAGS)
 
 # Every check runs, so that one failure leaves the rest judged; the target fails if any did.
 signoff:

@@ -674,13 +674,14 @@ flip-flops and clock gates in, taps and fill out) plus the macro footprints,
 over the core area. The outline is a 3:2 rectangle, wider than tall, at 48%.
 The eight macros cover 1.995 mm2. Macros are placed at R0, MX, MY or R180
 only, so that their met4 supply rails stay vertical under the met5 straps.
-The cells enter placement, as scan flops, at about 840,000 um2 of standard cells, against
-750,084 um2 from synthesis. With the macros that is 2.835 mm2, so 48% asks
-for a core of 5.9 mm2. At 3:2 the core is 2,980.34 x 1,977.44 um (5.89 mm2,
-48.1%) inside a die of 3,000.83 x 2,000.55 um with a 10 um margin. The flow
-derives these figures from the netlist (``flow/floorplan.tcl``, settings in
-``flow/settings.tcl``), so a later netlist gives its own outline until RTL
-freeze fixes it.
+The frozen netlist has 77,906 cells and 741,824 um2 of standard cells from
+synthesis. Its cells enter placement, as scan flops, at 830,672 um2, and with
+the macros' 1,994,830 um2 that is 2,825,502 um2, so 48% asks for a core of
+5,886,463 um2. At 3:2 with a 10 um margin, the die is 2,996.49 x 1,997.66 um
+(``die_area_um2`` 5,985,968), and the core, snapped to the placement grid, is
+2,976.20 x 1,974.72 um (5,877,162 um2, 48.1%). The flow derives these figures
+from the netlist (``flow/floorplan.tcl``) and stops if they depart from the
+outline frozen in ``flow/settings.tcl``.
 
 The macros stand in two rows along the data flow, flush with the north and
 south core edges. The north row holds, west to east, the FFT's 128-word delay

@@ -34,6 +34,15 @@ set m $core_margin
 set die_height [expr {((2 * $a + 2) * $m + sqrt(pow((2 * $a + 2) * $m, 2) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
 set die_height [expr {ceil($die_height / 0.01) * 0.01}]
 set die_width [expr {round($die_height * $a / 0.005) * 0.005}]
+
+# outline at RTL freeze
+# The floorplan, pins and grid stay as built on the frozen netlist, so a netlist that asks for
+# another outline stops here.
+lassign $frozen_die frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height) > 0.001} {
+  error [format "die %.2f x %.2f um differs from the outline frozen at %.2f x %.2f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
