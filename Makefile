@@ -121,6 +121,22 @@ $(BUILD)/final/stamp: scripts/merge_gds.py $(BUILD)/route/stamp $(LEFS) $(CELL_G
 	    $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)) > $(BUILD)/final/merge.log 2>&1 || \
 	  { tail $(BUILD)/final/merge.log; exit 1; })
 
+# timing ECO of the 12.0 ns revision, a script on the routed base database
+ECO := $(BUILD)/eco
+ECO_GDS := $(ECO)/$(DESIGN).gds
+eco: $(ECO)/stamp
+$(ECO)/stamp: eco/round1.tcl eco/settings.tcl $(COMMON) $(BUILD)/route/stamp
+	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/route/route.odb,\
+	  ECO_OUT=$(ECO) $(call PNR_COMMAND,eco/round1.tcl) > $(ECO)/round1.log 2>&1 || { tail -40 $(ECO)/round1.log; exit 1; })
+
+eco-gds: $(ECO)/gds.stamp
+$(ECO)/gds.stamp: scripts/merge_gds.py $(ECO)/stamp $(LEFS) $(CELL_GDS) $(MACRO_GDS)
+	$(call stage,$@,$(filter-out %/stamp,$^) $(ECO)/eco.def,\
+	  python3 scripts/merge_gds.py --def $(ECO)/eco.def --technology $(PLATFORM_DIR)/sky130hd.lyt \
+	    --top $(DESIGN) --out $(ECO_GDS) $(foreach lef,$(LEFS),--lef $(lef)) \
+	    $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)) > $(ECO)/merge.log 2>&1 || \
+	  { tail $(ECO)/merge.log; exit 1; })
+
 # checks of the routed design
 # The skew check reads the parasitics that the whole sign-off run extracted, at its three corners.
 SIGNOFF_FULL := $(BUILD)/signoff_full
