@@ -80,3 +80,74 @@ DFT
 Every flop is on one of 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``,
 each in one clock domain. In shift, ``scan_en`` and ``test_mode`` are 1 and
 both clocks run at 50 ns. In functional mode both must be held at 0.
+
+Views
+-----
+
+``make views`` writes the views of the base revision (12.5 ns) from the
+routed database into ``build/flow/views_base``, and ``make views-eco`` those
+of the 12.0 ns revision from the ECO database into ``build/flow/views_eco``.
+The GDS comes from ``make gds``. Each corner and mode is handled in a session
+of its own, as sign-off handles them, so that a view never mixes the delays of
+two corners.
+
+======================================  =======================================
+file                                    contents
+======================================  =======================================
+``bergamot_mde.lef``                    abstract of the routed block
+``bergamot_mde.v``                      routed netlist, as the equivalence
+                                        check reads it
+``bergamot_mde_power.v``                routed netlist with supply connections
+``bergamot_mde_CORNER.lib``             timing model
+``bergamot_mde_CORNER.spef``            parasitics
+``bergamot_mde_func_CORNER.sdc``        functional constraints at the
+                                        revision's period
+``bergamot_mde_shift_CORNER.sdc``       scan shift constraints
+======================================  =======================================
+
+CORNER is one of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+
+The abstract has the signal pins on met2 (north and south edges) and met3
+(west and east edges). It blocks met1 to met4 over the whole outline and
+leaves met5 open. The supply pins are ``VDD`` and ``VSS``, whose pins are
+the met5 straps along their full length, 72 for ``VDD`` and 73 for ``VSS``.
+The SRAMs' ``vccd1`` and ``vssd1`` are connected to them inside the block.
+
+The parasitics are extracted with the PDK's rules for OpenRCX: maximum at the
+slow corner, nominal at the typical corner and minimum at the fast corner.
+The netlists contain the tap and fill cells.
+
+The timing models are extracted from the routed design with that corner's
+parasitics and the functional constraints, with propagated clocks. Scan shift
+has no model, so shift timing at the top level needs the netlist, the
+parasitics and the shift constraints. The models must be timed with
+propagated clocks, because with ideal clocks the top level's timer removes
+the block's clock tree delays (``min_clock_tree_path`` and
+``max_clock_tree_path``) from the arcs. Note the following before the models
+are used:
+
+- Setup and hold arcs include the block's own derates (5%, and 10% on the
+  SRAMs). Delay arcs (clock to output, clock tree) include none, so the top
+  level's 5% derate on cell delays is applied to them.
+- Clock uncertainty is left out, including the allowance for the duty cycle
+  of ``clk``. The top level's constraints must carry it.
+- The drivers that the constraints place on the inputs are left out. Every
+  arc starts at the block's pin with the slew that the top level delivers.
+- Each output has two arcs from its clock. The one marked with ``sdf_cond``
+  holds the early delays.
+- The SRAMs have a typical view only, so the figures of SRAM paths at the
+  slow and fast corners are estimates.
+
+The constraints were written by the timer after it read the committed
+constraints at the revision's period, on the routed design with that corner's
+parasitics. They need no script of the sign-off flow. The files of one mode
+differ only in the register from whose clock pin the input and output delays
+count, which is the register nearest the mean clock arrival at that corner.
+The written files carry no comments, so the reasons for their exceptions
+stand in the committed constraints.
+
+On the base revision, the slow model gave the flat figures of
+``s_axis_tdata[19]`` (setup to ``clk``) and ``m_axis_tvalid`` (clock to
+output) within 0.1 ps when read at the same slews and load. Read by OpenSTA
+at the slow and fast corners, the written constraints gave every port path
+the slack of the committed ones within 0.2 ps.
