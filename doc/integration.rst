@@ -129,8 +129,9 @@ are used:
 - Setup and hold arcs include the block's own derates (5%, and 10% on the
   SRAMs). Delay arcs (clock to output, clock tree) include none, so the top
   level's 5% derate on cell delays is applied to them.
-- Clock uncertainty is left out, including the allowance for the duty cycle
-  of ``clk``. The top level's constraints must carry it.
+- Clock uncertainty is left out of the setup, hold and delay arcs, including
+  the allowance for the duty cycle of ``clk``, so the top level's
+  constraints must carry it. The minimum period of each clock includes it.
 - The drivers that the constraints place on the inputs are left out. Every
   arc starts at the block's pin with the slew that the top level delivers.
 - Each output has two arcs from its clock. The one marked with ``sdf_cond``
