@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff check early equivalence equivalence-routed test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
+.PHONY: all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff-eco eco eco-gds signoff check early equivalence equivalence-routed test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
 .DELETE_ON_ERROR:
 
 all: place
@@ -179,13 +179,17 @@ runs/routed.png: $(BUILD)/route/stamp scripts/picture.tcl
 signoff-full: $(BUILD)/final/stamp
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_FULL) $(SIGNOFF_FLAGS)
 
+# whole sign-off of the 12.0 ns revision
+SIGNOFF_ECO := $(BUILD)/signoff_eco
+signoff-eco: $(ECO)/gds.stamp
+	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_ECO) $(SIGNOFF_FLAGS)
+
 # Every check runs, so that one failure leaves the rest judged; the target fails if any did.
 signoff:
 	@status=0; \
-	for target in signoff-full check-routed scan-routed xcheck; do \
+	for target in signoff-full check-routed scan-routed xcheck check-skew signoff-eco; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-skew || status=1; \
 	exit $$status
 
 # checks of the placed design
@@ -236,3 +240,48 @@ clean-flow:
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# hand-off views of a routed revision, the base one by default: abstract, netlists, and at each
+# sign-off corner the timing model, parasitics and constraints of each mode, one session for each
+HANDOFF_REVISION ?= base
+BASE_PERIOD := $(shell sed -n 's/^set clk_period .* : \([0-9.]*\)}\]$$/\1/p' $(SDC_FUNC))
+ECO_PERIOD := $(shell sed -n 's/^set eco_period //p' eco/settings.tcl 2> /dev/null)
+HANDOFF_DB ?= $(BUILD)/route/route.odb
+HANDOFF_PERIOD ?= $(BASE_PERIOD)
+HANDOFF := $(BUILD)/views_$(HANDOFF_REVISION)
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_FUNC := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/func_$(corner)/stamp)
+HANDOFF_SHIFT := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/shift_$(corner)/stamp)
+HANDOFF_INPUTS := flow/views.tcl $(COMMON) $(HANDOFF)/period $(HANDOFF_DB)
+HANDOFF_STEP = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_PERIOD=$(HANDOFF_PERIOD) HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=$(1) \
+  $(call PNR_COMMAND,flow/views.tcl) > $(HANDOFF)/$(1)/$(1).log 2>&1 || { tail -40 $(HANDOFF)/$(1)/$(1).log; exit 1; }
+
+.PHONY: views views-eco FORCE
+views: $(HANDOFF)/check/stamp
+
+views-eco:
+	$(MAKE) --no-print-directory views HANDOFF_REVISION=eco HANDOFF_DB=$(BUILD)/eco/eco.odb HANDOFF_PERIOD=$(ECO_PERIOD)
+
+$(BUILD)/route/route.odb: $(BUILD)/route/stamp ;
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/stamp ;
+
+# The period reaches the stages' hashes through a file that changes only with it.
+$(HANDOFF)/period: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(HANDOFF_PERIOD) | cmp -s - $@ || echo $(HANDOFF_PERIOD) > $@
+
+$(HANDOFF)/layout/stamp: $(HANDOFF_INPUTS)
+	$(call stage,$@,$^,$(call HANDOFF_STEP,layout))
+
+# The functional session of a corner extracts its parasitics, which the shift session reads.
+$(HANDOFF_FUNC): $(HANDOFF)/%/stamp: $(HANDOFF_INPUTS)
+	$(call stage,$@,$^,$(call HANDOFF_STEP,$*))
+
+$(HANDOFF_SHIFT): $(HANDOFF)/shift_%/stamp: $(HANDOFF_INPUTS) $(HANDOFF)/func_%/stamp
+	$(call stage,$@,$(filter-out %/stamp,$^) $(HANDOFF)/$(DESIGN)_$*.spef,$(call HANDOFF_STEP,shift_$*))
+
+# every view read back in a fresh session
+$(HANDOFF)/check/stamp: $(HANDOFF_INPUTS) $(HANDOFF)/layout/stamp $(HANDOFF_FUNC) $(HANDOFF_SHIFT)
+	$(call stage,$@,$(filter-out %/stamp,$^) $(HANDOFF)/$(DESIGN).lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib \
+	    $(HANDOFF)/$(DESIGN)_func_$(corner).sdc $(HANDOFF)/$(DESIGN)_shift_$(corner).sdc),$(call HANDOFF_STEP,check))
