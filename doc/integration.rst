@@ -67,8 +67,9 @@ ports, counted from the mean clock arrival at the block's port registers.
 Power
 -----
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, on met5 straps that
-end at the block's west and east edges; the top level feeds them there. The
+The block has one supply pair, ``VDD`` and ``VSS``, on met5 straps that end
+at the block's west and east edges; the top level feeds them there. The
+SRAMs' ``vccd1`` and ``vssd1`` join them inside the block. The
 static IR-drop limit of 3% per rail is shared with the top level, since the
 drops add: the block's own figure, at the workload's power with 4 mW per
 SRAM macro, is given in the README, and the top level's grid must drop no

@@ -711,8 +711,9 @@ Power grid
 The standard-cell rows have met1 rails. Straps of 1.6 um run on met4
 (vertical, 54.28 um pitch) and met5 (horizontal, 27.2 um pitch), and the met5
 straps cross every macro onto its met4 supply rails. The supply pins are the
-10 um ends of each met5 strap at the west and east edges, 144 for ``vccd1``
-and 146 for ``vssd1``, which are the feed points of the static IR-drop check.
+10 um ends of each met5 strap at the west and east edges, 144 for ``VDD`` and
+146 for ``VSS`` (the SRAMs' ``vccd1`` and ``vssd1``), which are the feed points
+of the static IR-drop check.
 Taps stand every 14 um.
 
 Unit interfaces
