@@ -30,8 +30,10 @@ proc worst_slacks {} {
   return $slacks
 }
 
+# fill and taps are neither counted nor compared: fill is placed again after the edits
 proc is_fill {inst} {
-  return [string match *__fill_* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match *__fill_* $master] || $master eq $::tap_cell}]
 }
 
 # start
@@ -58,21 +60,19 @@ if {$hold_before < $eco_hold_margin} {
 }
 
 # legalization of new and resized cells only
-set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $base $name] || [lindex [dict get $base $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $base $name] && [lindex [dict get $base $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![string match *tap* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # count against the cap
@@ -82,6 +82,9 @@ set moved 0
 set touched_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[is_fill $inst]} {
+    continue
+  }
   if {![dict exists $base $name]} {
     incr added
   } else {

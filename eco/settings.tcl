@@ -6,5 +6,5 @@ set eco_setup_margin 0.05
 # The flow repairs hold to 0.10 ns behind the tree and after global routing; detailed routing leaves
 # the base a little short of that at the fast corner, and the round restores it.
 set eco_hold_margin 0.10
-# share of the base's instances, fill aside, that all rounds together may touch
+# share of the base's instances, fill and taps aside, that all rounds together may touch
 set eco_instance_cap 0.03
