@@ -21,6 +21,8 @@ run                 stage               setup (ns)              TNS   hold (ns) 
 ``flow-route-3``    sign-off, stopped   not judged              --    not judged      --        npc check 8       --
 ``flow-route-4``    sign-off            +0.864 at 12.5,         0     +0.083          31, 98%   router 0,         52.3%
                                         +0.360 at 12.0                                          deck: see record
+``flow-route-5``    sign-off, PASS      +1.203 at 12.5,         0     +0.083          48        router 0,         52.6%
+                    (RTL freeze)        +0.703 at 12.0                                          deck 0
 ==================  ==================  ======================  ====  ==============  ========  ================  =====
 
 The equivalence jobs of the placed netlist are in ``flow-equivalence-1``.
