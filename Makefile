@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff-eco eco eco-gds signoff check early equivalence equivalence-routed test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
+.PHONY: all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff-eco eco eco-gds signoff check early equivalence equivalence-routed equivalence-eco test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
 .DELETE_ON_ERROR:
 
 all: place
@@ -205,6 +205,9 @@ equivalence: $(BUILD)/place/stamp
 
 equivalence-routed: $(BUILD)/route/stamp
 	$(call EQUIVALENCE_CHECK,$(BUILD)/route/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equivalence_routed)
+
+equivalence-eco: $(ECO)/stamp
+	$(call EQUIVALENCE_CHECK,$(ECO)/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equivalence_eco)
 
 test-flow: $(BUILD)/synth/stamp $(BUILD)/place/stamp
 	PNR_RUN="$(PNR_RUN)" tests/flow/flow_checks.sh
