@@ -54,8 +54,8 @@ ports                                             edge
 ``scan_*``, ``test_mode``                         south
 ================================================  ==========
 
-Signal pins are on met2 to met4 and the block uses met1 to met4 for
-signals. The chip's routing may cross the block on met5 only, between the
+Signal pins are on met2 on the north and south edges and on met3 on the
+west and east edges, and the block uses met1 to met4 for signals. The chip's routing may cross the block on met5 only, between the
 block's met5 power straps.
 
 Every input is budgeted as driven by a ``sky130_fd_sc_hd__buf_2`` and every
