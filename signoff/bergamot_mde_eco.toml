@@ -25,3 +25,6 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 [[goal]]
 figure = "period_ns"
 max = 12.0
+
+[power]
+workload = "test=workload +cases=workload +period_ns=12.0"
