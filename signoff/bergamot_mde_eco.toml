@@ -27,4 +27,4 @@ figure = "period_ns"
 max = 12.0
 
 [power]
-workload = "test=workload +cases=workload +period_ns=12.0"
+workload = "+test=workload +cases=workload +period_ns=12.0"
