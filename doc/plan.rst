@@ -851,6 +851,27 @@ registers.
 Open items
 ----------
 
-These are not yet measured or derived: the clock trees, routed timing at
-every corner, hold, the static IR drop, DRC and LVS, which follow from the
-first routed layout and the first whole sign-off run.
+Every sign-off check passes at both revisions. Seven of the mutants that the
+sign-off command draws survive the bench, within its bars:
+
+=========================================  ==========================================
+mutant                                     status
+=========================================  ==========================================
+``mde_lane.sv:220``, ``valid_4`` of lane   a lost reset of a pipeline valid bit,
+1 never reset                              which no run shows at the ports
+``mde_ingest.sv:130``, ``symbol[0]``       equivalent: ``symbol | 1 >= 4`` and
+stuck at 1 in ``symbol >= 9'd4``           ``symbol >= 4`` agree for every value
+``mde_fft_twiddle16.sv:33``, bit 12 of     a saturation value that no frame of the
+the saturation constant inverted           bench reaches
+``mde_fft_bf2i.sv:14``, bit 15 of the      a saturation test that no frame of the
+difference stuck at 0 in ``> 32767``       bench reaches
+``mde_array_equalizer.sv:294``,            open: no run shows it at the ports
+``res_valid[1]`` stuck at 0 in ``rewind``
+``mde_array_equalizer.sv:420``, bit 4 of   open: no run shows it at the ports
+``guard`` inverted
+``mde_array_equalizer.sv:342``,            open: no run shows it at the ports
+``entry_have`` compare stuck at 0
+=========================================  ==========================================
+
+The two saturation limits are not shown unreachable for every input, only
+not reached by the model's frames, full-scale 256-QAM included.

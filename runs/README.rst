@@ -23,8 +23,11 @@ run                 stage               setup (ns)              TNS   hold (ns) 
                                         +0.360 at 12.0                                          deck: see record
 ``flow-route-5``    sign-off, PASS      +1.203 at 12.5,         0     +0.083          48        router 0,         52.6%
                     (RTL freeze)        +0.703 at 12.0                                          deck 0
+``eco-round-1``     ECO sign-off at     +0.600 at 12.0          0     +0.124          --        router 0,         52.6%
+                    12.0 ns, PASS                                                               deck 0
 ==================  ==================  ======================  ====  ==============  ========  ================  =====
 
-The equivalence jobs of the placed netlist are in ``flow-equivalence-1``.
+The equivalence jobs of the placed netlist are in ``flow-equivalence-1``. ``eco-round-1`` also gives
+the instances that the round touched.
 
 Pictures: ``placed.jpg`` (``make picture``) and ``routed.png`` (``make routed-picture``).

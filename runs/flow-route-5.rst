@@ -58,5 +58,6 @@ clock trees           clk less cfg_clk -0.001 (ss), -0.093 (tt), -0.081 ns (ff),
 scan                  15 chains of 937 or 938 flops on clk, one of 140 on cfg_clk, all shift
 ====================  ===============================================================
 
-The run wrote ``runs/signoff.csv``. The ``rtl`` check proved 41,397 of 43,173 compare points; the
+The run wrote ``runs/signoff.csv``. A second ``make signoff`` from a clean checkout of ``b5022ea``,
+whose base flow is unchanged, gave the same route DEF, the same verdict and the same figures. The ``rtl`` check proved 41,397 of 43,173 compare points; the
 other 1,776, in the lanes' wide products, rest on 20,000 random cycles, as its note says.

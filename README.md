@@ -15,45 +15,55 @@ for the ECO revision.
 
 ## Targets and results
 
-Layout and sign-off figures are from the second whole sign-off run
-(`runs/flow-route-2.rst`), on the layout that the flow of commit `0ba56be`
-builds; the RTL, bench, model, coverage and mutant figures hold for the RTL of
-commit `87cb09d`, unchanged since. Every figure that involves an SRAM rests on its typical-only
-view with a 10% derate, so those are estimates.
+The base revision's figures are from the whole sign-off run at RTL freeze
+(`runs/flow-route-5.rst`), which `make signoff` made from a clean checkout of
+commit `bea46b5` and repeated at `b5022ea`; its RTL is that of commit
+`67ee57d`, unchanged since. The ECO revision's figures are from the whole
+sign-off of its round (`runs/eco-round-1.rst`), which `make signoff-eco` made
+from a clean checkout of commit `6717a61`. Every figure that
+involves an SRAM rests on its typical-only view with a 10% derate, so those
+are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, base revision | 12.5 ns, setup at ss_100C_1v60 with 5% OCV, hold at every corner | setup +1.294 ns (ss), hold +0.092 ns (ff), sign-off parasitics | `runs/flow-route-2.rst` |
-| core clock, ECO revision | 12.0 ns by timing ECO, at most 3% of instances | the routed base already gives setup +0.790 ns and hold +0.090 ns at 12.0 ns; the ECO round is not started | `runs/flow-route-2.rst` |
+| core clock, base revision | 12.5 ns, setup at ss_100C_1v60 with 5% OCV, hold at every corner | setup +1.203 ns (ss), hold +0.083 ns (ff), sign-off parasitics | `runs/flow-route-5.rst` |
+| core clock, ECO revision | 12.0 ns by timing ECO, at most 3% of instances | setup +0.600 ns (ss), hold +0.124 ns (ff); one round, 764 of the 3,302 instances allowed (hold repair alone) | `runs/eco-round-1.rst` |
 | throughput | at most 320 cycles per data symbol | 320 | bench, workload run |
 | frame overhead | specification figure | 2,138 cycles | bench, workload run |
 | EVM floor, noiseless 256-QAM | at most -42 dB | -46.5 dB random, -52.9 dB permutation, -46.3 dB h00 40 dB down | `python3 -m model.floor` |
-| size | 38,000 cells planned, 76,000 in the sign-off limits | 77,931 cells synthesized, 14,202 flops | `runs/flow-place-1.rst` |
-| outline | 3:2 at 48% starting utilization | die 3000.83 x 2000.55 um, 48.1% entering placement, 52.6% routed | `runs/flow-place-1.rst` |
-| pin edges, macro orientation, layers | as the specification | held by `scripts/check_floorplan`; signals on met1 to met4 | CI |
-| clock trees | `clk` and `cfg_clk` within 0.15 ns at the ports' allowance | `cfg_clk` 0.083 to 0.136 ns ahead of `clk` | `runs/flow-route-2.rst` |
+| size | 38,000 cells planned, 76,000 in the sign-off limits | 77,898 cells synthesized (sign-off's count), 14,202 flops | `runs/flow-route-5.rst` |
+| outline | 3:2 at 48% starting utilization | die 2,996.49 x 1,997.66 um (5,985,968 um2), 48.1% entering placement, 52.6% placed | `runs/flow-route-5.rst` |
+| pin edges, macro orientation, layers | as the specification | held by `scripts/check_floorplan`; signals on met1 to met4 | CI, `make signoff` |
+| clock trees | `clk` and `cfg_clk` within 0.15 ns at the ports' allowance | 0.001 to 0.093 ns apart | `runs/flow-route-5.rst` |
 | scan | 16 chains, each in one domain | 15 chains of 937 or 938 flops on `clk`, one of 140 on `cfg_clk`, all shift | `tests/scan` |
-| static IR drop | 3% per rail, 4 mW per SRAM | 0.44% on each rail | sign-off `ir` |
-| equivalence | netlist equal to the RTL | placed and routed netlists proved | CI, sign-off `equiv` |
-| coverage | 90% of lines and branches | 97.9% lines, 96.6% branches | sign-off `coverage` |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.45% (8.0 mV) at 167.5 mW on the workload | sign-off `ir`, `power` |
+| equivalence | netlist equal to the RTL | placed and routed netlists proved | CI, sign-off `equiv`, `rtl` |
+| coverage | 90% of lines and branches | 97.8% lines, 96.6% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at 12.5 ns and at 12.0 ns | not signed off: 26 checks pass; `crossings`, `electrical`, `drc` (3 npc.2 markers) and `record` fail; see `signoff/pending` | `runs/flow-route-2.rst` |
+| sign-off | SIGNOFF PASS at 12.5 ns and at 12.0 ns | base: SIGNOFF PASS (29 checks); ECO revision: SIGNOFF PASS (30 checks), both from clean checkouts | `runs/flow-route-5.rst`, `runs/eco-round-1.rst` |
+
+The level is flat, so the sign-off command's own timing is its flat timing.
 
 ## State
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the bit-accurate reference model (`model/`),
-the full RTL at `LANES` = 4 with its self-checking testbench, the constraints
-of both modes, and the flow from synthesis to GDS. The placed design meets
-the placement gate (within 5% of 12.0 ns), and the routed design meets setup
-and hold at every corner in both modes.
+tables (`doc/design_review.rst`), the bit-accurate reference model (`model/`),
+the RTL at `LANES` = 4, frozen at commit `67ee57d`, with its self-checking
+testbench, the constraints of both modes, the flow from synthesis to GDS with
+the outline frozen, and the base revision, signed off at 12.5 ns from a clean
+checkout. The 12.0 ns revision, made by one timing ECO round on the routed
+base database (`eco/`), is signed off from a clean checkout too. The
+Makefile builds the hand-off views of both revisions (`make views`,
+`make views-eco`).
 
-Open: the reset crossings that the sign-off command reads as synchronizers
-(an RTL matter, so RTL freeze is not declared yet), the slew of the SRAM clock
-leaf buffers, the buffer on `rst_n` and three npc.2 markers (their fixes are in the flow, not yet judged by a whole run), the ECO revision at
-12.0 ns and the hand-off views. The design is not signed off. The level is
-flat, so the sign-off command's own timing is its flat timing. Open sign-off
-items stand in `signoff/pending`.
+Open: no sign-off item (`signoff/pending` is empty). Known weaknesses, none
+of which fails a check: the core reset net is one long chain of buffers
+(about 9 ns deep at the slow corner, 2.26 ns of recovery slack at 12.5 ns);
+1,776 of the `rtl` check's 43,173 compare points rest on random cycles; seven
+mutants survive, as the specification lists under "Open items", three of
+them in the equalizer's control without a settled reason; the timing models carry no derate on their arcs and were not tried
+at a top level; and every SRAM figure is an estimate from a typical-only
+view.
 
 ## Use
 
@@ -67,9 +77,12 @@ placement with its own checks, the equivalence of the placed netlist with the
 RTL, the sign-off command's early check of the placed design, and the scan
 shift of every chain on the placed netlist.
 
-`make signoff` rebuilds the design to GDS and runs the whole sign-off command
-with the project's own checks; it takes about an hour and runs outside CI.
-Other targets: `make place` (synthesis to placed DEF), `make gds`, `make picture`,
+`make signoff` rebuilds the design to GDS, runs the whole sign-off command
+and the project's own checks, then applies the ECO round and runs the whole
+sign-off of the 12.0 ns revision; it takes about two hours and runs outside
+CI. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Other targets:
+`make place` (synthesis to placed DEF), `make gds`, `make eco`, `make eco-gds`,
+`make views` and `make views-eco` (hand-off views), `make picture`,
 `python3 -m model.cases` (regenerates `tests/cases`), `python3 -m model.floor`
 (the EVM floor).
 
@@ -90,9 +103,10 @@ OpenROAD, KLayout, Python 3 and the sky130A PDK under `$PDK_ROOT`.
 | `model/` | reference model, test-frame transmitter, vector generator, EVM floor study |
 | `tests/` | vector cases, unit benches, model tests, scan and unknown-output checks, flow checks |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | layout stages in OpenROAD commands, and their settings |
+| `flow/` | layout stages in OpenROAD commands, their settings, and the hand-off views |
+| `eco/` | the timing ECO round of the 12.0 ns revision and its settings |
 | `tools/` | what names the tools: make include, synthesis script, equivalence job |
 | `scripts/` | floorplan check, picture, helpers of the flow |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations of both revisions, the locked limits and the open items |
 | `runs/` | run records and pictures |
 | `doc/` | specification, interface, review table, integration notes |
