@@ -37,7 +37,7 @@ are estimates.
 | clock trees | `clk` and `cfg_clk` within 0.15 ns at the ports' allowance | 0.001 to 0.093 ns apart | `runs/flow-route-5.rst` |
 | scan | 16 chains, each in one domain | 15 chains of 937 or 938 flops on `clk`, one of 140 on `cfg_clk`, all shift | `tests/scan` |
 | static IR drop | 3% per rail, 4 mW per SRAM | 0.45% (8.0 mV) at 167.5 mW on the workload | sign-off `ir`, `power` |
-| equivalence | netlist equal to the RTL | placed and routed netlists proved | CI, sign-off `equiv`, `rtl` |
+| equivalence | netlist equal to the RTL | placed, routed and ECO netlists proved | CI, `make equivalence-eco`, sign-off `equiv`, `rtl` |
 | coverage | 90% of lines and branches | 97.8% lines, 96.6% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off `mutants` |
 | sign-off | SIGNOFF PASS at 12.5 ns and at 12.0 ns | base: SIGNOFF PASS (29 checks); ECO revision: SIGNOFF PASS (30 checks), both from clean checkouts | `runs/flow-route-5.rst`, `runs/eco-round-1.rst` |
@@ -54,16 +54,19 @@ the outline frozen, and the base revision, signed off at 12.5 ns from a clean
 checkout. The 12.0 ns revision, made by one timing ECO round on the routed
 base database (`eco/`), is signed off from a clean checkout too. The
 Makefile builds the hand-off views of both revisions (`make views`,
-`make views-eco`).
+`make views-eco`). `make signoff` in one piece, both revisions together, last
+ran at `b5022ea`: its base part passed, and its ECO part failed `power` and
+`ir`, because the workload ran at 12.5 ns, and was stopped. With that fixed,
+`make signoff-eco` passed at `6717a61`.
 
 Open: no sign-off item (`signoff/pending` is empty). Known weaknesses, none
 of which fails a check: the core reset net is one long chain of buffers
 (about 9 ns deep at the slow corner, 2.26 ns of recovery slack at 12.5 ns);
 1,776 of the `rtl` check's 43,173 compare points rest on random cycles; seven
 mutants survive, as the specification lists under "Open items", three of
-them in the equalizer's control without a settled reason; the timing models carry no derate on their arcs and were not tried
-at a top level; and every SRAM figure is an estimate from a typical-only
-view.
+them in the equalizer's control without a settled reason; the timing models
+carry no derate on their arcs and were not tried at a top level; and every
+SRAM figure is an estimate from a typical-only view.
 
 ## Use
 
