@@ -851,7 +851,7 @@ registers.
 Open items
 ----------
 
-Every sign-off check passes at both revisions. Seven of the mutants that the
+Every sign-off check passes at both revisions. Six of the mutants that the
 sign-off command draws survive the bench, within its bars:
 
 =========================================  ==========================================
@@ -865,13 +865,26 @@ stuck at 1 in ``symbol >= 9'd4``           ``symbol >= 4`` agree for every value
 the saturation constant inverted           bench reaches
 ``mde_fft_bf2i.sv:14``, bit 15 of the      a saturation test that no frame of the
 difference stuck at 0 in ``> 32767``       bench reaches
-``mde_array_equalizer.sv:294``,            open: no run shows it at the ports
-``res_valid[1]`` stuck at 0 in ``rewind``
-``mde_array_equalizer.sv:420``, bit 4 of   open: no run shows it at the ports
-``guard`` inverted
-``mde_array_equalizer.sv:342``,            open: no run shows it at the ports
-``entry_have`` compare stuck at 0
+``mde_array_equalizer.sv:294``,            equivalent at every ``LANES`` value
+``res_valid[1]`` stuck at 0 in ``rewind``  built: lane 1 always shares its item and
+                                           rewind group with another lane of its
+                                           group, whose results arrive in the same
+                                           cycle, and the inverse never drives the
+                                           lanes in the data state
+``mde_array_equalizer.sv:342``,            equivalent: in the data state a used
+``entry_have`` compare stuck at 0          entry always holds the one item of its
+                                           parity among the head item and the next,
+                                           and in the pilot state an entry is freed
+                                           before the item of its parity two later
+                                           arrives
 =========================================  ==========================================
 
 The two saturation limits are not shown unreachable for every input, only
-not reached by the model's frames, full-scale 256-QAM included.
+not reached by the model's frames, full-scale 256-QAM included. The two
+equalizer reasons were derived from the RTL and agree with a probe of all
+twelve bench runs (5,816 rewinds, every one with all four lanes valid on one
+item, and no used entry met by another item), but they are not a formal
+proof. The seventh survivor of the freeze run, the END wait's reload value
+(``mde_array_equalizer.sv:420``), is now caught: a frame cut in training must
+not send its status record sooner than the END wait above allows, which the
+bench checks in every stream run.

@@ -39,7 +39,7 @@ are estimates.
 | static IR drop | 3% per rail, 4 mW per SRAM | 0.45% (8.0 mV) at 167.5 mW on the workload | sign-off `ir`, `power` |
 | equivalence | netlist equal to the RTL | placed, routed and ECO netlists proved | CI, `make equivalence-eco`, sign-off `equiv`, `rtl` |
 | coverage | 90% of lines and branches | 97.8% lines, 96.6% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` (after the END-wait check; 17 of 20 in the freeze run) |
 | sign-off | SIGNOFF PASS at 12.5 ns and at 12.0 ns | base: SIGNOFF PASS (29 checks); ECO revision: SIGNOFF PASS (30 checks), both from clean checkouts | `runs/flow-route-5.rst`, `runs/eco-round-1.rst` |
 
 The level is flat, so the sign-off command's own timing is its flat timing.
@@ -62,9 +62,10 @@ ran at `b5022ea`: its base part passed, and its ECO part failed `power` and
 Open: no sign-off item (`signoff/pending` is empty). Known weaknesses, none
 of which fails a check: the core reset net is one long chain of buffers
 (about 9 ns deep at the slow corner, 2.26 ns of recovery slack at 12.5 ns);
-1,776 of the `rtl` check's 43,173 compare points rest on random cycles; seven
-mutants survive, as the specification lists under "Open items", three of
-them in the equalizer's control without a settled reason; the timing models
+1,776 of the `rtl` check's 43,173 compare points rest on random cycles; six
+mutants survive, each with the reason that the specification gives under
+"Open items" (two equalizer reasons rest on reading the RTL and a probe, not a
+proof); the timing models
 carry no derate on their arcs and were not tried at a top level; and every
 SRAM figure is an estimate from a typical-only view.
 
