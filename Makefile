@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff-eco eco eco-gds signoff check early equivalence equivalence-routed equivalence-eco test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
+.PHONY: reset-report all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff-eco eco eco-gds signoff check early equivalence equivalence-routed equivalence-eco test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
 .DELETE_ON_ERROR:
 
 all: place
@@ -93,7 +93,7 @@ $(BUILD)/global/stamp: flow/global.tcl flow/stitch.tcl $(COMMON) $(BUILD)/swap/s
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/swap/swap.odb,$(call PNR_STAGE,global))
 
 place: $(BUILD)/place/stamp
-$(BUILD)/place/stamp: flow/place.tcl $(COMMON) $(BUILD)/global/stamp
+$(BUILD)/place/stamp: flow/place.tcl flow/reset_tree.tcl $(COMMON) $(BUILD)/global/stamp
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/global/global.odb,$(call PNR_STAGE,place))
 
 cts: $(BUILD)/cts/stamp
@@ -169,6 +169,16 @@ test-scan: $(BUILD)/route/stamp
 
 test-xcheck:
 	SIMULATE_COMMAND="$(call SIMULATE,xcheck_tb,1)" tests/xcheck/negative.sh build/dft/xcheck_negative
+
+# reset trees of both revisions at both periods, on the flow's own extraction
+RESET_REPORT = RESET_DB=$(1) RESET_SPEF_DIR=$(dir $(1)) RESET_PERIOD=$(2) RESET_REPORT=$(BUILD)/reset/$(3)_$(2).rpt \
+  $(PNR_RUN) scripts/report_reset.tcl > $(BUILD)/reset/$(3)_$(2).log 2>&1 || { tail -20 $(BUILD)/reset/$(3)_$(2).log; exit 1; }
+reset-report: $(BUILD)/route/stamp $(ECO)/stamp
+	@mkdir -p $(BUILD)/reset
+	$(call RESET_REPORT,$(BUILD)/route/route.odb,$(BASE_PERIOD),base)
+	$(call RESET_REPORT,$(BUILD)/route/route.odb,$(ECO_PERIOD),base)
+	$(call RESET_REPORT,$(ECO)/eco.odb,$(ECO_PERIOD),eco)
+	@cat $(BUILD)/reset/*.rpt
 
 routed-picture: runs/routed.png
 runs/routed.png: $(BUILD)/route/stamp scripts/picture.tcl
@@ -286,5 +296,5 @@ $(HANDOFF_SHIFT): $(HANDOFF)/shift_%/stamp: $(HANDOFF_INPUTS) $(HANDOFF)/func_%/
 # every view read back in a fresh session
 $(HANDOFF)/check/stamp: $(HANDOFF_INPUTS) $(HANDOFF)/layout/stamp $(HANDOFF_FUNC) $(HANDOFF_SHIFT)
 	$(call stage,$@,$(filter-out %/stamp,$^) $(HANDOFF)/$(DESIGN).lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib \
-	    $(HANDOFF)/$(DESIGN)_func_$(corner).sdc $(HANDOFF)/$(DESIGN)_shift_$(corner).sdc),$(call HANDOFF_STEP,check))
+	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib \
+	    $(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc)),$(call HANDOFF_STEP,check))

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 load_design $build/route/route.odb {slow fast}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc extract_corners {} {
   foreach {corner rules} $::extraction_rules {
@@ -47,16 +48,93 @@ foreach inst [$block getInsts] {
   }
 }
 
-# repair on the extracted wires
-# Each side is repaired only where the start misses its margin: the repair otherwise also pads hold
-# paths that already meet, which spends the cap on no miss.
+# endpoints under the margins
+write_endpoint_slacks $out/start.tsv 1.0
+set setup_ends {}
+set hold_ends {}
+foreach line [split [string trim [read [set channel [open $out/start.tsv]]]] "\n"] {
+  lassign [split $line "\t"] side endpoint slack
+  if {$side eq "setup" && $slack < $eco_setup_margin} {
+    lappend setup_ends [list $endpoint $slack]
+  } elseif {$side eq "hold" && $slack < $eco_hold_margin} {
+    lappend hold_ends [list $endpoint $slack]
+  }
+}
+close $channel
+puts "eco: [llength $setup_ends] endpoints under the setup margin, [llength $hold_ends] under the hold margin"
+
+proc hold_slack {pin} {
+  return [get_property [get_pins $pin] slack_min]
+}
+proc setup_slack {pin} {
+  return [get_property [get_pins $pin] slack_max]
+}
+
+# Takes a delay cell out again and joins its load to the net that fed it.
+proc remove_delay_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# setup, on the failing paths alone
 remove_fillers
 global_route -start_incremental
-if {$setup_before < $eco_setup_margin} {
-  repair_timing -setup -setup_margin $eco_setup_margin
+if {[llength $setup_ends]} {
+  repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning
 }
-if {$hold_before < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+
+# hold, by endpoint
+# Each endpoint under the margin gets the smallest delay cell ahead of its pin that lifts it to the
+# margin without taking its setup slack under the setup margin, and a second one in series where
+# the largest alone falls short. The new wires are short and are timed without parasitics here;
+# the extraction at the end judges them.
+set repairs {}
+set delay_index 0
+foreach entry $hold_ends {
+  lassign $entry endpoint start
+  set added {}
+  set pin $endpoint
+  while {[hold_slack $endpoint] < $eco_hold_margin} {
+    if {[llength $added] == $eco_hold_cells_per_endpoint} {
+      error "eco: $endpoint stays at [format %+.3f [hold_slack $endpoint]] ns with [llength $added] delay cells"
+    }
+    set split [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 $split-1]] findITerm [string range $pin $split+1 end]]
+    set location [lrange [$iterm getAvgXY] 1 2]
+    set chosen ""
+    foreach cell $eco_delay_cells {
+      set name eco_hold_[incr delay_index]
+      set inst [insert_buffer -buffer_cell [get_lib_cells */$cell] -load_pins [get_pins $pin] \
+        -location [lmap value $location {expr {$value / double($dbu)}}] -buffer_name $name -net_name ${name}_net]
+      set inst [$block findInst [get_full_name $inst]]
+      if {[setup_slack $endpoint] < $eco_setup_margin} {
+        remove_delay_cell $inst
+        break
+      }
+      set chosen $inst
+      if {[hold_slack $endpoint] >= $eco_hold_margin || $cell eq [lindex $eco_delay_cells end]} {
+        break
+      }
+      remove_delay_cell $inst
+      set chosen ""
+    }
+    if {$chosen eq ""} {
+      error "eco: no delay cell ahead of $endpoint keeps its setup slack over $eco_setup_margin ns"
+    }
+    lappend added [list [$chosen getName] [[$chosen getMaster] getName]]
+    set pin [$chosen getName]/A
+  }
+  lappend repairs [list $endpoint $start [hold_slack $endpoint] [setup_slack $endpoint] $added]
+  puts [format "eco: %s from %+.3f to %+.3f ns with %s" $endpoint $start [hold_slack $endpoint] \
+    [join [lmap cell $added {lindex $cell 1}] ", "]]
 }
 
 # legalization of new and resized cells only
@@ -152,6 +230,23 @@ set channel [open $out/summary.txt w]
 puts $channel [format "period %.1f\nsetup_before %.3f\nhold_before %.3f\nsetup_after %.3f\nhold_after %.3f" \
   $eco_period $setup_before $hold_before $setup_after $hold_after]
 puts $channel "added $added\nresized $resized\nmoved $moved\nremoved $removed\ntouched $touched\ncap $cap"
+close $channel
+
+# each repaired endpoint, before and after, in the round's timing on the new extraction
+set channel [open $out/endpoints.txt w]
+foreach repair $repairs {
+  lassign $repair endpoint start estimate setup cells
+  puts $channel [format "%s\t%+.3f\t%+.3f\t%+.3f\t%s" $endpoint $start [hold_slack $endpoint] \
+    [setup_slack $endpoint] [join [lmap cell $cells {join $cell " "}] ", "]]
+}
+close $channel
+write_endpoint_slacks $out/end.tsv 1.0
+foreach line [split [string trim [read [set channel [open $out/end.tsv]]]] "\n"] {
+  lassign [split $line "\t"] side endpoint slack
+  if {($side eq "setup" && $slack < $eco_setup_margin) || ($side eq "hold" && $slack < $eco_hold_margin)} {
+    error "eco: $endpoint ends at $slack ns of $side slack, under the round's margin"
+  }
+}
 close $channel
 
 check_constrained

@@ -199,3 +199,18 @@ proc repair_design_rules {} {
   repair_design
   set_case_analysis 0 [get_ports test_mode]
 }
+
+# Writes every endpoint's worst setup slack at the slow corner and hold slack at the fast one,
+# where under the bound, as lines of side, endpoint and slack.
+proc write_endpoint_slacks {file bound} {
+  set channel [open $file w]
+  foreach {side corner} {max slow min fast} {
+    set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max $bound]
+    foreach end $ends {
+      puts $channel [format "%s\t%s\t%.4f" [expr {$side eq "max" ? "setup" : "hold"}] \
+        [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+  }
+  close $channel
+}

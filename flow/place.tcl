@@ -8,7 +8,20 @@ global_placement -timing_driven -incremental -density $place_density
 # Every port that switches gets a buffer of its own, so that the outside sees one cell's pin.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# reset trees
+# Repair had buffered each synchronized reset, one net of up to 1,400 loads across the die, as a
+# chain of repeaters 34 deep. Each is built as a tree clustered by placement instead, sized and
+# repeated by the repair of design rules, and then held for the rest of the flow.
+source [file join [file dirname [info script]] reset_tree.tcl]
+foreach {name pin} $reset_tree_roots {
+  build_reset_tree $name $pin
+}
+estimate_parasitics -placement
 repair_design_rules
+foreach {name pin} $reset_tree_roots {
+  hold_reset_tree $name $pin
+}
 repair_timing -setup -setup_margin $timing_repair_margin
 global_connect
 

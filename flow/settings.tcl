@@ -65,6 +65,13 @@ set timing_repair_margin 0.0
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer_cell sky130_fd_sc_hd__buf_2
 
+# reset trees, one from each synchronizer's output
+set reset_tree_roots {core u_core_reset.u_bypass/X config u_cfg_reset.u_bypass/X}
+set reset_tree_leaf_fanout 24
+set reset_tree_branching 4
+set reset_tree_leaf_cell sky130_fd_sc_hd__buf_8
+set reset_tree_branch_cell sky130_fd_sc_hd__buf_16
+
 # The npc shape of and2_0 reaches lower and higher than its neighbours', and the kit's deck finds
 # npc spacing faults where it abuts them, so it is replaced by and2_1 of the same footprint and pins.
 set avoided_cells {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}

@@ -94,10 +94,10 @@ if {$step eq "layout"} {
   read_mode $mode
   write_sdc $out/${design}_${mode}_$corner.sdc
 
-  # timing model, and flat timing beside it
+  # timing model of the mode, and flat timing beside it
   # The SDC's driving cells stay, since the model's tables came out the same without them.
+  write_timing_model -library_name ${design}_${mode}_$corner $out/${design}_${mode}_$corner.lib
   if {$mode eq "func"} {
-    write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
     report_checks -path_delay min_max -format end -group_path_count 1
     report_checks -path_delay max -from [all_inputs] -to [all_registers -data_pins] \
       -format full_clock_expanded -fields {slew capacitance} -digits 4 > $out/$step/inputs.rpt
@@ -171,13 +171,21 @@ if {$step eq "layout"} {
   puts "check: abstract has [llength $pins] signal pins and the supplies [lsort $supplies] on met5"
 
   # timing models
-  foreach corner [dict keys $corners] {
-    read_liberty $out/${design}_$corner.lib
-    set model [lsort [lmap pin [get_lib_pins ${design}_$corner/$design/*] {get_name $pin}]]
-    if {$model ne $pins} {
-      error "check: the $corner model's pins differ from the abstract's"
+  foreach mode [dict keys $modes] {
+    foreach corner [dict keys $corners] {
+      set library ${design}_${mode}_$corner
+      read_liberty $out/$library.lib
+      set model [lsort [lmap pin [get_lib_pins $library/$design/*] {get_name $pin}]]
+      if {$model ne $pins} {
+        error "check: the $mode model's pins at $corner differ from the abstract's"
+      }
+      set arcs [regexp -all {timing\s*\(\s*\)} [read [set channel [open $out/$library.lib]]]]
+      close $channel
+      if {!$arcs} {
+        error "check: the $mode model at $corner has no timing arcs"
+      }
+      puts "check: $mode model at $corner has [llength $model] pins and $arcs timing groups"
     }
-    puts "check: $corner model has [llength $model] pins"
   }
 } else {
   error "unknown step '$step'"
