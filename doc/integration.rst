@@ -42,6 +42,31 @@ its own clock. The SDC bounds both with
 ``set_max_delay`` of 12 ns from the port. In test mode (``test_mode`` = 1)
 the synchronizers are bypassed and the resets act directly.
 
+Inside the block each synchronizer stands at the centroid of its domain's
+registers and drives a buffer tree clustered by placement, as a clock tree
+is. The table gives the trees as routed, from the layout's own extraction
+(``make reset-report``). Insertion counts from the synchronizer's output, and
+arrival from the clock edge at the block's port, so every register sees a
+release within the arrival window of the same edge.
+
+=========================  ==============  ==============  ==============  ==============
+figure                     ``rst_n``, ss   ``rst_n``, ff   ``cfg_rst_n``,  ``cfg_rst_n``,
+                                                           ss              ff
+=========================  ==============  ==============  ==============  ==============
+asynchronous clears        1,336           1,336           40              40
+buffers, deepest level     124, 13         124, 13         5, 2            5, 2
+insertion (ns)             1.58 to 4.34    0.58 to 1.52    0.59 to 0.72    0.22 to 0.27
+arrival window (ns)        6.26 to 9.52    2.22 to 3.33    5.32 to 5.96    1.84 to 2.07
+recovery at 12.5 ns (ns)   +6.71           +10.27          +23.12          +24.10
+recovery at 12.0 ns (ns)   +6.21           +9.77           +22.12          +23.10
+removal (ns)               +1.73           +0.59           +0.84           +0.27
+=========================  ==============  ==============  ==============  ==============
+
+The 12.0 ns figures are those of the 12.0 ns revision. Sign-off's own
+extraction gives the same picture within 0.1 ns (``runs/flow-route-6.rst``).
+The trees are inside the block, so the top level needs only to deliver the
+reset ports within their maximum delay.
+
 Pins and edges
 --------------
 
@@ -99,7 +124,8 @@ file                                    contents
 ``bergamot_mde.v``                      routed netlist, as the equivalence
                                         check reads it
 ``bergamot_mde_power.v``                routed netlist with supply connections
-``bergamot_mde_CORNER.lib``             timing model
+``bergamot_mde_func_CORNER.lib``        timing model of the functional mode
+``bergamot_mde_shift_CORNER.lib``       timing model of scan shift
 ``bergamot_mde_CORNER.spef``            parasitics
 ``bergamot_mde_func_CORNER.sdc``        functional constraints at the
                                         revision's period
@@ -119,9 +145,11 @@ slow corner, nominal at the typical corner and minimum at the fast corner.
 The netlists contain the tap and fill cells.
 
 The timing models are extracted from the routed design with that corner's
-parasitics and the functional constraints, with propagated clocks. Scan shift
-has no model, so shift timing at the top level needs the netlist, the
-parasitics and the shift constraints. The models must be timed with
+parasitics and one mode's constraints, with propagated clocks. The top level
+reads the functional model when it times the functional mode and the shift
+model when it times scan shift at 50 ns, because the case analysis on
+``scan_en`` and ``test_mode`` differs between them and a model holds one
+mode's arcs. The models must be timed with
 propagated clocks, because with ideal clocks the top level's timer removes
 the block's clock tree delays (``min_clock_tree_path`` and
 ``max_clock_tree_path``) from the arcs. Note the following before the models
@@ -147,6 +175,13 @@ differ only in the register from whose clock pin the input and output delays
 count, which is the register nearest the mean clock arrival at that corner.
 The written files carry no comments, so the reasons for their exceptions
 stand in the committed constraints.
+
+The views have been read back, each corner and mode in a session of its own,
+and checked for the abstract's pins and the models' arcs (``make views``). They
+have not been used for a top-level floorplan or route, and no top level has
+timed the block through them, flat or with the models. The derates, clock
+uncertainty and duty-cycle allowance that the top level must add are those
+listed above.
 
 On the base revision, the slow model gave the flat figures of
 ``s_axis_tdata[19]`` (setup to ``clk``) and ``m_axis_tvalid`` (clock to

@@ -612,6 +612,14 @@ the core acts on its rising edge. The status bits ``core_reset_active`` and
 and the context flags. The inverse-done and retire
 pulses are registered at the ingest's input, since they cross the core.
 
+In the layout each synchronizer is placed at the centroid of its domain's
+registers and drives a buffer tree that is clustered by placement in groups
+of at most 24 loads, four branches to a node, and sized and repeated by
+repair of the design rules. Later repair leaves the tree alone, because setup
+repair otherwise takes out and rebuilds buffers even on nets that meet their
+limits, which had turned the core reset into a chain 34 buffers deep. The
+trees as built are given in the integration notes.
+
 What a reset of each domain alone does at the ports is specified in
 ``doc/interface.rst``.
 

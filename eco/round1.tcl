@@ -111,9 +111,9 @@ foreach entry $hold_ends {
     set location [lrange [$iterm getAvgXY] 1 2]
     set chosen ""
     foreach cell $eco_delay_cells {
-      set name eco_hold_[incr delay_index]
+      set name eco_hold_[incr delay_index]_
       set inst [insert_buffer -buffer_cell [get_lib_cells */$cell] -load_pins [get_pins $pin] \
-        -location [lmap value $location {expr {$value / double($dbu)}}] -buffer_name $name -net_name ${name}_net]
+        -location [lmap value $location {expr {$value / double($dbu)}}] -buffer_name $name -net_name ${name}net]
       set inst [$block findInst [get_full_name $inst]]
       if {[setup_slack $endpoint] < $eco_setup_margin} {
         remove_delay_cell $inst

@@ -2,13 +2,14 @@
 set eco_period 12.0
 
 # margins
-# Measured on the routed base layout at 12.5 ns (runs/eco-round-2.rst), endpoint by endpoint, the
-# round's extraction and timer against sign-off's: over the 3,968 endpoints within 0.1 ns of
-# sign-off's worst hold slack the round read from 0.062 ns less to 0.026 ns more, and over the 89
-# within 0.5 ns of its worst setup slack it read 0.076 to 0.328 ns less. The hold margin covers the
-# largest optimistic reading, and setup needs none, since the round never read more than sign-off.
+# Measured endpoint by endpoint, the round's extraction and timer against sign-off's, on the two
+# routed base layouts (runs/eco-round-2.rst): on hold the round read from 0.118 ns less to 0.078 ns
+# more than sign-off over the 27,000 endpoints within 0.6 ns of the worst, and on setup 0.05 to
+# 0.36 ns less over those within 0.5 ns. An endpoint's error does not follow its slack, so the hold
+# margin covers the largest optimistic reading on any endpoint, and setup needs none, since the
+# round never read more setup slack than sign-off.
 set eco_setup_margin 0.0
-set eco_hold_margin 0.03
+set eco_hold_margin 0.08
 
 # hold repair by endpoint
 # Delay cells in order of delay; the last may be used twice in series at one endpoint.

@@ -51,8 +51,9 @@ proc reset_levels {pin} {
 }
 
 set channel [open $report w]
-puts $channel [format "%-8s %-6s %8s %6s %6s %6s %10s %10s %10s %10s %10s" \
-  reset corner buffers loads depth clears "insert_min" "insert_max" recovery removal "data_setup"]
+puts $channel [format "%-8s %-6s %8s %6s %6s %6s %10s %10s %10s %10s %10s %10s %10s" \
+  reset corner buffers loads depth clears insert_min insert_max arrive_min arrive_max recovery removal \
+  data_setup]
 foreach {name pin} $reset_tree_roots {
   lassign [reset_levels $pin] buffers levels
   set depths [dict values $levels]
@@ -61,6 +62,7 @@ foreach {name pin} $reset_tree_roots {
   foreach corner {slow fast} {
     # insertion from the synchronizer's output, and the worst check at each kind of end
     set insert {}
+    set arrive {}
     set slacks [dict create recovery {} removal {} data_setup {}]
     foreach side {max min} {
       set ends [find_timing_paths -path_delay $side -corner $corner -through [get_pins $pin] \
@@ -82,6 +84,7 @@ foreach {name pin} $reset_tree_roots {
         }
         if {[string match */RESET_B $endpoint]} {
           lappend insert [expr {[get_property [lindex $points end] arrival] - $start}]
+          lappend arrive [get_property [lindex $points end] arrival]
         }
         set kind [expr {[string match */RESET_B $endpoint] ? ($side eq "max" ? "recovery" : "removal") :
                         ($side eq "max" ? "data_setup" : "")}]
@@ -94,9 +97,10 @@ foreach {name pin} $reset_tree_roots {
       set values [dict get $slacks $kind]
       expr {[llength $values] ? [format %.3f [tcl::mathfunc::min {*}$values]] : "none"}
     }]
-    puts $channel [format "%-8s %-6s %8d %6d %6d %6d %10.3f %10.3f %10s %10s %10s" \
+    puts $channel [format "%-8s %-6s %8d %6d %6d %6d %10.3f %10.3f %10.3f %10.3f %10s %10s %10s" \
       $name $corner $buffers [dict size $levels] [tcl::mathfunc::max {*}$depths] $clears \
-      [tcl::mathfunc::min {*}$insert] [tcl::mathfunc::max {*}$insert] {*}$worst]
+      [tcl::mathfunc::min {*}$insert] [tcl::mathfunc::max {*}$insert] \
+      [tcl::mathfunc::min {*}$arrive] [tcl::mathfunc::max {*}$arrive] {*}$worst]
   }
 }
 close $channel
