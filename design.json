@@ -47,16 +47,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +cases=workload",
-      "+test=stream +cases=single,training_user,training_last,restart +stalls=10 +seed=1",
+      "+test=stream +cases=single,training_user,training_last,restart,training_cuts +stalls=10 +seed=1",
       "+test=stream +cases=back_to_back +gaps=20 +stalls=30 +cfg_poke +seed=2",
       "+test=stream +cases=contexts,channels +stall_after=184 +stall_cycles=6000 +gaps=5 +stalls=10 +seed=3",
       "+test=stream +cases=malformed +gaps=10 +stalls=20 +seed=4",
-      "+test=core_reset +cases=workload,single +reset_at=30 +seed=5",
-      "+test=cfg_reset +cases=single,skip +seed=6",
+      "+test=core_reset +cases=workload,single +reset_at=30 +pulses=0,4,3,1 +seed=5",
+      "+test=cfg_reset +cases=single,skip +resets=2 +pulses=0,4,3,1 +seed=6",
       "+test=stream +cases=workload +long_stalls +stalls=5 +seed=7",
       "+test=registers +cases=single,back_to_back +seed=8",
       "+test=stream +cases=contexts,fullscale,skip +stall_after=300 +stall_cycles=6000 +gaps=15 +stalls=15 +seed=9",
-      "+test=stream +cases=back_to_back,malformed,channels,restart,training_user +gaps=40 +stalls=50 +cfg_poke +seed=11",
+      "+test=stream +cases=back_to_back,malformed,channels,restart,training_user,training_cuts +gaps=40 +stalls=50 +cfg_poke +seed=11",
       "+test=core_reset +cases=back_to_back,malformed +reset_at=70 +resets=4 +test_mode +hold +seed=12"
     ]
   },

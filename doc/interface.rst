@@ -220,12 +220,25 @@ registers CTRL, THRESHOLD and SCRATCH. Each reset may be asserted and released
 at any time, independently of the other, while both clocks run. Assertion and
 release both pass through a two-stage synchronizer in the domain's own clock,
 so a domain enters reset at the second rising edge of its clock after the port
-falls and leaves it at the second rising edge after the port rises. A reset
-must be held low for at least four rising edges of its own clock (``cfg_clk``
-for ``cfg_rst_n``); a shorter pulse may be missed. With ``test_mode`` at 1 the
-synchronizers are bypassed and the reset ports act directly. No port accepts
-a transfer while the logic behind it is in reset, with the one exception of
-code 3 described under the ingress stream.
+falls and leaves it at the second rising edge after the port rises. With
+``test_mode`` at 1 the synchronizers are bypassed and the reset ports act
+directly. No port accepts a transfer while the logic behind it is in reset,
+with the one exception of code 3 described under the ingress stream.
+
+The synchronizer samples its port only at rising edges of the domain's own
+clock (``cfg_clk`` for ``cfg_rst_n``). A pulse that is low at k of these edges
+holds the domain in reset for exactly k cycles, with every effect listed
+below, for any k from 1 up. A pulse that is low at none of them has no effect,
+and this includes a ``cfg_rst_n`` pulse that spans a ``clk`` edge but no
+``cfg_clk`` edge. One cycle in reset is enough for the logic, because every
+register with a reset is cleared either asynchronously by the synchronized
+reset or at the first rising edge in reset, and the registers without a reset
+hold only data that a cleared valid bit qualifies. The minimum pulse therefore
+rests on no state of the block but on the asynchronous port. A port edge
+inside the setup and hold window of a rising edge is resolved by the first
+stage to either level, which moves entry or exit by one cycle. Each reset must
+be held low for at least four rising edges of its own clock, so that such a
+pulse still keeps the domain in reset for at least two cycles.
 
 A reset of one domain alone has these effects:
 
@@ -474,6 +487,24 @@ A frame that ends with code 0 therefore sends 193 N + 197 records with points
 and N + 197 without. The status record leaves only after the frame's last beat
 has been taken, and a data symbol's records can leave only once the next
 symbol's samples, or the frame's flush, have entered the FFT.
+
+A frame that ends before its four training symbols are complete has no channel
+inverse, and its status record follows a fixed wait. Let b be the position,
+from 0 to 319, of the beat that ends the frame within its training symbol (the
+beat with ``tuser`` or ``tlast``). If b is 65 or more, the symbol holds at
+least one sample, and its remaining p = 320 - b samples are filled with zeros.
+Otherwise p = 0, as it is for a frame that ends in its skip beats or at its
+descriptor (codes 1 and 4). Counted in rising ``clk`` edges from the one that
+takes the ending beat, the status record is offered (``m_axis_tvalid`` high
+with it) at edge 298 + p at the earliest. It is offered at exactly that edge,
+whatever ``m_axis_tready`` does, when the status record of every earlier frame
+was taken before the ending beat, and later only behind records of earlier
+frames. The wait is made of 3 cycles until the first zero sample enters the
+FFT, p + 255 cycles for the rest of the pad and of the 256 zero samples that
+carry the frame's end, 13 cycles through the FFT, 2 cycles into the array's
+queue, 17 cycles in which the array makes sure that no channel matrix of the
+frame is still to come, and 8 cycles through the back end into the egress
+register.
 
 The singular count of the status record is the number of subcarriers whose
 channel matrix was found singular. It is reported whenever all four training

@@ -882,9 +882,12 @@ difference stuck at 0 in ``> 32767``       bench reaches
 The two saturation limits are not shown unreachable for every input, only
 not reached by the model's frames, full-scale 256-QAM included. The two
 equalizer reasons were derived from the RTL and agree with a probe of all
-twelve bench runs (5,816 rewinds, every one with all four lanes valid on one
+twelve bench runs (6,258 rewinds, every one with all four lanes valid on one
 item, and no used entry met by another item), but they are not a formal
 proof. The seventh survivor of the freeze run, the END wait's reload value
-(``mde_array_equalizer.sv:420``), is now caught: a frame cut in training must
-not send its status record sooner than the END wait above allows, which the
-bench checks in every stream run.
+(``mde_array_equalizer.sv:420``), is now caught. Every stream run holds each
+frame that ends before its training is complete to the END wait that
+``doc/interface.rst`` states, as a bound, and to the exact cycle when no
+earlier frame is still in the pipeline. The case ``training_cuts`` gives that
+exact check in the skip beats and early, in the middle and late in a training
+symbol, and the mutant offers those status records 16 cycles early.

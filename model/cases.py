@@ -208,6 +208,25 @@ def training_last():
     return case
 
 
+def training_cuts():
+    case = Case('training_cuts', 'frames that end in their skip beats, early, in the middle and late in a training symbol, '
+                'and on the first sample beat of one, by tuser and by tlast, then a good frame')
+    rng, generator = source(22)
+
+    def cut_frame(skip=0):
+        return transmit.frame(rng, transmit.channel('random', generator), [QAM16] * 4, 2, skip=skip).beats
+
+    # Each cut is at least a training symbol after the previous one, so that the previous status record has
+    # left and the testbench can check the END wait exactly.
+    case.add_beats(early_last(cut_frame(skip=255), 100))
+    case.add_beats(cut_frame()[:1 + SYMBOL_BEATS + 66])
+    case.add_beats(early_last(cut_frame(), 1 + 2 * SYMBOL_BEATS + 192))
+    case.add_beats(cut_frame()[:1 + 3 * SYMBOL_BEATS + 319])
+    case.add_beats(early_last(cut_frame(), 1 + SYMBOL_BEATS + 64))
+    case.add(transmit.frame(rng, transmit.channel('random', generator), [QAM64, QPSK, QAM256, QAM16], 1, drift=(0.03, -0.04, 0.06, -0.05)))
+    return case
+
+
 def contexts():
     case = Case('contexts', 'three frames of N = 1 over different channels, QPSK, 16-QAM and 64-QAM, for a long egress '
                 'stall while two frames hold the context entries')
@@ -227,7 +246,8 @@ def restart():
     return case
 
 
-CASES = [workload, single, back_to_back, channels, malformed, fullscale, skip, training_user, training_last, contexts, restart]
+CASES = [workload, single, back_to_back, channels, malformed, fullscale, skip, training_user, training_last, training_cuts, contexts,
+         restart]
 
 
 def files(case):
