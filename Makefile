@@ -197,7 +197,7 @@ signoff-eco: $(ECO)/gds.stamp
 # Every check runs, so that one failure leaves the rest judged; the target fails if any did.
 signoff:
 	@status=0; \
-	for target in signoff-full check-routed scan-routed xcheck check-skew signoff-eco; do \
+	for target in signoff-full check-routed scan-routed xcheck check-skew signoff-eco reset-report views views-eco; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
