@@ -171,7 +171,8 @@ change.
        behind it.
      - sign-off ``crossings``; the reset bench runs (``+seed=5``, ``6`` and
        ``12``), which move each port between edges and fail on the
-       asynchronous entry
+       asynchronous entry, and give each reset pulses of 4, 3 and 1 edges
+       and one between edges, with entry and exit checked at their edges
    * - R15
      - A long egress stall holds frame A's last points in the EVM unit while
        frame B's inverse completes, so frame C could be accepted into A's

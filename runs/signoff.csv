@@ -1,31 +1,31 @@
 name,figure,value
 bergamot_mde,bench_frame_overhead_cycles,2138
 bergamot_mde,bench_symbol_cycles,320
-bergamot_mde,cell_area_um2,1.03165e+06
+bergamot_mde,cell_area_um2,1.02237e+06
 bergamot_mde,core_area_um2,5.87716e+06
 bergamot_mde,die_area_um2,5.98597e+06
-bergamot_mde,excepted_endpoints,3749
+bergamot_mde,excepted_endpoints,3745
 bergamot_mde,exceptions,7
-bergamot_mde,hold_slack_ns,0.083289
+bergamot_mde,hold_slack_ns,0.100185
 bergamot_mde,max_delays_ns,12
 bergamot_mde,period_ns,12.5
-bergamot_mde,power_mw,167.521
-bergamot_mde,setup_slack_ns,1.20323
+bergamot_mde,power_mw,167.252
+bergamot_mde,setup_slack_ns,0.954555
 bergamot_mde,synth_cells,77898
-bergamot_mde,timed_endpoints,60578
-bergamot_mde,wire_length_um,4.75531e+06
+bergamot_mde,timed_endpoints,60576
+bergamot_mde,wire_length_um,4.77682e+06
 bergamot_mde_eco,bench_frame_overhead_cycles,2138
 bergamot_mde_eco,bench_symbol_cycles,320
-bergamot_mde_eco,cell_area_um2,1.0344e+06
+bergamot_mde_eco,cell_area_um2,1.02238e+06
 bergamot_mde_eco,core_area_um2,5.87716e+06
 bergamot_mde_eco,die_area_um2,5.98597e+06
-bergamot_mde_eco,excepted_endpoints,3749
+bergamot_mde_eco,excepted_endpoints,3745
 bergamot_mde_eco,exceptions,7
-bergamot_mde_eco,hold_slack_ns,0.123997
+bergamot_mde_eco,hold_slack_ns,0.100185
 bergamot_mde_eco,max_delays_ns,12
 bergamot_mde_eco,period_ns,12
-bergamot_mde_eco,power_mw,173.276
-bergamot_mde_eco,setup_slack_ns,0.599885
+bergamot_mde_eco,power_mw,172.883
+bergamot_mde_eco,setup_slack_ns,0.454555
 bergamot_mde_eco,synth_cells,77898
-bergamot_mde_eco,timed_endpoints,60578
-bergamot_mde_eco,wire_length_um,4.75841e+06
+bergamot_mde_eco,timed_endpoints,60576
+bergamot_mde_eco,wire_length_um,4.77683e+06

@@ -15,32 +15,31 @@ for the ECO revision.
 
 ## Targets and results
 
-The base revision's figures are from the whole sign-off run at RTL freeze
-(`runs/flow-route-5.rst`), which `make signoff` made from a clean checkout of
-commit `bea46b5` and repeated at `b5022ea`; its RTL is that of commit
-`67ee57d`, unchanged since. The ECO revision's figures are from the whole
-sign-off of its round (`runs/eco-round-1.rst`), which `make signoff-eco` made
-from a clean checkout of commit `6717a61`. Every figure that
-involves an SRAM rests on its typical-only view with a 10% derate, so those
-are estimates.
+The figures are from the closing sign-off run (`runs/flow-route-6.rst` and
+`runs/eco-round-2.rst`): one `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit `fb83773` with an empty build folder, which rebuilt
+both revisions to GDS and signed off each. The RTL is that of commit
+`67ee57d`, unchanged since the freeze. Every figure that involves an SRAM
+rests on its typical-only view with a 10% derate, so those are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, base revision | 12.5 ns, setup at ss_100C_1v60 with 5% OCV, hold at every corner | setup +1.203 ns (ss), hold +0.083 ns (ff), sign-off parasitics | `runs/flow-route-5.rst` |
-| core clock, ECO revision | 12.0 ns by timing ECO, at most 3% of instances | setup +0.600 ns (ss), hold +0.124 ns (ff); one round, 764 of the 3,302 instances allowed (hold repair alone) | `runs/eco-round-1.rst` |
+| core clock, base revision | 12.5 ns, setup at ss_100C_1v60 with 5% OCV, hold at every corner | setup +0.955 ns (ss), hold +0.100 ns (ff), sign-off parasitics | `runs/flow-route-6.rst` |
+| core clock, ECO revision | 12.0 ns by timing ECO, at most 3% of instances | setup +0.455 ns (ss), hold +0.100 ns (ff); one round, 3 of the 3,281 instances allowed (one delay buffer at each of the 3 endpoints under its measured hold margin) | `runs/eco-round-2.rst` |
+| resets | synchronized assertion and release, one release edge per domain | each reset a tree from its synchronizer: `rst_n` 13 levels, 1.6 to 4.3 ns insertion at ss, recovery +6.81 ns at 12.5 ns and +6.31 ns at 12.0 ns; `cfg_rst_n` 2 levels | `runs/flow-route-6.rst` |
 | throughput | at most 320 cycles per data symbol | 320 | bench, workload run |
 | frame overhead | specification figure | 2,138 cycles | bench, workload run |
 | EVM floor, noiseless 256-QAM | at most -42 dB | -46.5 dB random, -52.9 dB permutation, -46.3 dB h00 40 dB down | `python3 -m model.floor` |
-| size | 38,000 cells planned, 76,000 in the sign-off limits | 77,898 cells synthesized (sign-off's count), 14,202 flops | `runs/flow-route-5.rst` |
-| outline | 3:2 at 48% starting utilization | die 2,996.49 x 1,997.66 um (5,985,968 um2), 48.1% entering placement, 52.6% placed | `runs/flow-route-5.rst` |
+| size | 38,000 cells planned, 76,000 in the sign-off limits | 77,898 cells synthesized (sign-off's count), 14,202 flops | `runs/flow-route-6.rst` |
+| outline | 3:2 at 48% starting utilization, `die_area_um2` at most 5,986,000 | die 2,996.49 x 1,997.66 um (5,985,968 um2), 48.1% entering placement, 52.4% placed | `runs/flow-route-6.rst` |
 | pin edges, macro orientation, layers | as the specification | held by `scripts/check_floorplan`; signals on met1 to met4 | CI, `make signoff` |
-| clock trees | `clk` and `cfg_clk` within 0.15 ns at the ports' allowance | 0.001 to 0.093 ns apart | `runs/flow-route-5.rst` |
+| clock trees | `clk` and `cfg_clk` within 0.15 ns at the ports' allowance | 0.031 to 0.084 ns apart | `runs/flow-route-6.rst` |
 | scan | 16 chains, each in one domain | 15 chains of 937 or 938 flops on `clk`, one of 140 on `cfg_clk`, all shift | `tests/scan` |
-| static IR drop | 3% per rail, 4 mW per SRAM | 0.45% (8.0 mV) at 167.5 mW on the workload | sign-off `ir`, `power` |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.44% (7.97 mV) at 167.3 mW on the workload; 0.46% at 172.9 mW at 12.0 ns | sign-off `ir`, `power` |
 | equivalence | netlist equal to the RTL | placed, routed and ECO netlists proved | CI, `make equivalence-eco`, sign-off `equiv`, `rtl` |
 | coverage | 90% of lines and branches | 97.8% lines, 96.6% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` (after the END-wait check; 17 of 20 in the freeze run) |
-| sign-off | SIGNOFF PASS at 12.5 ns and at 12.0 ns | base: SIGNOFF PASS (29 checks); ECO revision: SIGNOFF PASS (30 checks), both from clean checkouts | `runs/flow-route-5.rst`, `runs/eco-round-1.rst` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` |
+| sign-off | SIGNOFF PASS at 12.5 ns and at 12.0 ns | base: SIGNOFF PASS (29 checks); ECO revision: SIGNOFF PASS (30 checks, `frozen` included), in one run | `runs/flow-route-6.rst` |
 
 The level is flat, so the sign-off command's own timing is its flat timing.
 
@@ -50,24 +49,32 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 tables (`doc/design_review.rst`), the bit-accurate reference model (`model/`),
 the RTL at `LANES` = 4, frozen at commit `67ee57d`, with its self-checking
 testbench, the constraints of both modes, the flow from synthesis to GDS with
-the outline frozen, and the base revision, signed off at 12.5 ns from a clean
-checkout. The 12.0 ns revision, made by one timing ECO round on the routed
-base database (`eco/`), is signed off from a clean checkout too. The
-Makefile builds the hand-off views of both revisions (`make views`,
-`make views-eco`). `make signoff` in one piece, both revisions together, last
-ran at `b5022ea`: its base part passed, and its ECO part failed `power` and
-`ir`, because the workload ran at 12.5 ns, and was stopped. With that fixed,
-`make signoff-eco` passed at `6717a61`.
+the outline frozen and each reset built as a tree, the base revision signed
+off at 12.5 ns, and the 12.0 ns revision, made by one timing ECO round on the
+routed base database (`eco/`) that repairs only the endpoints under margins
+measured against sign-off, signed off in the same run. The Makefile builds
+the hand-off views of both revisions, with a timing model of each mode at
+each corner (`make views`, `make views-eco`). The testbench now checks the
+minimum reset pulse and one just below it in both domains, both phases of
+`cfg_rst_n` in every run, and the END wait of frames cut in training as the
+rule that the interface specification states.
 
 Open: no sign-off item (`signoff/pending` is empty). Known weaknesses, none
-of which fails a check: the core reset net is one long chain of buffers
-(about 9 ns deep at the slow corner, 2.26 ns of recovery slack at 12.5 ns);
-1,776 of the `rtl` check's 43,173 compare points rest on random cycles; six
-mutants survive, each with the reason that the specification gives under
-"Open items" (two equalizer reasons rest on reading the RTL and a probe, not a
-proof); the timing models
-carry no derate on their arcs and were not tried at a top level; and every
-SRAM figure is an estimate from a typical-only view.
+of which fails a check:
+
+- 1,775 of the `rtl` check's 43,173 compare points rest on random cycles.
+- Six mutants survive, each with the reason that the specification gives
+  under "Open items". Two equalizer reasons rest on reading the RTL and a
+  probe, not a proof.
+- The core reset's release still spreads over 2.8 ns at the slow corner,
+  since the tree is balanced by placement and not by delay.
+- The ECO round's setup repair, for endpoints under the setup margin, has
+  not run on this layout, which had none.
+- The END wait of frames that end at their descriptor (codes 1 and 4) is
+  checked only as a bound, since no run gives them an idle pipeline.
+- The views were not used at a top level, and the delay arcs of the timing
+  models carry no derate, so the top level adds its own.
+- Every SRAM figure is an estimate from a typical-only view.
 
 ## Use
 
@@ -83,10 +90,13 @@ shift of every chain on the placed netlist.
 
 `make signoff` rebuilds the design to GDS, runs the whole sign-off command
 and the project's own checks, then applies the ECO round and runs the whole
-sign-off of the 12.0 ns revision; it takes about two hours and runs outside
-CI. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Other targets:
+sign-off of the 12.0 ns revision, reports the reset trees of both and builds
+the views of both; it takes about 100 minutes and runs outside CI.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_FLAGS=--release` applies the release bars. Other targets:
 `make place` (synthesis to placed DEF), `make gds`, `make eco`, `make eco-gds`,
-`make views` and `make views-eco` (hand-off views), `make picture`,
+`make reset-report`, `make views` and `make views-eco` (hand-off views),
+`make picture`, `make routed-picture`,
 `python3 -m model.cases` (regenerates `tests/cases`), `python3 -m model.floor`
 (the EVM floor).
 
