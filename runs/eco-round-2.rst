@@ -12,8 +12,7 @@ Why round 1 touched 764 instances
 
 Round 1 repaired hold to the flow's internal 0.10 ns. Five endpoints were under it, but the repair
 command also keeps slack in hand at endpoints that meet the margin narrowly, and it added 698
-buffers and resized 66 cells, most of them at endpoints that sign-off had already passed at
-+0.083 ns or better. Those buffers sat on the ingress inputs and cost their setup 0.1 ns.
+buffers and resized 66 cells, most of them at endpoints that already met the margin. Those buffers sat on the ingress inputs and cost their setup 0.1 ns.
 
 Agreement with sign-off
 -----------------------
@@ -30,7 +29,7 @@ layout, side                              endpoints   round less        mean
 freeze layout, hold, within 0.5 ns        27,123      -0.097 to +0.078  +0.004
 of the worst
 freeze layout, setup, within 0.5 ns       309         -0.359 to -0.053  -0.211
-reset-tree layout, hold, within 0.6 ns    27,246      -0.118 to +0.062  +0.004
+reset-tree layout, hold, within 0.5 ns    27,246      -0.118 to +0.062  +0.004
 reset-tree layout, hold, within 0.1 ns    3,968       -0.062 to +0.026  +0.004
 reset-tree layout, setup, within 0.5 ns   89          -0.328 to -0.076  -0.131
 ========================================  ==========  ================  ==================
@@ -39,8 +38,9 @@ The freeze layout is that of ``flow-route-5`` with its whole sign-off run; the r
 was compared with a sign-off run with ``--only slack`` at 12.5 ns. The largest optimistic hold
 readings fall on endpoints with 0.2 to 0.4 ns of slack (``u_back.u_egress.clear_seen``,
 ``u_ingest.ctx_table``), so an endpoint's error does not follow its slack. The round never read
-more setup slack than sign-off: its worst setup paths enter at ports whose budgets it times from a
-reference pin, where it reads up to 0.36 ns less.
+more setup slack than sign-off. It read 0.04 to 0.37 ns less at every endpoint compared, the most
+on the inverse's ``h_max`` registers and on port paths, whose budgets it times from a reference
+pin.
 
 Margins
 -------
