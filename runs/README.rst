@@ -29,12 +29,15 @@ run                 stage               setup (ns)              TNS   hold (ns) 
                     (reset trees)                                                               deck 0
 ``eco-round-2``     ECO sign-off at     +0.455 at 12.0          0     +0.100          --        router 0,         52.4%
                     12.0 ns, PASS                                                               deck 0
+``release-1.0``     release sign-off    +0.955 at 12.5,         0     +0.100          55        router 0,         52.4%
+                    of both, PASS       +0.455 at 12.0                                          deck 0
 ==================  ==================  ======================  ====  ==============  ========  ================  =====
 
 The equivalence jobs of the placed netlist are in ``flow-equivalence-1``. ``eco-round-1`` and
 ``eco-round-2`` also give the instances that each round touched, ``eco-round-2`` endpoint by
 endpoint, with the measured agreement of the round's timing and sign-off's. ``flow-route-6`` gives
 the reset trees before and after, and is the closing run of both revisions in one ``make
-signoff``.
+signoff``. ``release-1.0`` is the release run, with the times of its parts and the netlists that
+each check ran on.
 
 Pictures: ``placed.jpg`` (``make picture``) and ``routed.png`` (``make routed-picture``).

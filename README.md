@@ -15,10 +15,12 @@ for the ECO revision.
 
 ## Targets and results
 
-The figures are from the closing sign-off run (`runs/flow-route-6.rst` and
-`runs/eco-round-2.rst`): one `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit `fb83773` with an empty build folder, which rebuilt
-both revisions to GDS and signed off each. The RTL is that of commit
+The figures are from the release run (`runs/release-1.0.rst`): one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`932a071` with an empty build folder, which rebuilt both revisions to GDS and
+signed off each under the release bars. Its layouts are byte-identical to
+those of the closing run (`runs/flow-route-6.rst`, `runs/eco-round-2.rst`),
+whose figures its `record` check compared. The RTL is that of commit
 `67ee57d`, unchanged since the freeze. Every figure that involves an SRAM
 rests on its typical-only view with a 10% derate, so those are estimates.
 
@@ -39,11 +41,15 @@ rests on its typical-only view with a 10% derate, so those are estimates.
 | equivalence | netlist equal to the RTL | placed, routed and ECO netlists proved | CI, `make equivalence-eco`, sign-off `equiv`, `rtl` |
 | coverage | 90% of lines and branches | 97.8% lines, 96.6% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at 12.5 ns and at 12.0 ns | base: SIGNOFF PASS (29 checks); ECO revision: SIGNOFF PASS (30 checks, `frozen` included), in one run | `runs/flow-route-6.rst` |
+| sign-off | SIGNOFF PASS at 12.5 ns and at 12.0 ns | base: SIGNOFF PASS (30 checks); ECO revision: SIGNOFF PASS (31 checks, `frozen` included), in one run with the release bars | `runs/release-1.0.rst` |
 
 The level is flat, so the sign-off command's own timing is its flat timing.
 
 ## State
+
+Release 1.0, made from commit `932a071` and signed off by the release run
+above. The tag `v1.0` is on the commit that adds the release run's record,
+which changes no file that the build reads.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 tables (`doc/design_review.rst`), the bit-accurate reference model (`model/`),
@@ -54,7 +60,7 @@ off at 12.5 ns, and the 12.0 ns revision, made by one timing ECO round on the
 routed base database (`eco/`) that repairs only the endpoints under margins
 measured against sign-off, signed off in the same run. The Makefile builds
 the hand-off views of both revisions, with a timing model of each mode at
-each corner (`make views`, `make views-eco`). The testbench now checks the
+each corner (`make views`, `make views-eco`). The testbench checks the
 minimum reset pulse and one just below it in both domains, both phases of
 `cfg_rst_n` in every run, and the END wait of frames cut in training as the
 rule that the interface specification states.
@@ -75,6 +81,26 @@ of which fails a check:
 - The views were not used at a top level, and the delay arcs of the timing
   models carry no derate, so the top level adds its own.
 - Every SRAM figure is an estimate from a typical-only view.
+
+## Release 1.0
+
+Release 1.0 hands both revisions to chip integration. It contains:
+
+- the base revision at 12.5 ns, from `make gds` (GDS, routed DEF and
+  netlist under `build/flow/route` and `build/flow/final`);
+- the 12.0 ns revision, made from the base by the timing ECO round
+  (`eco/round1.tcl`, `make eco` and `make eco-gds`), which added three delay
+  buffers, recorded endpoint by endpoint in `runs/eco-round-2.rst`;
+- the hand-off views of each revision, from `make views` and
+  `make views-eco`: the abstract LEF, the netlists, and at each sign-off
+  corner the parasitics and, for the functional and the shift mode, the
+  constraints and a timing model, each read back in a session of its own;
+- the integration notes (`doc/integration.rst`), which give the reset trees as
+  built, the clock ports' skew and duty cycle, the supply pins, the derates
+  that the models leave to the top level and what the views were not tried on;
+- the run records of the closing and the release sign-off runs.
+
+The known weaknesses are those under "Open" above.
 
 ## Use
 
