@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: reset-report all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff-eco eco eco-gds signoff check early equivalence equivalence-routed equivalence-eco test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
+.PHONY: slack-agreement reset-report all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff-eco eco eco-gds signoff check early equivalence equivalence-routed equivalence-eco test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
 .DELETE_ON_ERROR:
 
 all: place
@@ -179,6 +179,20 @@ reset-report: $(BUILD)/route/stamp $(ECO)/stamp
 	$(call RESET_REPORT,$(BUILD)/route/route.odb,$(ECO_PERIOD),base)
 	$(call RESET_REPORT,$(ECO)/eco.odb,$(ECO_PERIOD),eco)
 	@cat $(BUILD)/reset/*.rpt
+
+# agreement of the flow's endpoint slacks with a sign-off run's on the same layout, the base one at
+# its period by default
+AGREEMENT_DB ?= $(BUILD)/route/route.odb
+AGREEMENT_PERIOD ?= $(BASE_PERIOD)
+AGREEMENT_SIGNOFF ?= $(SIGNOFF_FULL)
+AGREEMENT_WINDOW ?= 0.6
+slack-agreement:
+	@mkdir -p $(BUILD)/agreement
+	SLACK_DB=$(AGREEMENT_DB) SLACK_SPEF_DIR=$(dir $(AGREEMENT_DB)) SLACK_PERIOD=$(AGREEMENT_PERIOD) \
+	  SLACK_FILE=$(BUILD)/agreement/flow.tsv SLACK_BOUND=3.0 $(PNR_RUN) scripts/endpoint_slacks.tcl \
+	  > $(BUILD)/agreement/flow.log 2>&1 || { tail -20 $(BUILD)/agreement/flow.log; exit 1; }
+	python3 scripts/compare_slacks.py --flow $(BUILD)/agreement/flow.tsv --window $(AGREEMENT_WINDOW) \
+	  --setup $(AGREEMENT_SIGNOFF)/timing/func/ss_100C_1v60/sta.tsv --hold $(AGREEMENT_SIGNOFF)/timing/func/ff_n40C_1v95/sta.tsv
 
 routed-picture: runs/routed.png
 runs/routed.png: $(BUILD)/route/stamp scripts/picture.tcl

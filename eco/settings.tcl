@@ -4,7 +4,7 @@ set eco_period 12.0
 # margins
 # Measured endpoint by endpoint, the round's extraction and timer against sign-off's, on the two
 # routed base layouts (runs/eco-round-2.rst): on hold the round read from 0.118 ns less to 0.078 ns
-# more than sign-off over the 27,000 endpoints within 0.6 ns of the worst, and on setup 0.05 to
+# more than sign-off over the 27,000 endpoints within 0.5 ns of the worst, and on setup 0.05 to
 # 0.36 ns less over those within 0.5 ns. An endpoint's error does not follow its slack, so the hold
 # margin covers the largest optimistic reading on any endpoint, and setup needs none, since the
 # round never read more setup slack than sign-off.

@@ -49,7 +49,9 @@ The level is flat, so the sign-off command's own timing is its flat timing.
 
 Release 1.0, made from commit `932a071` and signed off by the release run
 above. The tag `v1.0` is on the commit that adds the release run's record,
-which changes no file that the build reads.
+which changes no file that the build reads. The commit after the tag adds
+`make slack-agreement` and corrects a comment in the ECO settings, which
+reruns the ECO round with the same result; it changes no figure.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 tables (`doc/design_review.rst`), the bit-accurate reference model (`model/`),
@@ -121,7 +123,9 @@ the views of both; it takes about 100 minutes and runs outside CI.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. Other targets:
 `make place` (synthesis to placed DEF), `make gds`, `make eco`, `make eco-gds`,
-`make reset-report`, `make views` and `make views-eco` (hand-off views),
+`make reset-report`, `make slack-agreement` (the flow's endpoint slacks beside
+those of a sign-off run, `AGREEMENT_SIGNOFF` naming its folder),
+`make views` and `make views-eco` (hand-off views),
 `make picture`, `make routed-picture`,
 `python3 -m model.cases` (regenerates `tests/cases`), `python3 -m model.floor`
 (the EVM floor).
