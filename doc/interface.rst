@@ -553,8 +553,8 @@ a write to it changes nothing and a read of it returns 0.
    * - 0x000
      - ID
      - RO
-     - 0x4D444501
-     - constant
+     - 0x4D444502
+     - constant; the low byte names the revision
    * - 0x004
      - CTRL
      - RW
@@ -570,7 +570,7 @@ a write to it changes nothing and a read of it returns 0.
      - STATUS
      - RO
      - 0x00000000
-     - [0] frame_active, [1] core_reset_active
+     - [0] frame_active, [1] core_reset_active, [2] error_seen
    * - 0x010
      - FRAMES
      - RO
@@ -603,6 +603,9 @@ are reset by ``cfg_rst_n``. FRAMES, ERRORS, SINGULAR and LAST_CODE are in the
 core domain, are reset by ``rst_n`` and wrap at 2^32. clear_counters clears
 FRAMES, ERRORS and SINGULAR and leaves LAST_CODE.
 
+This table gives revision 1.1. Revision 1.0 has the same map, except that ID
+reads 0x4D444501 and STATUS[2] reads 0.
+
 ``enable`` allows descriptors to be accepted. ``points_enable`` selects
 whether point records are sent. THRESHOLD sets the singular test of the
 channel inverse, whose rule is given in the specification. A descriptor
@@ -615,6 +618,14 @@ they follow the core domain's reset one ``clk`` edge late: from the first
 ``clk`` edge after the domain enters reset, ``core_reset_active`` reads 1 and
 ``frame_active`` reads 0, and ``core_reset_active`` returns to 0 at the first
 ``clk`` edge after the domain leaves reset.
+
+``error_seen`` is a sticky flag in the core domain. It is set by the
+handshake of a status record whose end code is not 0, the event that ERRORS
+counts, and changes at the same ``clk`` edge as ERRORS: the first edge after
+that handshake. A read whose address is accepted at a later ``cfg_clk`` edge
+returns 1. clear_counters clears it at the edge at which it clears the
+counters, and the core domain's reset clears it at the first ``clk`` edge
+after the domain enters reset. ``cfg_rst_n`` leaves it as it is.
 
 Requests that meet
 ------------------
@@ -642,6 +653,11 @@ Requests that meet
        counted after the clear, and one whose count falls earlier is cleared.
        No frame is lost or counted twice. A read accepted at the edge of the
        write response returns the counts before the clear.
+   * - clear_counters and the setting of error_seen on one ``clk`` edge
+     - error_seen is 1 after that edge, as ERRORS is: the status record whose
+       count falls at the clearing edge is counted after the clear. A record
+       counted at an earlier edge is cleared with the counters, and
+       error_seen is 0 after the clearing edge.
    * - A descriptor while a frame is in flight
      - It waits with ``s_axis_tready`` low until the acceptance rule holds.
        At most two frames are in flight between descriptor and status record.
@@ -652,8 +668,8 @@ Requests that meet
        which a CTRL or THRESHOLD write takes effect gets the old value.
    * - ``rst_n`` during an AXI4-Lite access
      - The access completes normally. Counters read 0, and STATUS reads
-       ``core_reset_active`` 1 and ``frame_active`` 0, from the first ``clk``
-       edge after the core domain enters reset.
+       ``core_reset_active`` 1, ``frame_active`` 0 and ``error_seen`` 0, from
+       the first ``clk`` edge after the core domain enters reset.
    * - ``cfg_rst_n`` during a frame
      - The frame completes with its captured configuration, sends all its
        records and is counted. A descriptor taken at a ``clk`` edge up to and
