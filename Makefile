@@ -201,17 +201,21 @@ runs/routed.png: $(BUILD)/route/stamp scripts/picture.tcl
 
 # whole sign-off, outside continuous integration; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-full: $(BUILD)/final/stamp
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_FULL) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL) $(SIGNOFF_FLAGS)
 
 # whole sign-off of the 12.0 ns revision
 SIGNOFF_ECO := $(BUILD)/signoff_eco
 signoff-eco: $(ECO)/gds.stamp
-	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_ECO) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO) $(SIGNOFF_FLAGS)
 
-# Every check runs, so that one failure leaves the rest judged; the target fails if any did.
+# Every check runs, so that one failure leaves the rest judged; the target fails if any did. The
+# three revisions' sign-offs run side by side, each with a third of the cores.
+SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	@status=0; \
-	for target in signoff-full check-routed scan-routed xcheck check-skew signoff-eco reset-report views views-eco; do \
+	$(MAKE) --no-print-directory -j 3 signoff-full signoff-eco signoff-feco SIGNOFF_JOBS=5 || status=1; \
+	for target in check-routed scan-routed xcheck check-skew scan-feco reset-report reset-report-feco \
+	    views views-eco views-feco; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -312,3 +316,82 @@ $(HANDOFF)/check/stamp: $(HANDOFF_INPUTS) $(HANDOFF)/layout/stamp $(HANDOFF_FUNC
 	$(call stage,$@,$(filter-out %/stamp,$^) $(HANDOFF)/$(DESIGN).lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib \
 	    $(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc)),$(call HANDOFF_STEP,check))
+
+# revision 1.1: a functional change on the routed 12.0 ns database
+# The RTL and testbench of the change are a patch applied to a copy; the copy is synthesized only as
+# the reference for the equivalence check, and its design description names the copy's files.
+FECO := $(BUILD)/feco
+FECO_SRC := $(FECO)/src
+FECO_PATCH := eco/functional.patch
+FECO_RTL = $(patsubst rtl/%,$(FECO_SRC)/rtl/%,$(RTL))
+.PHONY: feco-src feco-synth
+feco-src: $(FECO_SRC)/stamp
+$(FECO_SRC)/stamp: $(FECO_PATCH) $(RTL) tb/bergamot_mde_tb.sv design.json
+	$(call stage,$@,$^,\
+	  rm -rf $(FECO_SRC)/rtl $(FECO_SRC)/tb && mkdir -p $(FECO_SRC) && cp -r rtl tb $(FECO_SRC)/ && \
+	  patch -s -d $(FECO_SRC) -p1 < $(FECO_PATCH) && \
+	  sed -e 's#"rtl/#"$(FECO_SRC)/rtl/#; s#"tb/#"$(FECO_SRC)/tb/#' design.json > $(FECO_SRC)/design.json)
+
+feco-synth: $(FECO)/synth/stamp
+$(FECO)/synth/stamp: $(FECO_SRC)/stamp $(SYNTH_SCRIPT) $(SDC_ALL) $(PERIOD_FILE) $(MACRO_LIBS) $(MACRO_LEFS)
+	$(call stage,$@,$(filter-out %/stamp,$^) $(FECO_RTL),\
+	  mkdir -p $(FECO)/synth && SYNTH_DIR=$(FECO)/synth FLOW_PERIOD=$(FLOW_PERIOD) RTL_FILES="$(FECO_RTL)" \
+	  $(call SYNTH_COMMAND,$(FECO)/synth/$(DESIGN)) > $(FECO)/synth/synth.log 2>&1 || \
+	  { tail -30 $(FECO)/synth/synth.log; exit 1; })
+
+# the change on the routed 12.0 ns database, a database saved after each step
+.PHONY: feco feco-gds
+feco: $(FECO)/stamp
+$(FECO)/stamp: eco/functional.tcl eco/functional_settings.tcl eco/settings.tcl $(COMMON) $(ECO)/stamp
+	$(call stage,$@,$(filter-out %/stamp,$^) $(ECO)/eco.odb,\
+	  FECO_OUT=$(FECO) $(call PNR_COMMAND,eco/functional.tcl) > $(FECO)/functional.log 2>&1 || \
+	  { tail -40 $(FECO)/functional.log; exit 1; })
+
+FECO_GDS := $(FECO)/$(DESIGN).gds
+feco-gds: $(FECO)/gds.stamp
+$(FECO)/gds.stamp: scripts/merge_gds.py $(FECO)/stamp $(LEFS) $(CELL_GDS) $(MACRO_GDS)
+	$(call stage,$@,$(filter-out %/stamp,$^) $(FECO)/feco.def,\
+	  python3 scripts/merge_gds.py --def $(FECO)/feco.def --technology $(PLATFORM_DIR)/sky130hd.lyt \
+	    --top $(DESIGN) --out $(FECO_GDS) $(foreach lef,$(LEFS),--lef $(lef)) \
+	    $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)) > $(FECO)/merge.log 2>&1 || \
+	  { tail $(FECO)/merge.log; exit 1; })
+
+# checks of revision 1.1 beside its sign-off: the scan shift through every chain, the hand-off views,
+# the reset trees, and the proof against the patched RTL
+.PHONY: scan-feco views-feco reset-report-feco equivalence-feco signoff-feco
+scan-feco: $(FECO)/stamp
+	SIMULATE_COMMAND="$(call SIMULATE,scan_shift_tb,1)" tests/scan/run.sh $(FECO)/$(DESIGN).v build/dft/scan_feco
+
+views-feco:
+	$(MAKE) --no-print-directory views HANDOFF_REVISION=feco HANDOFF_DB=$(FECO)/feco.odb HANDOFF_PERIOD=$(ECO_PERIOD)
+
+$(FECO)/feco.odb: $(FECO)/stamp ;
+
+reset-report-feco: $(FECO)/stamp
+	@mkdir -p $(BUILD)/reset
+	$(call RESET_REPORT,$(FECO)/feco.odb,$(ECO_PERIOD),feco)
+	@cat $(BUILD)/reset/feco_$(ECO_PERIOD).rpt
+
+equivalence-feco: $(FECO)/stamp $(FECO)/synth/stamp
+	RTL_FILES="$(FECO_RTL)" $(call EQUIVALENCE_CHECK,$(FECO)/$(DESIGN).v,$(FECO)/synth/stages,$(BUILD)/equivalence_feco)
+
+SIGNOFF_FECO := $(BUILD)/signoff_feco
+signoff-feco: $(FECO)/gds.stamp $(FECO)/synth/stamp
+	signoff run signoff/$(DESIGN)_feco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FECO) $(SIGNOFF_FLAGS)
+
+# the worst ingress path through the descriptor check, on the flow's own extraction of a routed
+# layout, at the base and ECO periods and at 11.0 ns
+TRACE_DB ?= $(BUILD)/route/route.odb
+TRACE_NAME ?= base
+TRACE_FROM ?= s_axis_tdata[0]
+TRACE_TO ?= u_ingest.queue_count[1]*/D
+TRACE_PERIODS ?= $(BASE_PERIOD) $(ECO_PERIOD) 11.0
+.PHONY: path-trace
+path-trace:
+	@mkdir -p $(BUILD)/trace
+	@for period in $(TRACE_PERIODS); do \
+	  TRACE_DB=$(TRACE_DB) TRACE_SPEF_DIR=$(dir $(TRACE_DB)) TRACE_PERIOD=$$period TRACE_FROM='$(TRACE_FROM)' \
+	    TRACE_TO='$(TRACE_TO)' TRACE_REPORT=$(BUILD)/trace/$(TRACE_NAME)_$$period.rpt $(PNR_RUN) scripts/trace_path.tcl \
+	    > $(BUILD)/trace/$(TRACE_NAME)_$$period.log 2>&1 || { tail -20 $(BUILD)/trace/$(TRACE_NAME)_$$period.log; exit 1; }; \
+	  tail -1 $(BUILD)/trace/$(TRACE_NAME)_$$period.log; \
+	done
