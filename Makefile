@@ -395,3 +395,8 @@ path-trace:
 	    > $(BUILD)/trace/$(TRACE_NAME)_$$period.log 2>&1 || { tail -20 $(BUILD)/trace/$(TRACE_NAME)_$$period.log; exit 1; }; \
 	  tail -1 $(BUILD)/trace/$(TRACE_NAME)_$$period.log; \
 	done
+
+# the nets that the change added or rerouted, and its wiring by layer
+.PHONY: feco-changes
+feco-changes: $(FECO)/stamp
+	python3 scripts/route_changes.py --before $(ECO)/eco.def --after $(FECO)/feco.def --nets $(FECO)/nets.txt
