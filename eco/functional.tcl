@@ -79,10 +79,17 @@ proc port_net {port} {
   return [pin_net $buffer [expr {[[$::block findBTerm $port] getIoType] eq "INPUT" ? "X" : "A"}]]
 }
 
-# The copy of a net, through buffers and inverter pairs, whose driver lies nearest a point.
+proc drive {inst} {
+  regexp {_([0-9]+)$} [[$inst getMaster] getName] match strength
+  return $strength
+}
+
+# The copy of a net, through buffers and inverter pairs, whose driver lies nearest a point. A new
+# load may lengthen the wire a good deal, so copies with a driver of the smallest size are passed
+# over.
 proc nearest_copy {net point} {
   set best $net
-  set best_distance [distance [location [driver $net]] $point]
+  set best_distance [expr {[drive [driver $net]] > 1 ? [distance [location [driver $net]] $point] : 1e12}]
   set queue [list [list $net 0]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
@@ -95,7 +102,7 @@ proc nearest_copy {net point} {
       set copy [pin_net $inst [expr {[string match *inv $kind] ? "Y" : "X"}]]
       set parity [expr {$inverted ^ [string match *inv $kind]}]
       lappend queue [list $copy $parity]
-      if {!$parity && [distance [location $inst] $point] < $best_distance} {
+      if {!$parity && [drive $inst] > 1 && [distance [location $inst] $point] < $best_distance} {
         set best $copy
         set best_distance [distance [location $inst] $point]
       }
@@ -123,6 +130,17 @@ proc connect {inst pins} {
     $net setDoNotTouch 0
     $iterm connect $net
     $net setDoNotTouch $held
+  }
+}
+
+# Slew over the SDC's limit on any pin but the SRAMs' address and mask pins, whose own limit no cell
+# meets, stops the stage.
+proc check_slew {} {
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set over [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $report]
+  set pins [lmap {line pin} $over {expr {[string match *u_macro/* $pin] ? [continue] : $pin}}]
+  if {[llength $pins]} {
+    error "change: slew over the limit at [join $pins {, }]"
   }
 }
 
@@ -313,6 +331,25 @@ foreach role {set clear hold next upper_low upper_high upper read_id read_status
   place_on_fill $inst [target $inst]
   lappend placed $inst
 }
+# drive by wire length
+# Each new cell takes the size for the span of its output net as placed, and is placed again if
+# that size is wider.
+foreach inst $placed {
+  set points [lmap iterm [[pin_net $inst [lindex [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] ? [[$iterm getMTerm] getName] : [continue]}}] 0]] getITerms] {location [$iterm getInst]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set size [lindex [lmap {limit size} $change_sizes {expr {$span <= $limit ? $size : [continue]}}] 0]
+  regsub {_[0-9]+$} [[$inst getMaster] getName] _$size sized
+  puts [format "change: %s drives %.0f um, size %s" [$inst getName] $span $size]
+  if {$sized ne [[$inst getMaster] getName]} {
+    set target [location $inst]
+    $inst swapMaster [$db findMaster $sized]
+    place_on_fill $inst $target
+  }
+}
 foreach inst $placed {
   lassign [location $inst] x y
   puts [format "change: %s (%s) at %.2f %.2f um" [$inst getName] [[$inst getMaster] getName] \
@@ -354,6 +391,7 @@ write_db $out/route.odb
 # timing of the change
 extract_corners
 write_endpoint_slacks $out/routed.tsv 1.0
+check_slew
 set routed_change [change_slacks]
 
 # repair at endpoints under the margins
@@ -426,6 +464,7 @@ if {$antennas || $wiring} {
 }
 
 # end
+check_slew
 set end_figures [list [worst_slack max] [worst_slack min]]
 puts [format "change: end at %.1f ns, setup %+.3f ns, hold %+.3f ns" $eco_period {*}$end_figures]
 write_endpoint_slacks $out/end.tsv 1.0

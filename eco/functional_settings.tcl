@@ -2,7 +2,7 @@
 set change_revision_id 0x4D444502
 
 # cells of the change
-set change_flop_cell sky130_fd_sc_hd__sdfxtp_2
+set change_flop_cell sky130_fd_sc_hd__sdfxtp_1
 set change_cells {
   set sky130_fd_sc_hd__o31a_1
   clear sky130_fd_sc_hd__or2b_4
@@ -17,6 +17,9 @@ set change_cells {
   id_bit1 sky130_fd_sc_hd__or2_1
   status_bit2 sky130_fd_sc_hd__a21o_1
 }
+
+# size of each new gate by the span of the net that it drives, in um
+set change_sizes {60 1 200 2 1e9 4}
 
 # placement
 # A new cell goes on the nearest run of fill cells wide enough for it, searched this many rows
