@@ -107,13 +107,20 @@ Every flop is on one of 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``,
 each in one clock domain. In shift, ``scan_en`` and ``test_mode`` are 1 and
 both clocks run at 50 ns. In functional mode both must be held at 0.
 
+Chains 0 to 14 are on ``clk`` and chain 15 on ``cfg_clk``. In the base and
+12.0 ns revisions the ``clk`` chains hold 937 or 938 flops and chain 15 holds
+140. Revision 1.1 adds its register ``error_seen`` to chain 12, ahead of the
+lowest bit of ERRORS, so that chain holds 939 flops there and a shift pattern
+for it is one bit longer.
+
 Views
 -----
 
 ``make views`` writes the views of the base revision (12.5 ns) from the
-routed database into ``build/flow/views_base``, and ``make views-eco`` those
-of the 12.0 ns revision from the ECO database into ``build/flow/views_eco``.
-The GDS comes from ``make gds``. Each corner and mode is handled in a session
+routed database into ``build/flow/views_base``, ``make views-eco`` those
+of the 12.0 ns revision from the ECO database into ``build/flow/views_eco``,
+and ``make views-feco`` those of revision 1.1 into ``build/flow/views_feco``.
+The GDS comes from ``make gds``, ``make eco-gds`` and ``make feco-gds``. Each corner and mode is handled in a session
 of its own, as sign-off handles them, so that a view never mixes the delays of
 two corners.
 
@@ -188,3 +195,17 @@ On the base revision, the slow model gave the flat figures of
 output) within 0.1 ps when read at the same slews and load. Read by OpenSTA
 at the slow and fast corners, the written constraints gave every port path
 the slack of the committed ones within 0.2 ps.
+
+Revision 1.1
+------------
+
+Revision 1.1 is the 12.0 ns revision with a change to two registers, made on
+its routed database without laying the block out again. ID reads 0x4D444502,
+whose low byte names the revision (0x01 in the base and 12.0 ns revisions),
+so software can tell the two apart. STATUS[2] is ``error_seen``, a sticky
+flag that is set when a status record with an end code other than 0 is sent
+and is cleared by CTRL.clear_counters and by ``rst_n``. The interface
+specification gives its timing. Every other register, and every port, pin,
+clock and reset, is as in the 12.0 ns revision, and the block's outline and
+abstract are unchanged. Its timing models, parasitics and netlists are its
+own, from ``make views-feco``.
