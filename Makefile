@@ -67,6 +67,7 @@ $(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef scripts/antenna_lef.py
 # synthesis
 # Synthesis reads only the period of the flow settings, kept in a file of its own.
 SYNTH_OUT := $(BUILD)/synth/$(DESIGN).v
+$(SYNTH_OUT): $(BUILD)/synth/stamp ;
 PERIOD_FILE := $(BUILD)/synth/period
 $(shell mkdir -p $(BUILD)/synth; echo $(FLOW_PERIOD) | cmp -s - $(PERIOD_FILE) || echo $(FLOW_PERIOD) > $(PERIOD_FILE))
 synth: $(BUILD)/synth/stamp
