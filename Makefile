@@ -255,7 +255,8 @@ runs/placed.jpg: $(BUILD)/place/stamp scripts/picture.tcl
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
 
 # the tests of continuous integration
-ci: tools-present model-tests signoff-front xcheck place check test-flow early equivalence scan-placed
+ci: tools-present model-tests signoff-front signoff-front-feco xcheck place check test-flow early equivalence \
+  scan-placed
 
 # reference model: its own tests, and the vector files exactly as the generator makes them
 model-tests:
@@ -401,3 +402,9 @@ path-trace:
 .PHONY: feco-changes
 feco-changes: $(FECO)/stamp
 	python3 scripts/route_changes.py --before $(ECO)/eco.def --after $(FECO)/feco.def --nets $(FECO)/nets.txt
+
+# revision 1.1's patched RTL and testbench, before any layout
+.PHONY: signoff-front-feco
+signoff-front-feco: $(FECO_SRC)/stamp
+	signoff run signoff/$(DESIGN)_feco.toml -D build=$(BUILD) -j $(THREADS) --only lock,design,bench \
+	  --out $(BUILD)/signoff_front_feco
