@@ -209,15 +209,14 @@ SIGNOFF_ECO := $(BUILD)/signoff_eco
 signoff-eco: $(ECO)/gds.stamp
 	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO) $(SIGNOFF_FLAGS)
 
-# Every check runs, so that one failure leaves the rest judged; the target fails if any did. Two
-# revisions' sign-offs run side by side, each with half the cores; a third would not fit in memory,
-# since each run holds about 10 GB and its decks up to 8 GB more.
+# Every check runs, so that one failure leaves the rest judged; the target fails if any did. The
+# revisions' sign-offs run one after another: two side by side ran out of memory, since each run
+# holds 10 to 13 GB and starts tools of several GB each.
 SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-full signoff-eco signoff-feco SIGNOFF_JOBS=7 || status=1; \
-	for target in check-routed scan-routed xcheck check-skew scan-feco reset-report reset-report-feco \
-	    views views-eco views-feco; do \
+	for target in signoff-full check-routed scan-routed xcheck check-skew signoff-eco signoff-feco scan-feco \
+	    reset-report reset-report-feco views views-eco views-feco; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
