@@ -605,7 +605,7 @@ take a synchronous reset from their own domain's synchronizer, so that every
 change on a crossing path happens at a timed edge. These are ``cfg_enable``,
 ``cfg_points_enable``, ``cfg_threshold``, ``cfg_clear_counters`` and
 ``cfg_ready`` in the configuration domain, and the counters and ``last_code``
-in the egress. ``cfg_ready`` is a ``cfg_clk`` flip-flop that is 0 in reset
+in the egress, with ``error_seen`` in revision 1.1. ``cfg_ready`` is a ``cfg_clk`` flip-flop that is 0 in reset
 and 1 after it. ``cfg_clear_counters`` is held for one ``cfg_clk`` cycle, and
 the core acts on its rising edge. The status bits ``core_reset_active`` and
 ``frame_active`` are registered in the core domain from the synchronized reset
@@ -853,7 +853,8 @@ registers.
 ``cfg_clear_counters`` and ``cfg_ready`` into the core, and ``cfg_enable`` and
 ``cfg_ready`` gate ``s_axis_tready`` directly between frames. The core returns
 ``cnt_frames``, ``cnt_errors``, ``cnt_singular``, ``last_code``,
-``frame_active`` and ``core_reset_active``. Units that gate clocks take
+``frame_active`` and ``core_reset_active``, and in revision 1.1 also
+``error_seen``, which the egress keeps beside ``cnt_errors``. Units that gate clocks take
 ``scan_en`` as the clock gates' test enable.
 
 Open items
