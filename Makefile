@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: slack-agreement reset-report all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff-eco eco eco-gds signoff check early equivalence equivalence-routed equivalence-eco test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
+.PHONY: slack-agreement reset-report all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-eco scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff-eco eco eco-gds signoff check early equivalence equivalence-routed equivalence-eco test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
 .DELETE_ON_ERROR:
 
 all: place
@@ -150,10 +150,13 @@ check-skew: $(BUILD)/route/stamp
 
 check-routed: $(BUILD)/route/stamp
 	python3 scripts/check_floorplan --def $(BUILD)/route/route.def --entering $(BUILD)/swap/swap.def \
-	  $(foreach lef,$(LEFS),--lef $(lef)) --settings $(SETTINGS) --limits signoff/$(DESIGN).limits.toml
+	  $(foreach lef,$(LEFS),--lef $(lef)) --settings $(SETTINGS) --limits signoff/$(DESIGN).limits.toml --frozen flow/frozen_floorplan.txt
 
 scan-routed: $(BUILD)/route/stamp
 	SIMULATE_COMMAND="$(call SIMULATE,scan_shift_tb,1)" tests/scan/run.sh $(BUILD)/route/$(DESIGN).v build/dft/scan
+
+scan-eco: $(ECO)/stamp
+	SIMULATE_COMMAND="$(call SIMULATE,scan_shift_tb,1)" tests/scan/run.sh $(ECO)/$(DESIGN).v build/dft/scan_eco
 
 scan-placed: $(BUILD)/place/stamp
 	SIMULATE_COMMAND="$(call SIMULATE,scan_shift_tb,1)" tests/scan/run.sh $(BUILD)/place/$(DESIGN).v build/dft/scan_placed
@@ -215,8 +218,8 @@ signoff-eco: $(ECO)/gds.stamp
 SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	@status=0; \
-	for target in signoff-full check-routed scan-routed xcheck check-skew signoff-eco signoff-feco scan-feco \
-	    reset-report reset-report-feco views views-eco views-feco; do \
+	for target in signoff-full check-routed scan-routed xcheck check-skew signoff-eco scan-eco \
+	    reset-report views views-eco; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -224,7 +227,7 @@ signoff:
 # checks of the placed design
 check: $(BUILD)/place/stamp
 	python3 scripts/check_floorplan --def $(BUILD)/place/placed.def --entering $(BUILD)/swap/swap.def \
-	  $(foreach lef,$(LEFS),--lef $(lef)) --settings $(SETTINGS) --limits signoff/$(DESIGN).limits.toml
+	  $(foreach lef,$(LEFS),--lef $(lef)) --settings $(SETTINGS) --limits signoff/$(DESIGN).limits.toml --frozen flow/frozen_floorplan.txt
 
 early: $(BUILD)/place/stamp
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff_early
@@ -255,7 +258,7 @@ runs/placed.jpg: $(BUILD)/place/stamp scripts/picture.tcl
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
 
 # the tests of continuous integration
-ci: tools-present model-tests signoff-front signoff-front-feco xcheck place check test-flow early equivalence \
+ci: tools-present model-tests signoff-front xcheck place check test-flow early equivalence \
   scan-placed
 
 # reference model: its own tests, and the vector files exactly as the generator makes them
@@ -319,68 +322,6 @@ $(HANDOFF)/check/stamp: $(HANDOFF_INPUTS) $(HANDOFF)/layout/stamp $(HANDOFF_FUNC
 	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib \
 	    $(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc)),$(call HANDOFF_STEP,check))
 
-# revision 1.1: a functional change on the routed 12.0 ns database
-# The RTL and testbench of the change are a patch applied to a copy; the copy is synthesized only as
-# the reference for the equivalence check, and its design description names the copy's files.
-FECO := $(BUILD)/feco
-FECO_SRC := $(FECO)/src
-FECO_PATCH := eco/functional.patch
-FECO_RTL = $(patsubst rtl/%,$(FECO_SRC)/rtl/%,$(RTL))
-.PHONY: feco-src feco-synth
-feco-src: $(FECO_SRC)/stamp
-$(FECO_SRC)/stamp: $(FECO_PATCH) $(RTL) tb/bergamot_mde_tb.sv design.json
-	$(call stage,$@,$^,\
-	  rm -rf $(FECO_SRC)/rtl $(FECO_SRC)/tb && mkdir -p $(FECO_SRC) && cp -r rtl tb $(FECO_SRC)/ && \
-	  patch -s -d $(FECO_SRC) -p1 < $(FECO_PATCH) && \
-	  sed -e 's#"rtl/#"$(FECO_SRC)/rtl/#; s#"tb/#"$(FECO_SRC)/tb/#' design.json > $(FECO_SRC)/design.json)
-
-feco-synth: $(FECO)/synth/stamp
-$(FECO)/synth/stamp: $(FECO_SRC)/stamp $(SYNTH_SCRIPT) $(SDC_ALL) $(PERIOD_FILE) $(MACRO_LIBS) $(MACRO_LEFS)
-	$(call stage,$@,$(filter-out %/stamp,$^) $(FECO_RTL),\
-	  mkdir -p $(FECO)/synth && SYNTH_DIR=$(FECO)/synth FLOW_PERIOD=$(FLOW_PERIOD) RTL_FILES="$(FECO_RTL)" \
-	  $(call SYNTH_COMMAND,$(FECO)/synth/$(DESIGN)) > $(FECO)/synth/synth.log 2>&1 || \
-	  { tail -30 $(FECO)/synth/synth.log; exit 1; })
-
-# the change on the routed 12.0 ns database, a database saved after each step
-.PHONY: feco feco-gds
-feco: $(FECO)/stamp
-$(FECO)/stamp: eco/functional.tcl eco/functional_settings.tcl eco/settings.tcl $(COMMON) $(ECO)/stamp
-	$(call stage,$@,$(filter-out %/stamp,$^) $(ECO)/eco.odb,\
-	  FECO_OUT=$(FECO) $(call PNR_COMMAND,eco/functional.tcl) > $(FECO)/functional.log 2>&1 || \
-	  { tail -40 $(FECO)/functional.log; exit 1; })
-
-FECO_GDS := $(FECO)/$(DESIGN).gds
-feco-gds: $(FECO)/gds.stamp
-$(FECO)/gds.stamp: scripts/merge_gds.py $(FECO)/stamp $(LEFS) $(CELL_GDS) $(MACRO_GDS)
-	$(call stage,$@,$(filter-out %/stamp,$^) $(FECO)/feco.def,\
-	  python3 scripts/merge_gds.py --def $(FECO)/feco.def --technology $(PLATFORM_DIR)/sky130hd.lyt \
-	    --top $(DESIGN) --out $(FECO_GDS) $(foreach lef,$(LEFS),--lef $(lef)) \
-	    $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)) > $(FECO)/merge.log 2>&1 || \
-	  { tail $(FECO)/merge.log; exit 1; })
-
-# checks of revision 1.1 beside its sign-off: the scan shift through every chain, the hand-off views,
-# the reset trees, and the proof against the patched RTL
-.PHONY: scan-feco views-feco reset-report-feco equivalence-feco signoff-feco
-scan-feco: $(FECO)/stamp
-	SIMULATE_COMMAND="$(call SIMULATE,scan_shift_tb,1)" tests/scan/run.sh $(FECO)/$(DESIGN).v build/dft/scan_feco
-
-views-feco:
-	$(MAKE) --no-print-directory views HANDOFF_REVISION=feco HANDOFF_DB=$(FECO)/feco.odb HANDOFF_PERIOD=$(ECO_PERIOD)
-
-$(FECO)/feco.odb: $(FECO)/stamp ;
-
-reset-report-feco: $(FECO)/stamp
-	@mkdir -p $(BUILD)/reset
-	$(call RESET_REPORT,$(FECO)/feco.odb,$(ECO_PERIOD),feco)
-	@cat $(BUILD)/reset/feco_$(ECO_PERIOD).rpt
-
-equivalence-feco: $(FECO)/stamp $(FECO)/synth/stamp
-	RTL_FILES="$(FECO_RTL)" $(call EQUIVALENCE_CHECK,$(FECO)/$(DESIGN).v,$(FECO)/synth/stages,$(BUILD)/equivalence_feco)
-
-SIGNOFF_FECO := $(BUILD)/signoff_feco
-signoff-feco: $(FECO)/gds.stamp $(FECO)/synth/stamp
-	signoff run signoff/$(DESIGN)_feco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FECO) $(SIGNOFF_FLAGS)
-
 # the worst ingress path through the descriptor check, on the flow's own extraction of a routed
 # layout, at the base and ECO periods and at 11.0 ns
 TRACE_DB ?= $(BUILD)/route/route.odb
@@ -397,14 +338,3 @@ path-trace:
 	    > $(BUILD)/trace/$(TRACE_NAME)_$$period.log 2>&1 || { tail -20 $(BUILD)/trace/$(TRACE_NAME)_$$period.log; exit 1; }; \
 	  tail -1 $(BUILD)/trace/$(TRACE_NAME)_$$period.log; \
 	done
-
-# the nets that the change added or rerouted, and its wiring by layer
-.PHONY: feco-changes
-feco-changes: $(FECO)/stamp
-	python3 scripts/route_changes.py --before $(ECO)/eco.def --after $(FECO)/feco.def --nets $(FECO)/nets.txt
-
-# revision 1.1's patched RTL and testbench, before any layout
-.PHONY: signoff-front-feco
-signoff-front-feco: $(FECO_SRC)/stamp
-	signoff run signoff/$(DESIGN)_feco.toml -D build=$(BUILD) -j $(THREADS) --only lock,design,bench \
-	  --out $(BUILD)/signoff_front_feco

@@ -1,4 +1,5 @@
 source $::env(SETTINGS)
+set flow_dir [file dirname [file normalize [info script]]]
 set design $::env(DESIGN)
 set build $::env(BUILD)
 
@@ -124,31 +125,62 @@ proc scan_twin {master} {
   return $found
 }
 
-# Pins by edge: ingress west and egress east, both beside the central channel between the macro
-# rows; configuration, clocks and resets north; test south.
-proc place_ports {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-  set north_bottom [[$block getCoreArea] yMax]
-  set south_top [[$block getCoreArea] yMin]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box yMin] > $middle} {
-      set north_bottom [expr {min($north_bottom, [$box yMin])}]
-    } else {
-      set south_top [expr {max($south_top, [$box yMax])}]
+# The floorplan that release 1.1 froze: die, macro places and signal pins, as a dict with the keys
+# die {W H}, macro {INSTANCE {ORIENT X Y}} and pin {PORT {LAYER X0 Y0 X1 Y1}}, pins in their order.
+proc read_frozen_floorplan {} {
+  set file [file join $::flow_dir frozen_floorplan.txt]
+  set channel [open $file]
+  set frozen [dict create die {} macro {} pin {}]
+  foreach line [split [read $channel] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      "" - "#" {}
+      die { dict set frozen die [lrange $words 1 2] }
+      macro { dict set frozen macro [lindex $words 1] [lrange $words 2 4] }
+      pin { dict set frozen pin [lindex $words 1] [lrange $words 2 6] }
+      default { error "$file: unread line: $line" }
     }
   }
-  set central "[expr {$south_top / double($dbu) + 10}]-[expr {$north_bottom / double($dbu) - 10}]"
-  set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region left:$central
-  set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region right:$central
-  set_io_pin_constraint -pin_names [get_ports {s_axil_* clk cfg_clk rst_n cfg_rst_n}] -region top:*
-  set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:*
-  place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical
+  close $channel
+  if {[llength [dict get $frozen die]] != 2 || ![dict size [dict get $frozen pin]]} {
+    error "$file holds no die or no pins"
+  }
+  return $frozen
+}
+
+# Places every signal port on its frozen shape, and stops on a port without one or a frozen pin
+# without a port.
+proc place_frozen_pins {} {
+  set frozen [read_frozen_floorplan]
+  set block [ord::get_db_block]
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend ports [$bterm getName]
+  }
+  foreach port $ports {
+    if {![dict exists $frozen pin $port]} {
+      error "port $port has no frozen pin"
+    }
+  }
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {port shape} [dict get $frozen pin] {
+    if {$port ni $ports} {
+      error "frozen pin $port is no port of the design"
+    }
+    lassign $shape layer x0 y0 x1 y1
+    set bterm [$block findBTerm $port]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    $bpin setPlacementStatus PLACED
+  }
+  puts "pins: [llength $ports] placed as frozen"
 }
 
 # Gives each signal port a buffer as the only cell on its net where repair left other cells there, as

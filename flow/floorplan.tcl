@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 load_design $build/synth/$design.v
+set frozen [read_frozen_floorplan]
 check_constrained
 
 set db [ord::get_db]
@@ -25,24 +26,11 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
 # outline
-# The die is a 3:2 rectangle; the core keeps core_margin to every edge for the pins and the grid's ends.
-set a $aspect_ratio
+# The die is release 1.1's, as given: the macro places and pins below are held to it, and the
+# utilization entering placement follows the cell area.
+lassign [dict get $frozen die] die_width die_height
 set m $core_margin
-set die_height [expr {((2 * $a + 2) * $m + sqrt(pow((2 * $a + 2) * $m, 2) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
-set die_height [expr {ceil($die_height / 0.01) * 0.01}]
-set die_width [expr {round($die_height * $a / 0.005) * 0.005}]
-
-# outline at RTL freeze
-# The floorplan, pins and grid stay as built on the frozen netlist, so a netlist that asks for
-# another outline stops here.
-lassign $frozen_die frozen_width frozen_height
-if {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height) > 0.001} {
-  error [format "die %.2f x %.2f um differs from the outline frozen at %.2f x %.2f um" \
-    $die_width $die_height $frozen_width $frozen_height]
-}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
@@ -56,8 +44,9 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_x1 - $core_x0}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
-  $cell_area $macro_area $die_width $die_height $core_width [expr {$core_y1 - $core_y0}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $die_width $die_height $core_width [expr {$core_y1 - $core_y0}] \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * ($core_y1 - $core_y0))}]]
 
 # macros
 # Each row entry names an SRAM wrapper instance; the macro is the block instance inside it.
@@ -173,8 +162,19 @@ foreach {row names orientation} $all_rows {
   }
 }
 
-# macro legality
+# macro legality, and the places of release 1.1
 foreach inst $macros {
+  set name [$inst getName]
+  if {![dict exists $frozen macro $name]} {
+    error "$name has no frozen place"
+  }
+  lassign [dict get $frozen macro $name] orient x y
+  set place [$inst getLocation]
+  if {[$inst getOrient] ne [dict get {N R0 FS MX FN MY S R180} $orient] ||
+      [lindex $place 0] != round($x * $dbu) || [lindex $place 1] != round($y * $dbu)} {
+    error [format "%s lies at %.3f %.3f %s, not at the frozen %.3f %.3f %s" $name \
+      [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] [$inst getOrient] $x $y $orient]
+  }
   set box [$inst getBBox]
   if {[$inst getOrient] ni {R0 MX MY R180}} {
     error "[$inst getName] is turned [$inst getOrient]; its supply rails must run north to south"
@@ -218,9 +218,8 @@ foreach {row names orientation} $all_rows {
 # Rows stop macro_halo short of every macro, so that no cell blocks a macro pin.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins
-# A first placement of the pins; they are placed again once the cells have places.
-place_ports
+# pins, as release 1.1 placed them
+place_frozen_pins
 
 # power grid
 source [file join [file dirname [info script]] grid.tcl]

@@ -3,13 +3,12 @@ load_design $build/swap/swap.odb
 
 # global placement
 # Buffers that synthesis chose before the cells had places go; repair builds them again from the
-# places. The pins are left out here and placed again from the cells' places.
+# places. The pins stay where the floorplan put them.
 remove_buffers
 global_placement -skip_io -density $place_density
 
 source [file join [file dirname [info script]] stitch.tcl]
 
-place_ports
 global_connect
 check_constrained
 write_stage global

@@ -3,11 +3,9 @@
 set flow_period 12.0
 
 # floorplan
-set utilization 0.48
-set aspect_ratio 1.5
+# Die, macro places and pins are release 1.1's (frozen_floorplan.txt).
 set core_margin 10.0
 set site unithd
-set frozen_die {2996.49 1997.66}
 
 # macro rows, west to east; the north row is mirrored so that every read port faces the central channel
 set north_row {u_fft.u_ram_128 u_array.u_bank0 u_array.u_bank1 u_back.u_evm.u_evm_ram}

@@ -75,6 +75,7 @@ module bergamot_mde #(
   logic [31:0] cnt_errors;
   logic [31:0] cnt_singular;
   logic [7:0]  last_code;
+  logic        error_seen;
   logic        frame_active;
   logic        frame_active_sync;
   logic        core_out_of_reset;
@@ -114,6 +115,7 @@ module bergamot_mde #(
     .cnt_errors         (cnt_errors),
     .cnt_singular       (cnt_singular),
     .last_code          (last_code),
+    .error_seen         (error_seen),
     .frame_active       (frame_active_sync),
     .core_reset_active  (~core_out_of_reset)
   );
@@ -361,6 +363,7 @@ module bergamot_mde #(
     .cnt_errors         (cnt_errors),
     .cnt_singular       (cnt_singular),
     .last_code          (last_code),
+    .error_seen         (error_seen),
     .ctx_retire         (ctx_retire)
   );
 

@@ -32,6 +32,7 @@ module mde_back
   output logic [31:0]  cnt_errors,
   output logic [31:0]  cnt_singular,
   output logic [7:0]   last_code,
+  output logic         error_seen,
   output logic [1:0]   ctx_retire
 );
 
@@ -128,7 +129,8 @@ module mde_back
     .cnt_frames         (cnt_frames),
     .cnt_errors         (cnt_errors),
     .cnt_singular       (cnt_singular),
-    .last_code          (last_code)
+    .last_code          (last_code),
+    .error_seen         (error_seen)
   );
 
 endmodule

@@ -27,7 +27,8 @@ module mde_egress
   output logic [31:0] cnt_frames,
   output logic [31:0] cnt_errors,
   output logic [31:0] cnt_singular,
-  output logic [7:0]  last_code
+  output logic [7:0]  last_code,
+  output logic        error_seen
 );
 
   // record layouts
@@ -159,5 +160,14 @@ module mde_egress
       if (sent)
         last_code <= 8'(sent_code);
     end
+
+  // sticky error flag, set as ERRORS counts; a set wins over a clear on one edge
+  always_ff @(posedge clk)
+    if (!rst_n)
+      error_seen <= 1'b0;
+    else if (sent && sent_code != CODE_OK)
+      error_seen <= 1'b1;
+    else if (clear)
+      error_seen <= 1'b0;
 
 endmodule

@@ -30,11 +30,12 @@ module mde_regs (
   input  logic [31:0] cnt_errors,
   input  logic [31:0] cnt_singular,
   input  logic [7:0]  last_code,
+  input  logic        error_seen,
   input  logic        frame_active,
   input  logic        core_reset_active
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4d444501;
+  localparam logic [31:0] IDENTITY = 32'h4d444502;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -139,7 +140,7 @@ module mde_regs (
       WORD_ID:        read_value = IDENTITY;
       WORD_CTRL:      read_value = {30'd0, cfg_points_enable, cfg_enable};
       WORD_THRESHOLD: read_value = {16'd0, cfg_threshold};
-      WORD_STATUS:    read_value = {30'd0, core_reset_active, frame_active};
+      WORD_STATUS:    read_value = {29'd0, error_seen, core_reset_active, frame_active};
       WORD_FRAMES:    read_value = cnt_frames;
       WORD_ERRORS:    read_value = cnt_errors;
       WORD_SINGULAR:  read_value = cnt_singular;

@@ -31,7 +31,7 @@ floorplan_case() {
     sdc_name) echo 'set_false_path -from [get_ports no_such_port]' >> "$folder/constraints/func.sdc" ;;
     unconstrained) sed -i '/set_output_delay .* -max 4.8 \$result_out/d' "$folder/constraints/func.sdc" ;;
     macro_turned) sed -i 's/^set north_orientation .*/set north_orientation R90/' "$folder/settings.tcl" ;;
-    macro_overlap) sed -i 's/^set outer_channel_min .*/set outer_channel_min 900.0/' "$folder/settings.tcl" ;;
+    macro_moved) sed -i 's/^set macro_top_offset .*/set macro_top_offset 1.5/' "$folder/settings.tcl" ;;
     supply_open) sed -i 's/^set power_pins .*/set power_pins {VPWR VPB}/' "$folder/settings.tcl" ;;
   esac
   BUILD=$folder SETTINGS=$folder/settings.tcl SDC_FUNC=$folder/constraints/func.sdc \
@@ -42,7 +42,7 @@ floorplan_case() {
 floorplan_case sdc_name "matches nothing"
 floorplan_case unconstrained "unconstrained endpoints"
 floorplan_case macro_turned "is turned R90"
-floorplan_case macro_overlap "overlap"
+floorplan_case macro_moved "not at the frozen"
 floorplan_case supply_open "vccd1 has no supply"
 
 # floorplan check on a broken copy of the placed design or the settings
@@ -63,9 +63,11 @@ check_case() {
     pin_side) sed -i '/^    - s_axis_tvalid /,/;/s/PLACED ( [0-9-]* \([0-9-]*\) )/PLACED ( 1500000 \1 )/' "$folder/placed.def" ;;
     layers) sed -i 's/^set signal_layers .*/set signal_layers met1-met5/' "$folder/settings.tcl" ;;
     chain) sed -i '0,/ ( \([^ ]*\) SCD )/s///' "$folder/placed.def" ;;
+    pin_moved) sed -i '/^    - m_axis_tlast /,/;/s/PLACED ( \([0-9-]*\) \([0-9-]*\)0 )/PLACED ( \1 \21 )/' "$folder/placed.def" ;;
   esac
   python3 scripts/check_floorplan --def "$folder/placed.def" --entering "$BUILD/swap/swap.def" "${lefs[@]}" \
-    --settings "$folder/settings.tcl" --limits "signoff/$DESIGN.limits.toml" > "$folder/check.log" 2>&1
+    --settings "$folder/settings.tcl" --limits "signoff/$DESIGN.limits.toml" \
+    --frozen flow/frozen_floorplan.txt > "$folder/check.log" 2>&1
   local status=$?
   if [ "$name" = clean ]; then
     if [ $status -eq 0 ]; then
@@ -86,6 +88,7 @@ check_case off_grid "off the manufacturing grid"
 check_case pin_side "port s_axis_tvalid lies on the"
 check_case layers "signal layers met1-met5"
 check_case chain "ends at None"
+check_case pin_moved "pin m_axis_tlast is"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
