@@ -257,8 +257,27 @@ runs/placed.jpg: $(BUILD)/place/stamp scripts/picture.tcl
 	PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
 
+# power window of both revisions, derived from the workload run and held to their [power] tables
+.PHONY: power-window power-window-1.1 power-breakdown register-activity
+power-window:
+	SIMULATE_COMMAND="$(call SIMULATE,window_probe,1)" python3 scripts/power_window.py --out build/power/window
+
+# the same window with release 1.1's testbench and RTL, with which its layouts were signed off
+power-window-1.1:
+	SIMULATE_COMMAND="$(call SIMULATE,window_probe,1)" python3 scripts/power_window.py --revision 6ad5c89 \
+	  --out build/power/window_1.1
+
+# split of a sign-off power measurement; POWER_RUN is its output folder
+POWER_RUN ?= $(SIGNOFF_FULL)
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)
+
+# hold share of every register variable in the base revision's window
+register-activity:
+	SIMULATE_COMMAND="$(call SIMULATE,window_probe,1)" python3 scripts/register_activity.py --out build/power/registers
+
 # the tests of continuous integration
-ci: tools-present model-tests signoff-front xcheck place check test-flow early equivalence \
+ci: tools-present model-tests signoff-front power-window xcheck place check test-flow early equivalence \
   scan-placed
 
 # reference model: its own tests, and the vector files exactly as the generator makes them
