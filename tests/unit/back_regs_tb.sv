@@ -38,6 +38,7 @@ module back_regs_tb;
   logic [7:0]  last_code = 8'd2;
   logic        frame_active = 1'b1;
   logic        core_reset_active = 1'b0;
+  logic        error_seen = 1'b0;
 
   mde_regs dut (.*);
 
@@ -142,7 +143,7 @@ module back_regs_tb;
   end
 
   task automatic check_reset_values();
-    read(12'h000, 32'h4d444501, OKAY);
+    read(12'h000, 32'h4d444502, OKAY);
     read(12'h004, 32'h00000002, OKAY);
     read(12'h008, 32'h00000040, OKAY);
     read(12'h020, 32'h00000000, OKAY);
@@ -198,7 +199,7 @@ module back_regs_tb;
 
     // read-only and unmapped addresses
     write(12'h000, 32'hffffffff, 4'b1111, 0, OKAY);
-    read(12'h000, 32'h4d444501, OKAY);
+    read(12'h000, 32'h4d444502, OKAY);
     write(12'h010, 32'hffffffff, 4'b1111, 0, OKAY);
     write(12'h024, 32'hffffffff, 4'b1111, 0, SLVERR);
     write(12'hffc, 32'hffffffff, 4'b1111, 1, SLVERR);
