@@ -40,5 +40,20 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped to their scan twins"
 
+# clock gates
+# Each gate's test enable holds it open in shift.
+set gates 0
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  if {[$inst findITerm GATE] eq "NULL" || $sce eq "NULL"} {
+    continue
+  }
+  if {[$sce getNet] ne $scan_enable} {
+    error "clock gate [$inst getName] has its test enable off scan_en"
+  }
+  incr gates
+}
+puts "scan: $gates clock gates, each open in shift"
+
 global_connect
 write_stage swap

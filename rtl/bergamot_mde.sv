@@ -206,6 +206,7 @@ module bergamot_mde #(
   mde_reorder u_reorder (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .fo_valid        (fo_valid),
     .fo_re           (fo_re),
     .fo_im           (fo_im),
@@ -339,6 +340,7 @@ module bergamot_mde #(
   mde_back u_back (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .ctx_table          (ctx_table),
     .bd_valid           (bd_valid),
     .bd_ready           (bd_ready),

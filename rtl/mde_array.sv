@@ -253,6 +253,7 @@ module mde_array
 
   mde_sram_512x32 u_bank0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (bank_wr_en[0]),
     .wr_addr (bank_wr_addr[0]),
     .wr_data (bank_wr_data[0]),
@@ -263,6 +264,7 @@ module mde_array
 
   mde_sram_512x32 u_bank1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (bank_wr_en[1]),
     .wr_addr (bank_wr_addr[1]),
     .wr_data (bank_wr_data[1]),
@@ -273,6 +275,7 @@ module mde_array
 
   mde_sram_512x32 u_bank2 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (bank_wr_en[2]),
     .wr_addr (bank_wr_addr[2]),
     .wr_data (bank_wr_data[2]),
@@ -283,6 +286,7 @@ module mde_array
 
   mde_sram_512x32 u_bank3 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (bank_wr_en[3]),
     .wr_addr (bank_wr_addr[3]),
     .wr_data (bank_wr_data[3]),

@@ -3,6 +3,7 @@ module mde_back
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  ctx_t [1:0]   ctx_table,
 
@@ -86,6 +87,7 @@ module mde_back
   mde_evm u_evm (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .ctx_table   (ctx_table),
     .rt_valid    (rt_valid),
     .rt_ready    (rt_ready),

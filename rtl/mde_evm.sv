@@ -3,6 +3,7 @@ module mde_evm
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  ctx_t [1:0]  ctx_table,
 
@@ -291,6 +292,7 @@ module mde_evm
 
   mde_sram_256x32 u_evm_ram (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (write_enable),
     .wr_addr (write_address),
     .wr_data (write_data),

@@ -148,6 +148,7 @@ module mde_fft
 
   mde_sram_256x32 u_ram_128 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (write_128),
     .wr_addr (write_address_128),
     .wr_data (write_data_128),
@@ -197,6 +198,7 @@ module mde_fft
 
   mde_sram_256x32 u_ram_64 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (write_64),
     .wr_addr (write_address_64),
     .wr_data (write_data_64),

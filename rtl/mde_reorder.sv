@@ -3,6 +3,7 @@ module mde_reorder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fo_valid,
   input  logic [15:0] fo_re,
@@ -96,6 +97,7 @@ module mde_reorder
 
   mde_sram_512x32 u_ram (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (write_en),
     .wr_addr (write_address),
     .wr_data (write_data),

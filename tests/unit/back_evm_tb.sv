@@ -7,6 +7,7 @@ module back_evm_tb;
   localparam int MAX_ITEMS = 32768;
 
   logic        clk = 1'b0;
+  logic        scan_en = 1'b0;
   logic        rst_n = 1'b0;
   ctx_t [1:0]  ctx_table = '0;
 

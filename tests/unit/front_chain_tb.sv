@@ -116,6 +116,7 @@ module front_chain_tb;
   mde_reorder u_reorder (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .fo_valid        (fo_valid),
     .fo_re           (fo_re),
     .fo_im           (fo_im),
@@ -158,13 +159,13 @@ module front_chain_tb;
     .h_ctx         (h_ctx)
   );
 
-  mde_sram_512x32 u_bank0 (.clk(clk), .wr_en(ch_wr_en[0]), .wr_addr(ch_wr_addr), .wr_data(ch_wr_data[0]),
+  mde_sram_512x32 u_bank0 (.clk(clk), .scan_en(1'b0), .wr_en(ch_wr_en[0]), .wr_addr(ch_wr_addr), .wr_data(ch_wr_data[0]),
                            .rd_en(ch_rd_en), .rd_addr(ch_rd_addr), .rd_data(bank_rd_data[0]));
-  mde_sram_512x32 u_bank1 (.clk(clk), .wr_en(ch_wr_en[1]), .wr_addr(ch_wr_addr), .wr_data(ch_wr_data[1]),
+  mde_sram_512x32 u_bank1 (.clk(clk), .scan_en(1'b0), .wr_en(ch_wr_en[1]), .wr_addr(ch_wr_addr), .wr_data(ch_wr_data[1]),
                            .rd_en(ch_rd_en), .rd_addr(ch_rd_addr), .rd_data(bank_rd_data[1]));
-  mde_sram_512x32 u_bank2 (.clk(clk), .wr_en(ch_wr_en[2]), .wr_addr(ch_wr_addr), .wr_data(ch_wr_data[2]),
+  mde_sram_512x32 u_bank2 (.clk(clk), .scan_en(1'b0), .wr_en(ch_wr_en[2]), .wr_addr(ch_wr_addr), .wr_data(ch_wr_data[2]),
                            .rd_en(ch_rd_en), .rd_addr(ch_rd_addr), .rd_data(bank_rd_data[2]));
-  mde_sram_512x32 u_bank3 (.clk(clk), .wr_en(ch_wr_en[3]), .wr_addr(ch_wr_addr), .wr_data(ch_wr_data[3]),
+  mde_sram_512x32 u_bank3 (.clk(clk), .scan_en(1'b0), .wr_en(ch_wr_en[3]), .wr_addr(ch_wr_addr), .wr_data(ch_wr_data[3]),
                            .rd_en(ch_rd_en), .rd_addr(ch_rd_addr), .rd_data(bank_rd_data[3]));
 
   function automatic logic [31:0] bank_word(input logic [1:0] bank, input logic [8:0] address);
