@@ -63,6 +63,26 @@ set timing_repair_margin 0.0
 set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer_cell sky130_fd_sc_hd__buf_2
 
+# spare cells
+# Clusters for metal-only changes, one at each free point of a grid over the core. Of its 13 by 8
+# points, the macros, their halos and the channel mouths leave 54, which hold 810 cells, about 1%
+# of the cells entering placement. The place stage stops on any other count of clusters.
+set spare_prefix spare_
+set spare_pitch {220.0 220.0}
+set spare_cluster_lines 2
+set spare_mix {
+  inv sky130_fd_sc_hd__inv_2 3
+  buf sky130_fd_sc_hd__buf_4 2
+  nand2 sky130_fd_sc_hd__nand2_2 2
+  nor2 sky130_fd_sc_hd__nor2_2 2
+  mux2 sky130_fd_sc_hd__mux2_2 1
+  a21o sky130_fd_sc_hd__a21o_2 1
+  a22o sky130_fd_sc_hd__a22o_2 1
+  sdfxtp sky130_fd_sc_hd__sdfxtp_1 1
+  sdfrtp sky130_fd_sc_hd__sdfrtp_1 1
+}
+set spare_clusters 54
+
 # reset trees, one from each synchronizer's output
 set reset_tree_roots {core u_core_reset.u_bypass/X config u_cfg_reset.u_bypass/X}
 set reset_tree_leaf_fanout 24
