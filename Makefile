@@ -94,7 +94,7 @@ $(BUILD)/global/stamp: flow/global.tcl flow/stitch.tcl $(COMMON) $(BUILD)/swap/s
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/swap/swap.odb,$(call PNR_STAGE,global))
 
 place: $(BUILD)/place/stamp
-$(BUILD)/place/stamp: flow/place.tcl flow/reset_tree.tcl $(COMMON) $(BUILD)/global/stamp
+$(BUILD)/place/stamp: flow/place.tcl flow/reset_tree.tcl flow/spares.tcl $(COMMON) $(BUILD)/global/stamp
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/global/global.odb,$(call PNR_STAGE,place))
 
 cts: $(BUILD)/cts/stamp
@@ -224,6 +224,17 @@ signoff:
 	done; \
 	exit $$status
 
+# spare cells of a layout, checked and mapped; doc/spares.rst is the map of the routed base layout
+SPARE_DEF ?= $(BUILD)/route/route.def
+SPARE_MAP ?= doc/spares.rst
+.PHONY: spare-map spare-check
+spare-map: $(BUILD)/route/stamp
+	python3 scripts/spare_map.py --def $(SPARE_DEF) --lef $(CELL_LEF) --settings $(SETTINGS) --out $(SPARE_MAP)
+
+spare-check: $(BUILD)/place/stamp
+	python3 scripts/spare_map.py --def $(BUILD)/place/placed.def --lef $(CELL_LEF) --settings $(SETTINGS) \
+	  --out $(BUILD)/place/spares.rst
+
 # checks of the placed design
 check: $(BUILD)/place/stamp
 	python3 scripts/check_floorplan --def $(BUILD)/place/placed.def --entering $(BUILD)/swap/swap.def \
@@ -277,7 +288,7 @@ register-activity:
 	SIMULATE_COMMAND="$(call SIMULATE,window_probe,1)" python3 scripts/register_activity.py --out build/power/registers
 
 # the tests of continuous integration
-ci: tools-present model-tests signoff-front power-window xcheck place check test-flow early equivalence \
+ci: tools-present model-tests signoff-front power-window xcheck place check spare-check test-flow early equivalence \
   scan-placed
 
 # reference model: its own tests, and the vector files exactly as the generator makes them

@@ -4,6 +4,10 @@ load_design $build/global/global.odb
 # timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
 
+# spare cells
+source [file join [file dirname [info script]] spares.tcl]
+place_spares
+
 # repair at the flow's period
 # Every port that switches gets a buffer of its own, so that the outside sees one cell's pin.
 estimate_parasitics -placement

@@ -271,11 +271,12 @@ def add_problems(problems, found, shown=10):
         problems.append("and %d more like the last" % (len(found) - shown))
 
 
-def extract(netlist, chain_count):
+def extract(netlist, chain_count, spare_prefix=None):
     problems = []
-    flops = {cell for cell, pins in netlist.pins.items() if "SCD" in pins}
+    spare = (lambda cell: cell.startswith(spare_prefix)) if spare_prefix else (lambda cell: False)
+    flops = {cell for cell, pins in netlist.pins.items() if "SCD" in pins and not spare(cell)}
     plain = sorted(cell for cell, pins in netlist.pins.items()
-                   if ("CLK" in pins or "CLK_N" in pins) and "D" in pins and "SCD" not in pins)
+                   if ("CLK" in pins or "CLK_N" in pins) and "D" in pins and "SCD" not in pins and not spare(cell))
     add_problems(problems, ["flop %s (%s) has no scan input" % (cell, netlist.cells[cell]) for cell in plain])
 
     # clock domain of every scan flop
@@ -368,6 +369,7 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--lengths", help="file for the bench: chain, length and inversion per line")
     parser.add_argument("--order", help="file of every chain's flops in shift order: chain, position, instance")
+    parser.add_argument("--spare-prefix", help="name prefix of spare cells, which are on no chain")
     arguments = parser.parse_args()
 
     try:
@@ -375,7 +377,7 @@ def main():
     except (OSError, NetlistError, ValueError) as error:
         print("FAIL reading %s: %s" % (arguments.netlist, error))
         return 1
-    chains, problems, flop_count = extract(netlist, arguments.chains)
+    chains, problems, flop_count = extract(netlist, arguments.chains, arguments.spare_prefix)
 
     print("%5s  %-8s  %-5s  %6s  %-8s  %s" % ("chain", "domain", "edge", "length", "inverted", "from / to"))
     for chain in chains:

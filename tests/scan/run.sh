@@ -30,12 +30,17 @@ if [ -z "$simulate" ]; then
   exit 1
 fi
 
-# chains
+# chains; spare cells stand on none
+spare_prefix=$(sed -n 's/^set spare_prefix //p' "$root/flow/settings.tcl")
+if [ -z "$spare_prefix" ]; then
+  echo "SCAN FAIL: no spare_prefix in flow/settings.tcl"
+  exit 1
+fi
 if [ -n "${LENGTHS:-}" ]; then
   lengths=$(realpath "$LENGTHS")
   echo "chain lengths from $lengths"
 elif ! python3 "$root/scripts/scan_chains.py" "$netlist" --lengths "$build/lengths.txt" --order "$build/order.txt" \
-    > "$build/chains.log" 2>&1; then
+    --spare-prefix "$spare_prefix" > "$build/chains.log" 2>&1; then
   cat "$build/chains.log"
   echo "SCAN FAIL: chain extraction, see $build/chains.log"
   exit 1
