@@ -33,6 +33,7 @@ module back_egress_tb;
   logic [31:0] cnt_errors;
   logic [31:0] cnt_singular;
   logic [7:0]  last_code;
+  logic        error_seen;
 
   mde_egress dut (.*);
 
