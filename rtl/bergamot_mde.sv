@@ -339,6 +339,7 @@ module bergamot_mde #(
   mde_back u_back (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .ctx_table          (ctx_table),
     .bd_valid           (bd_valid),
     .bd_ready           (bd_ready),

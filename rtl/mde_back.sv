@@ -3,6 +3,7 @@ module mde_back
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  ctx_t [1:0]   ctx_table,
 
@@ -49,6 +50,7 @@ module mde_back
   mde_rotator u_rotator (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .bd_valid          (bd_valid),
     .bd_ready          (bd_ready),
     .bd_kind           (bd_kind),
@@ -86,6 +88,7 @@ module mde_back
   mde_evm u_evm (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .ctx_table   (ctx_table),
     .rt_valid    (rt_valid),
     .rt_ready    (rt_ready),
@@ -109,6 +112,7 @@ module mde_back
   mde_egress u_egress (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .ctx_table          (ctx_table),
     .cfg_clear_counters (cfg_clear_counters),
     .ev_valid           (ev_valid),

@@ -3,6 +3,7 @@ module mde_egress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  ctx_t [1:0]  ctx_table,
   input  logic        cfg_clear_counters,
@@ -99,11 +100,24 @@ module mde_egress
     if (out_free) begin
       m_axis_tdata <= skid_valid ? skid_data : record;
       out_ctx <= skid_valid ? skid_ctx : ev_tag.ctx;
-    end else if (push) begin
-      skid_data <= record;
-      skid_user <= ev_kind;
-      skid_ctx <= ev_tag.ctx;
     end
+
+  // The skid enable includes m_axis_tready through out_free, so it arrives
+  // with the port's input delay.
+  logic skid_clk;
+
+  mde_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (push && !out_free),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= record;
+    skid_user <= ev_kind;
+    skid_ctx <= ev_tag.ctx;
+  end
 
   // status record sent: retire its context and count it one cycle later
   logic       sent;
@@ -139,7 +153,17 @@ module mde_egress
 
   assign clear = cfg_clear_counters && !clear_seen;
 
-  always_ff @(posedge clk)
+  // the synchronous reset is part of the enable, so the gate opens for it
+  logic counter_clk;
+
+  mde_clock_gate u_counter_gate (
+    .clk     (clk),
+    .en      (!rst_n || clear || sent),
+    .scan_en (scan_en),
+    .gclk    (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk)
     if (!rst_n) begin
       cnt_frames <= 32'd0;
       cnt_errors <= 32'd0;

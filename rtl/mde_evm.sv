@@ -3,6 +3,7 @@ module mde_evm
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  ctx_t [1:0]  ctx_table,
 
@@ -70,7 +71,18 @@ module mde_evm
     else if (forward_pop)
       forward_valid <= 1'b0;
 
-  always_ff @(posedge clk)
+  // The first accumulation stage loads on take_point, which differs from this
+  // enable only at symbol and frame ends, so it shares the gate and keeps its condition.
+  logic forward_clk;
+
+  mde_clock_gate u_forward_gate (
+    .clk     (clk),
+    .en      (take || end_of_readout),
+    .scan_en (scan_en),
+    .gclk    (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk)
     if (end_of_readout) begin
       forward_kind <= REC_STATUS;
       forward_tag <= end_tag;
@@ -88,11 +100,19 @@ module mde_evm
       forward_data <= rt_data;
     end
 
-  always_ff @(posedge clk)
-    if (take_end) begin
-      end_tag <= rt_tag;
-      end_count <= rt_data[5:0];
-    end
+  logic end_clk;
+
+  mde_clock_gate u_end_gate (
+    .clk     (clk),
+    .en      (take_end),
+    .scan_en (scan_en),
+    .gclk    (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    end_tag <= rt_tag;
+    end_count <= rt_data[5:0];
+  end
 
   // accumulation pipeline, never stalled
   logic [STAGES:1] stage_valid;
@@ -119,7 +139,7 @@ module mde_evm
       default: modulation = ctx_table[rt_tag.ctx].mod3;
     endcase
 
-  always_ff @(posedge clk)
+  always_ff @(posedge forward_clk)
     if (take_point) begin
       mod_1 <= modulation;
       i_1 <= rt_data[15:0];
@@ -299,12 +319,24 @@ module mde_evm
     .rd_data (read_data)
   );
 
-  // stream totals, restarted by the first point of the frame
+  // stream totals, restarted by the first point of the frame; one gate per stream
   logic [3:0][31:0] totals;
+  logic [31:0]      total_next;
+  logic [3:0]       total_clk;
 
-  always_ff @(posedge clk)
-    if (stage_valid[7])
-      totals[address_7[1:0]] <= (first_7 && address_7[7:2] == 6'd0) ? error_7 : saturating_sum(totals[address_7[1:0]], error_7);
+  assign total_next = (first_7 && address_7[7:2] == 6'd0) ? error_7 : saturating_sum(totals[address_7[1:0]], error_7);
+
+  for (genvar k = 0; k < 4; k++) begin : g_total
+    mde_clock_gate u_total_gate (
+      .clk     (clk),
+      .en      (stage_valid[7] && address_7[1:0] == 2'(k)),
+      .scan_en (scan_en),
+      .gclk    (total_clk[k])
+    );
+
+    always_ff @(posedge total_clk[k])
+      totals[k] <= total_next;
+  end
 
   // readout: reads ahead of the output as far as the buffer has room
   logic [DEPTH-1:0][31:0] buffer;
@@ -364,9 +396,17 @@ module mde_evm
       buffer_count <= buffer_count + 3'(buffer_push) - 3'(readout_pop && sent < 8'(SUMS));
     end
 
-  always_ff @(posedge clk)
-    if (buffer_push)
-      buffer[buffer_write] <= read_data;
+  logic buffer_clk;
+
+  mde_clock_gate u_buffer_gate (
+    .clk     (clk),
+    .en      (buffer_push),
+    .scan_en (scan_en),
+    .gclk    (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk)
+    buffer[buffer_write] <= read_data;
 
   // output: the forward register, or the readout in d-major order with the totals last
   always_comb

@@ -3,6 +3,7 @@ module mde_rotator
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         bd_valid,
   output logic         bd_ready,
@@ -96,22 +97,37 @@ module mde_rotator
         stream <= stream + 2'd1;
     end
 
-  always_ff @(posedge clk)
-    if (bd_valid && bd_ready) begin
-      held_kind <= bd_kind;
-      held_tag <= bd_tag;
-      held_d <= bd_d;
-      held_singular <= bd_singular;
-      held_x <= bd_x;
-      held_count <= bd_singular_count;
-    end
+  logic held_clk;
+
+  mde_clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (bd_valid && bd_ready),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_kind <= bd_kind;
+    held_tag <= bd_tag;
+    held_d <= bd_d;
+    held_singular <= bd_singular;
+    held_x <= bd_x;
+    held_count <= bd_singular_count;
+  end
 
   // angles of the symbol, kept until its end leaves the pipeline
   logic [63:0] angle_hold;
+  logic        angle_clk;
 
-  always_ff @(posedge clk)
-    if (issue && held_kind == BUNDLE_SYMBOL_END)
-      angle_hold <= cf_angle;
+  mde_clock_gate u_angle_gate (
+    .clk     (clk),
+    .en      (issue && held_kind == BUNDLE_SYMBOL_END),
+    .scan_en (scan_en),
+    .gclk    (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk)
+    angle_hold <= cf_angle;
 
   // item fields along the pipeline
   logic [STAGES:1]       stage_valid;
@@ -235,15 +251,26 @@ module mde_rotator
       default:           last_data = {58'd0, stage_count[STAGES]};
     endcase
 
-  always_ff @(posedge clk)
-    if (out_push) begin
-      out_kind[out_write] <= stage_kind[STAGES];
-      out_tag[out_write] <= stage_tag[STAGES];
-      out_d[out_write] <= stage_d[STAGES];
-      out_stream[out_write] <= stage_stream[STAGES];
-      out_singular[out_write] <= stage_singular[STAGES];
-      out_data[out_write] <= last_data;
+  // each entry has its own gate, so that it is clocked only on its own writes
+  logic [1:0] output_clk;
+
+  for (genvar e = 0; e < 2; e++) begin : g_output
+    mde_clock_gate u_output_gate (
+      .clk     (clk),
+      .en      (out_push && out_write == 1'(e)),
+      .scan_en (scan_en),
+      .gclk    (output_clk[e])
+    );
+
+    always_ff @(posedge output_clk[e]) begin
+      out_kind[e] <= stage_kind[STAGES];
+      out_tag[e] <= stage_tag[STAGES];
+      out_d[e] <= stage_d[STAGES];
+      out_stream[e] <= stage_stream[STAGES];
+      out_singular[e] <= stage_singular[STAGES];
+      out_data[e] <= last_data;
     end
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -63,6 +63,7 @@ module back_chain_tb;
   mde_back u_back (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .ctx_table          (ctx_table),
     .bd_valid           (bd_valid),
     .bd_ready           (bd_ready),

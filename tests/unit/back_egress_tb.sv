@@ -9,6 +9,7 @@ module back_egress_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   ctx_t [1:0]  ctx_table = '0;
   logic        cfg_clear_counters = 1'b0;
 

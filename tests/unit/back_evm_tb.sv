@@ -8,6 +8,7 @@ module back_evm_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   ctx_t [1:0]  ctx_table = '0;
 
   logic        rt_valid = 1'b0;

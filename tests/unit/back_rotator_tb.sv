@@ -10,6 +10,7 @@ module back_rotator_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
 
   logic         bd_valid = 1'b0;
   logic         bd_ready;

@@ -15,6 +15,7 @@ import unittest
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 UNIT = ROOT / 'tests' / 'unit'
 RAM_MODEL = ROOT / 'tb' / 'models' / 'sky130_sram_1kbyte_1rw1r_32x256_8.v'
+GATE_MODEL = ROOT / 'tb' / 'models' / 'sky130_fd_sc_hd__sdlclkp_1.v'
 
 PHASE = ['rtl/mde_phase_cordic.sv', 'rtl/mde_phase_divider.sv', 'rtl/mde_phase.sv']
 EVM = ['rtl/mde_sram_256x32.sv', 'rtl/mde_evm.sv']
@@ -33,6 +34,8 @@ def sources(bench):
     files = [ROOT / 'rtl' / 'mde_pkg.sv'] + [ROOT / f for f in BENCHES[bench]]
     if 'rtl/mde_evm.sv' in BENCHES[bench]:
         files.append(RAM_MODEL)
+    if bench != 'back_regs':
+        files += [ROOT / 'rtl' / 'mde_clock_gate.sv', GATE_MODEL]
     files.append(UNIT / f'{bench}_tb.sv')
     return files
 
