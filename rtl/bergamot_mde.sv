@@ -240,6 +240,7 @@ module bergamot_mde #(
   mde_chest u_chest (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .fo_valid      (fo_valid),
     .fo_re         (fo_re),
     .fo_im         (fo_im),

@@ -3,6 +3,7 @@ module mde_chest
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             fo_valid,
   input  logic [15:0]      fo_re,
@@ -161,10 +162,17 @@ module mde_chest
 
   // bank data registered at the input
   logic [3:0][31:0] sample;
+  logic             sample_clk;
 
-  always_ff @(posedge clk)
-    if (read_valid[2])
-      sample <= bank_rd_data;
+  mde_clock_gate u_sample_gate (
+    .clk     (clk),
+    .en      (read_valid[2]),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk)
+    sample <= bank_rd_data;
 
   // Accumulate sum over t of P[s][t] * L[u] * Y_t, per bank and component. No
   // row of P has four equal signs, so the sum stays within 18 bits and H = sum / 4
@@ -186,17 +194,25 @@ module mde_chest
       term_im[r] = 18'(signed'(sample[r][31:16]));
     end
 
-  always_ff @(posedge clk)
-    if (read_valid[3])
-      for (int r = 0; r < 4; r++) begin
-        if (read_symbol[3] == 2'd0) begin
-          sum_re[r] <= subtract ? -term_re[r] : term_re[r];
-          sum_im[r] <= subtract ? -term_im[r] : term_im[r];
-        end else begin
-          sum_re[r] <= subtract ? sum_re[r] - term_re[r] : sum_re[r] + term_re[r];
-          sum_im[r] <= subtract ? sum_im[r] - term_im[r] : sum_im[r] + term_im[r];
-        end
+  logic sum_clk;
+
+  mde_clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (read_valid[3]),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk)
+    for (int r = 0; r < 4; r++) begin
+      if (read_symbol[3] == 2'd0) begin
+        sum_re[r] <= subtract ? -term_re[r] : term_re[r];
+        sum_im[r] <= subtract ? -term_im[r] : term_im[r];
+      end else begin
+        sum_re[r] <= subtract ? sum_re[r] - term_re[r] : sum_re[r] + term_re[r];
+        sum_im[r] <= subtract ? sum_im[r] - term_im[r] : sum_im[r] + term_im[r];
       end
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -233,7 +249,17 @@ module mde_chest
     else
       last_write <= write_done;
 
-  always_ff @(posedge clk)
+  // write data: H words, else training words
+  logic write_data_clk;
+
+  mde_clock_gate u_write_data_gate (
+    .clk     (clk),
+    .en      (sum_complete || train_valid),
+    .scan_en (scan_en),
+    .gclk    (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk)
     if (sum_complete) begin
       for (int r = 0; r < 4; r++)
         ch_wr_data[r] <= {sum_im[r][17:2], sum_re[r][17:2]};

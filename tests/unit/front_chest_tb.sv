@@ -37,6 +37,7 @@ module front_chest_tb;
   mde_chest dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .fo_valid      (fo_valid),
     .fo_re         (fo_re),
     .fo_im         (fo_im),
