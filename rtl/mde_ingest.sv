@@ -3,6 +3,7 @@ module mde_ingest
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic [31:0]   s_axis_tdata,
   input  logic          s_axis_tvalid,
@@ -215,8 +216,6 @@ module mde_ingest
       frame_ctx <= 1'b0;
       next_ctx <= 1'b0;
       sequence_number <= '0;
-      pending_data <= '0;
-      pending_last <= 1'b0;
     end else begin
       if (descriptor_event) begin
         frame_ctx <= next_ctx;
@@ -230,8 +229,6 @@ module mde_ingest
       end else if (state == OPEN && take) begin
         if (s_axis_tuser) begin
           state <= PENDING;
-          pending_data <= s_axis_tdata;
-          pending_last <= s_axis_tlast;
         end else if (frame_end) begin
           state <= IDLE;
         end else if (skip_left != 8'd0) begin
@@ -245,29 +242,63 @@ module mde_ingest
       end
     end
 
-  // contexts, and the inverse of the last frame with training
+  // A descriptor that arrives inside a frame is kept until that frame has ended.
+  // This gate and the context gate take their enables from the ingress port, so
+  // the enables arrive with its input delay.
+  logic pending_clk;
+
+  mde_clock_gate u_pending_gate (
+    .clk     (clk),
+    .en      (state == OPEN && take && s_axis_tuser),
+    .scan_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n)
+    if (!rst_n) begin
+      pending_data <= '0;
+      pending_last <= 1'b0;
+    end else begin
+      pending_data <= s_axis_tdata;
+      pending_last <= s_axis_tlast;
+    end
+
+  // context table
+  logic context_clk;
+
+  mde_clock_gate u_context_gate (
+    .clk     (clk),
+    .en      (descriptor_event),
+    .scan_en (scan_en),
+    .gclk    (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n)
+    if (!rst_n) begin
+      ctx_table <= '0;
+    end else begin
+      ctx_table[next_ctx].n_sym <= descriptor[7:0];
+      ctx_table[next_ctx].mod0 <= descriptor[18:16];
+      ctx_table[next_ctx].mod1 <= descriptor[21:19];
+      ctx_table[next_ctx].mod2 <= descriptor[24:22];
+      ctx_table[next_ctx].mod3 <= descriptor[27:25];
+      ctx_table[next_ctx].points_enable <= cfg_points_enable;
+      ctx_table[next_ctx].threshold <= cfg_threshold;
+      ctx_table[next_ctx].seq <= sequence_number;
+    end
+
+  // contexts in use, and the inverse of the last frame with training
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       ctx_busy <= '0;
       inverse_pending <= 1'b0;
       inverse_ctx <= 1'b0;
-      ctx_table <= '0;
     end else begin
       for (int c = 0; c < 2; c++)
         if (descriptor_event && next_ctx == 1'(c))
           ctx_busy[c] <= 1'b1;
         else if (retire[c])
           ctx_busy[c] <= 1'b0;
-      if (descriptor_event) begin
-        ctx_table[next_ctx].n_sym <= descriptor[7:0];
-        ctx_table[next_ctx].mod0 <= descriptor[18:16];
-        ctx_table[next_ctx].mod1 <= descriptor[21:19];
-        ctx_table[next_ctx].mod2 <= descriptor[24:22];
-        ctx_table[next_ctx].mod3 <= descriptor[27:25];
-        ctx_table[next_ctx].points_enable <= cfg_points_enable;
-        ctx_table[next_ctx].threshold <= cfg_threshold;
-        ctx_table[next_ctx].seq <= sequence_number;
-      end
       if (frame_start) begin
         inverse_pending <= 1'b1;
         inverse_ctx <= next_ctx;

@@ -44,6 +44,7 @@ module front_reset_tb;
   mde_ingest u_ingest (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .s_axis_tdata      (32'h0),
     .s_axis_tvalid     (1'b0),
     .s_axis_tready     (s_axis_tready),
