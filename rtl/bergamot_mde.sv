@@ -207,6 +207,7 @@ module bergamot_mde #(
   mde_reorder u_reorder (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .fo_valid        (fo_valid),
     .fo_re           (fo_re),
     .fo_im           (fo_im),

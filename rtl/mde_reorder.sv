@@ -3,6 +3,7 @@ module mde_reorder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fo_valid,
   input  logic [15:0] fo_re,
@@ -88,11 +89,19 @@ module mde_reorder
       write_last <= in_data && in_last;
     end
 
-  always_ff @(posedge clk)
-    if (in_data) begin
-      write_address <= {target_half, in_chan, in_bin};
-      write_data <= in_word;
-    end
+  logic write_clk;
+
+  mde_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (in_data),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= {target_half, in_chan, in_bin};
+    write_data <= in_word;
+  end
 
   mde_sram_512x32 u_ram (
     .clk     (clk),
@@ -156,12 +165,21 @@ module mde_reorder
   assign push = in_claim || in_end;
 
   // entries are reset so that the head's flags are known while the queue is empty
-  always_ff @(posedge clk or negedge rst_n)
+  logic entry_clk;
+
+  mde_clock_gate u_entry_gate (
+    .clk     (clk),
+    .en      (push),
+    .scan_en (scan_en),
+    .gclk    (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n)
     if (!rst_n) begin
       for (int e = 0; e < DEPTH; e++)
         entry_tag[e] <= '0;
       entry_half <= '0;
-    end else if (push) begin
+    end else begin
       entry_tag[tail] <= in_tag;
       entry_half[tail] <= write_half;
     end

@@ -38,6 +38,7 @@ module front_reorder_tb;
   mde_reorder dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .fo_valid        (fo_valid),
     .fo_re           (fo_re),
     .fo_im           (fo_im),

@@ -93,6 +93,7 @@ module front_reset_tb;
   mde_reorder u_reorder (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .fo_valid        (fo_valid),
     .fo_re           (fo_re),
     .fo_im           (fo_im),
