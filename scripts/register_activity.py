@@ -39,7 +39,7 @@ def elaborate(design, out):
 
 
 def parent_name(name):
-    return re.sub(r"(\.[A-Za-z_]\w*|\[\d+\])$", "", name)
+    return re.sub(r"(\.[A-Za-z_]\w*|\[\d+(:\d+)?\])$", "", name)
 
 
 def register_bits(module):
