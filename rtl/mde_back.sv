@@ -50,6 +50,7 @@ module mde_back
   mde_rotator u_rotator (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .bd_valid          (bd_valid),
     .bd_ready          (bd_ready),
     .bd_kind           (bd_kind),
@@ -111,6 +112,7 @@ module mde_back
   mde_egress u_egress (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .ctx_table          (ctx_table),
     .cfg_clear_counters (cfg_clear_counters),
     .ev_valid           (ev_valid),
