@@ -324,6 +324,7 @@ module bergamot_mde #(
   mde_phase u_phase (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .pil_valid (pil_valid),
     .pil_tag   (pil_tag),
     .pil_j     (pil_j),

@@ -3,6 +3,7 @@ module mde_phase
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         pil_valid,
   input  sym_tag_t     pil_tag,
@@ -25,24 +26,31 @@ module mde_phase
   logic [STREAMS-1:0][17:0] sum_im;
   logic                     sums_full;
   sym_tag_t                 sums_tag;
+  logic                     sum_clk;
 
-  always_ff @(posedge clk)
-    if (pil_valid)
-      for (int s = 0; s < STREAMS; s++) begin
-        if (pil_j == 2'd0) begin
-          sum_re[s] <= 18'(signed'(pil_x[32*s +: 16]));
-          sum_im[s] <= 18'(signed'(pil_x[32*s+16 +: 16]));
-        end else if (pil_j == 2'd3) begin
-          sum_re[s] <= sum_re[s] - 18'(signed'(pil_x[32*s +: 16]));
-          sum_im[s] <= sum_im[s] - 18'(signed'(pil_x[32*s+16 +: 16]));
-        end else begin
-          sum_re[s] <= sum_re[s] + 18'(signed'(pil_x[32*s +: 16]));
-          sum_im[s] <= sum_im[s] + 18'(signed'(pil_x[32*s+16 +: 16]));
-        end
+  mde_clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (pil_valid),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk)
+    for (int s = 0; s < STREAMS; s++) begin
+      if (pil_j == 2'd0) begin
+        sum_re[s] <= 18'(signed'(pil_x[32*s +: 16]));
+        sum_im[s] <= 18'(signed'(pil_x[32*s+16 +: 16]));
+      end else if (pil_j == 2'd3) begin
+        sum_re[s] <= sum_re[s] - 18'(signed'(pil_x[32*s +: 16]));
+        sum_im[s] <= sum_im[s] - 18'(signed'(pil_x[32*s+16 +: 16]));
+      end else begin
+        sum_re[s] <= sum_re[s] + 18'(signed'(pil_x[32*s +: 16]));
+        sum_im[s] <= sum_im[s] + 18'(signed'(pil_x[32*s+16 +: 16]));
       end
+    end
 
-  always_ff @(posedge clk)
-    if (pil_valid && pil_j == 2'd3)
+  always_ff @(posedge sum_clk)
+    if (pil_j == 2'd3)
       sums_tag <= pil_tag;
 
   // engine start: a free output entry and an idle engine. A set must not begin
@@ -70,17 +78,24 @@ module mde_phase
   logic [STREAMS-1:0]       negative_im;
   logic [STREAMS-1:0]       zero_im;
   logic [STREAMS-1:0]       zero;
+  logic                     start_clk;
 
-  always_ff @(posedge clk)
-    if (start)
-      for (int s = 0; s < STREAMS; s++) begin
-        abs_re[s] <= sum_re[s][17] ? -sum_re[s] : sum_re[s];
-        abs_im[s] <= sum_im[s][17] ? -sum_im[s] : sum_im[s];
-        negative_re[s] <= sum_re[s][17];
-        negative_im[s] <= sum_im[s][17];
-        zero_im[s] <= sum_im[s] == 18'd0;
-        zero[s] <= sum_re[s] == 18'd0 && sum_im[s] == 18'd0;
-      end
+  mde_clock_gate u_start_gate (
+    .clk     (clk),
+    .en      (start),
+    .scan_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk)
+    for (int s = 0; s < STREAMS; s++) begin
+      abs_re[s] <= sum_re[s][17] ? -sum_re[s] : sum_re[s];
+      abs_im[s] <= sum_im[s][17] ? -sum_im[s] : sum_im[s];
+      negative_re[s] <= sum_re[s][17];
+      negative_im[s] <= sum_im[s][17];
+      zero_im[s] <= sum_im[s] == 18'd0;
+      zero[s] <= sum_re[s] == 18'd0 && sum_im[s] == 18'd0;
+    end
 
   // micro-rotation sequence: twelve per stream, streams in order
   logic       cordic_run;
@@ -124,6 +139,7 @@ module mde_phase
 
   mde_phase_cordic u_cordic (
     .clk         (clk),
+    .scan_en     (scan_en),
     .load        (cordic_run && iteration == 4'd0),
     .step        (cordic_run),
     .iteration   (iteration),
@@ -145,6 +161,7 @@ module mde_phase
   mde_phase_divider u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .start     (result_valid),
     .magnitude (magnitude),
     .abs_re    (abs_re[result_stream]),
@@ -179,18 +196,38 @@ module mde_phase
 
   assign angle_rounded = angle + 18'd2;
 
-  always_ff @(posedge clk) begin
-    if (start)
-      entry_tag[write_pointer] <= sums_tag;
-    // constant part-selects, so that every front end reads the same writes
+  always_ff @(posedge start_clk)
+    entry_tag[write_pointer] <= sums_tag;
+
+  logic angle_clk;
+  logic coef_clk;
+
+  mde_clock_gate u_angle_gate (
+    .clk     (clk),
+    .en      (result_valid),
+    .scan_en (scan_en),
+    .gclk    (angle_clk)
+  );
+
+  mde_clock_gate u_coef_gate (
+    .clk     (clk),
+    .en      (divide_done),
+    .scan_en (scan_en),
+    .gclk    (coef_clk)
+  );
+
+  // constant part-selects, so that every front end reads the same writes
+  always_ff @(posedge angle_clk)
     for (int entry = 0; entry < 2; entry++)
-      for (int stream = 0; stream < STREAMS; stream++) begin
-        if (result_valid && write_pointer == 1'(entry) && result_stream == 2'(stream))
+      for (int stream = 0; stream < STREAMS; stream++)
+        if (write_pointer == 1'(entry) && result_stream == 2'(stream))
           entry_angle[entry][16*stream +: 16] <= zero[stream] ? 16'd0 : angle_rounded[17:2];
-        if (divide_done && write_pointer == 1'(entry) && divide_stream == 2'(stream))
+
+  always_ff @(posedge coef_clk)
+    for (int entry = 0; entry < 2; entry++)
+      for (int stream = 0; stream < STREAMS; stream++)
+        if (write_pointer == 1'(entry) && divide_stream == 2'(stream))
           entry_coef[entry][32*stream +: 32] <= zero[stream] ? {16'd0, UNITY} : {quotient_im, quotient_re};
-      end
-  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -1,5 +1,6 @@
 module mde_phase_cordic (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        load,
   input  logic        step,
   input  logic [3:0]  iteration,
@@ -56,21 +57,28 @@ module mde_phase_cordic (
   assign x_shifted = x >>> iteration;
   assign y_shifted = y >>> iteration;
 
-  always_ff @(posedge clk)
+  logic rotation_clk;
+
+  mde_clock_gate u_rotation_gate (
+    .clk     (clk),
+    .en      (load || step),
+    .scan_en (scan_en),
+    .gclk    (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk)
     if (load) begin
       x <= {1'b0, sum_abs, 2'b00};
       y <= first_up ? im_minus_re : re_minus_im;
       z <= first_angle;
-    end else if (step) begin
-      if (!y[21]) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        z <= z + arctangent(iteration);
-      end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        z <= z - arctangent(iteration);
-      end
+    end else if (!y[21]) begin
+      x <= x + y_shifted;
+      y <= y - x_shifted;
+      z <= z + arctangent(iteration);
+    end else begin
+      x <= x - y_shifted;
+      y <= y + x_shifted;
+      z <= z - arctangent(iteration);
     end
 
   assign magnitude = x;

@@ -1,6 +1,7 @@
 module mde_phase_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [21:0] magnitude,
   input  logic [17:0] abs_re,
@@ -47,32 +48,45 @@ module mde_phase_divider (
   logic [17:0] held_im;
   logic        held_negate_re;
   logic        held_negate_im;
+  logic        operand_clk;
 
-  always_ff @(posedge clk)
-    if (start) begin
-      held_re <= abs_re;
-      held_im <= abs_im;
-      held_negate_re <= negate_re;
-      held_negate_im <= negate_im;
-    end
+  mde_clock_gate u_operand_gate (
+    .clk     (clk),
+    .en      (start),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    held_re <= abs_re;
+    held_im <= abs_im;
+    held_negate_re <= negate_re;
+    held_negate_im <= negate_im;
+  end
 
   // |p| from the CORDIC magnitude: times 1/gain, rounded
   logic [29:0] product_high;
   logic [28:0] product_low;
   logic [37:0] scaled;
   logic [19:0] denominator;
+  logic        scale_clk;
 
-  always_ff @(posedge clk)
-    if (start) begin
-      product_high <= magnitude * INVERSE_GAIN[15:8];
-      product_low <= magnitude * INVERSE_GAIN[7:0];
-    end
+  always_ff @(posedge operand_clk) begin
+    product_high <= magnitude * INVERSE_GAIN[15:8];
+    product_low <= magnitude * INVERSE_GAIN[7:0];
+  end
 
   assign scaled = {product_high, 8'd0} + 38'(product_low) + 38'h8000;
 
-  always_ff @(posedge clk)
-    if (scale_valid)
-      denominator <= scaled[35:16];
+  mde_clock_gate u_scale_gate (
+    .clk     (clk),
+    .en      (scale_valid),
+    .scan_en (scan_en),
+    .gclk    (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk)
+    denominator <= scaled[35:16];
 
   // radix-4 restoring division of 2|part| by the denominator, 16 quotient bits
   logic [19:0] divisor;
@@ -115,15 +129,35 @@ module mde_phase_divider (
   assign next_re = next_remainder(remainder_re, divisor, divisor_triple);
   assign next_im = next_remainder(remainder_im, divisor, divisor_triple);
 
-  always_ff @(posedge clk)
+  logic load_clk;
+  logic divide_clk;
+
+  mde_clock_gate u_load_gate (
+    .clk     (clk),
+    .en      (load),
+    .scan_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  mde_clock_gate u_divide_gate (
+    .clk     (clk),
+    .en      (load || run),
+    .scan_en (scan_en),
+    .gclk    (divide_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    divisor <= denominator;
+    divisor_triple <= {2'b00, denominator} + {1'b0, denominator, 1'b0};
+    over_re <= twice_re >= denominator;
+    over_im <= twice_im >= denominator;
+  end
+
+  always_ff @(posedge divide_clk)
     if (load) begin
-      divisor <= denominator;
-      divisor_triple <= {2'b00, denominator} + {1'b0, denominator, 1'b0};
-      over_re <= twice_re >= denominator;
-      over_im <= twice_im >= denominator;
       remainder_re <= (twice_re >= denominator) ? 20'd0 : twice_re;
       remainder_im <= (twice_im >= denominator) ? 20'd0 : twice_im;
-    end else if (run) begin
+    end else begin
       remainder_re <= next_re[19:0];
       remainder_im <= next_im[19:0];
       quotient_re <= {quotient_re[13:0], next_re[22:21]};

@@ -49,6 +49,7 @@ module back_chain_tb;
   mde_phase u_phase (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .pil_valid (pil_valid),
     .pil_tag   (pil_tag),
     .pil_j     (pil_j),

@@ -22,6 +22,7 @@ module back_phase_tb;
   mde_phase dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .pil_valid (pil_valid),
     .pil_tag   (pil_tag),
     .pil_j     (pil_j),
