@@ -179,6 +179,7 @@ module mde_array
   ) u_equalizer (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .rq_valid           (rq_valid),
     .rq_tag             (rq_tag),
     .rq_half            (rq_half),

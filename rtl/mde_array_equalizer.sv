@@ -6,6 +6,7 @@ module mde_array_equalizer
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           rq_valid,
   input  sym_tag_t                       rq_tag,
   input  logic                           rq_half,
@@ -240,21 +241,40 @@ module mde_array_equalizer
       rd_en  <= '0;
       if (plan_a.valid)
         for (int l = 0; l < USED; l++)
-          if (plan_a.chains[l].valid) begin
-            rd_en[plan_a.chains[l].stream]   <= 1'b1;
-            rd_addr[plan_a.chains[l].stream] <= H_BASE + {1'b0, bin_to_used(item_bin(plan_a.pilot, plan_a.chains[l].item)), plan_a.term};
-          end
+          if (plan_a.chains[l].valid)
+            rd_en[plan_a.chains[l].stream] <= 1'b1;
     end
+
+  logic address_clk;
+
+  mde_clock_gate u_address_gate (
+    .clk     (clk),
+    .en      (plan_a.valid),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk)
+    for (int l = 0; l < USED; l++)
+      if (plan_a.chains[l].valid)
+        rd_addr[plan_a.chains[l].stream] <= H_BASE + {1'b0, bin_to_used(item_bin(plan_a.pilot, plan_a.chains[l].item)), plan_a.term};
 
   // y words
   logic [1:0][3:0][31:0] y_set;
   logic [31:0]           y_now;
+  logic                  word_clk;
 
-  always_ff @(posedge clk)
-    if (plan_c.valid && plan_c.load) begin
-      y_set[plan_c.load_item[0]][plan_c.term] <= ro_rd_data;
-      y_now <= ro_rd_data;
-    end
+  mde_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (plan_c.valid && plan_c.load),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    y_set[plan_c.load_item[0]][plan_c.term] <= ro_rd_data;
+    y_now <= ro_rd_data;
+  end
 
   // lane operations
   always_comb begin
@@ -318,47 +338,76 @@ module mde_array_equalizer
       end
   end
 
+  // pilot entries go out as soon as all four streams are in
+  logic [1:0] pilot_ready;
+  logic       pilot_clk;
+
+  always_comb
+    for (int e = 0; e < 2; e++)
+      pilot_ready[e] = (state == STATE_PILOTS) && entry_used[e] && (entry_have[e] == 4'hF);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       entry_used <= '0;
       pil_valid  <= 1'b0;
     end else begin
-      pil_valid <= 1'b0;
+      pil_valid <= pilot_ready != '0;
 
-      // pilot entries go out as soon as all four streams are in
       for (int e = 0; e < 2; e++)
-        if (state == STATE_PILOTS && entry_used[e] && entry_have[e] == 4'hF) begin
-          pil_valid     <= 1'b1;
-          pil_j         <= entry_item[e][1:0];
-          pil_x         <= entry_x[e];
+        if (pilot_ready[e])
           entry_used[e] <= 1'b0;
-        end
 
       if (send)
         entry_used[head_item[0]] <= 1'b0;
 
       for (int e = 0; e < 2; e++)
-        if (arriving[e] != '0) begin
-          if (!entry_used[e] || entry_item[e] != arriving_item[e]) begin
-            entry_used[e]     <= 1'b1;
-            entry_item[e]     <= arriving_item[e];
-            entry_have[e]     <= arriving[e];
-            entry_singular[e] <= arriving_singular[e];
-          end else begin
-            entry_have[e]     <= entry_have[e] | arriving[e];
-            entry_singular[e] <= entry_singular[e] | arriving_singular[e];
-          end
-        end
+        if (arriving[e] != '0 && (!entry_used[e] || entry_item[e] != arriving_item[e]))
+          entry_used[e] <= 1'b1;
 
       if (start_pilots || start_data)
         entry_used <= '0;
     end
 
-  always_ff @(posedge clk)
-    for (int l = 0; l < USED; l++)
-      if (res_valid[l] && (state == STATE_PILOTS || state == STATE_DATA) &&
-          (res_tag[l][9] || res_tag[l][5:0] == head_item || res_tag[l][5:0] == head_item + 6'd1))
-        entry_x[res_tag[l][0]][res_tag[l][7:6]] <= res_word[l];
+  mde_clock_gate u_pilot_gate (
+    .clk     (clk),
+    .en      (pilot_ready != '0),
+    .scan_en (scan_en),
+    .gclk    (pilot_clk)
+  );
+
+  always_ff @(posedge pilot_clk)
+    for (int e = 0; e < 2; e++)
+      if (pilot_ready[e]) begin
+        pil_j <= entry_item[e][1:0];
+        pil_x <= entry_x[e];
+      end
+
+  // Each entry has its own gate, and only results that belong to it are written behind it.
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clk;
+
+    mde_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (arriving[e] != '0),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!entry_used[e] || entry_item[e] != arriving_item[e]) begin
+        entry_item[e]     <= arriving_item[e];
+        entry_have[e]     <= arriving[e];
+        entry_singular[e] <= arriving_singular[e];
+      end else begin
+        entry_have[e]     <= entry_have[e] | arriving[e];
+        entry_singular[e] <= entry_singular[e] | arriving_singular[e];
+      end
+      for (int l = 0; l < USED; l++)
+        if (res_valid[l] && (state == STATE_PILOTS || state == STATE_DATA) && res_tag[l][0] == 1'(e) &&
+            (res_tag[l][9] || res_tag[l][5:0] == head_item || res_tag[l][5:0] == head_item + 6'd1))
+          entry_x[e][res_tag[l][7:6]] <= res_word[l];
+    end
+  end
 
   // queue head and bundles
   always_ff @(posedge clk or negedge rst_n)
