@@ -142,6 +142,7 @@ module mde_array
   ) u_inverse (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (inverse_start),
     .threshold       (ctx_table[h_ctx].threshold),
     .busy            (inverse_busy),

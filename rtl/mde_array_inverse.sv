@@ -5,6 +5,7 @@ module mde_array_inverse
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           start,
   input  logic [15:0]                    threshold,
   output logic                           busy,
@@ -177,10 +178,12 @@ module mde_array_inverse
   record_t [DELAY_2:0]     records;
   logic                    slot_start;
   logic                    last_cycle;
+  logic                    begin_inverse;
 
   assign slot_start = running && (phase == 4'(SLOT - 1));
   assign last_cycle = slot_start && (slot == 8'(SLOTS - 1));
   assign busy = running || draining;
+  assign begin_inverse = start && !busy;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -189,28 +192,13 @@ module mde_array_inverse
       drain_count <= '0;
       done        <= 1'b0;
       phase       <= '0;
-      slot        <= '0;
-      slot_step   <= '0;
-      slot_u      <= '0;
-      limit       <= '0;
     end else begin
       done <= 1'b0;
-      if (start && !busy) begin
+      if (begin_inverse) begin
         running   <= 1'b1;
         phase     <= 4'(SLOT - 1);
-        slot      <= '1;
-        slot_step <= '0;
-        slot_u    <= '0;
-        limit     <= threshold;
       end else if (running) begin
         phase <= (phase == 4'(SLOT - 1)) ? '0 : phase + 4'd1;
-        if (slot_start) begin
-          slot <= slot + 8'd1;
-          if (slot != '1) begin
-            slot_u    <= (slot_u == 6'(SUBCARRIERS - 1)) ? '0 : slot_u + 6'd1;
-            slot_step <= (slot_u == 6'(SUBCARRIERS - 1)) ? slot_step + 2'd1 : slot_step;
-          end
-        end
         if (last_cycle) begin
           running     <= 1'b0;
           draining    <= 1'b1;
@@ -225,6 +213,46 @@ module mde_array_inverse
       end
     end
 
+  logic slot_clk;
+  logic limit_clk;
+
+  mde_clock_gate u_slot_gate (
+    .clk     (clk),
+    .en      (begin_inverse || slot_start),
+    .scan_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n)
+    if (!rst_n) begin
+      slot      <= '0;
+      slot_step <= '0;
+      slot_u    <= '0;
+    end else if (begin_inverse) begin
+      slot      <= '1;
+      slot_step <= '0;
+      slot_u    <= '0;
+    end else begin
+      slot <= slot + 8'd1;
+      if (slot != '1) begin
+        slot_u    <= (slot_u == 6'(SUBCARRIERS - 1)) ? '0 : slot_u + 6'd1;
+        slot_step <= (slot_u == 6'(SUBCARRIERS - 1)) ? slot_step + 2'd1 : slot_step;
+      end
+    end
+
+  mde_clock_gate u_limit_gate (
+    .clk     (clk),
+    .en      (begin_inverse),
+    .scan_en (scan_en),
+    .gclk    (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk or negedge rst_n)
+    if (!rst_n)
+      limit <= '0;
+    else
+      limit <= threshold;
+
   // slot records
   // The pivot search fills in a record at age 1, pass 1 its column maximum at age DELAY_1.
   logic        pivot_write;
@@ -234,11 +262,19 @@ module mde_array_inverse
   logic [4:0]  pivot_top;
   logic        column_write;
   logic [16:0] column_max_pass1;
+  logic        record_clk;
 
-  always_ff @(posedge clk or negedge rst_n)
+  mde_clock_gate u_record_gate (
+    .clk     (clk),
+    .en      (begin_inverse || slot_start || pivot_write || column_write),
+    .scan_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n)
     if (!rst_n) begin
       records <= '0;
-    end else if (start && !busy) begin
+    end else if (begin_inverse) begin
       records <= '0;
     end else begin
       if (slot_start) begin
@@ -297,8 +333,6 @@ module mde_array_inverse
       kind_1   <= READ_NONE;
       kind_2   <= READ_NONE;
       kind_3   <= READ_NONE;
-      pass1    <= '0;
-      pass2    <= '0;
     end else begin
       rd_en    <= '0;
       kind_1   <= read_kind;
@@ -308,60 +342,118 @@ module mde_array_inverse
       column_2 <= column_1;
       column_3 <= column_2;
       case (read_kind)
-        READ_PASS1: begin
-          rd_en <= 4'hF;
-          for (int b = 0; b < 4; b++)
-            rd_addr[b] <= entry(source_base(records[DELAY_1].step), records[DELAY_1].u, records[DELAY_1].step);
-          step_1                <= records[DELAY_1].step;
-          pass1.valid           <= 1'b1;
-          pass1.step            <= records[DELAY_1].step;
-          pass1.u               <= records[DELAY_1].u;
-          pass1.pivot           <= records[DELAY_1].pivot;
-          pass1.pivots          <= {records[DELAY_1].pivot, records[DELAY_1].pivots};
-          pass1.singular        <= records[DELAY_1].singular;
-          pass1.top             <= records[DELAY_1].top;
-        end
-        READ_MLOAD: begin
-          rd_en <= 4'hF;
-          for (int b = 0; b < 4; b++)
-            rd_addr[b] <= (records[DELAY_2].step == 2'd3)
-                          ? entry(H_BASE, records[DELAY_2].u, records[DELAY_2].pivot)
-                          : entry(target_base(records[DELAY_2].step), records[DELAY_2].u, records[DELAY_2].step);
-          step_1            <= records[DELAY_2].step;
-          pass2.valid       <= 1'b1;
-          pass2.step        <= records[DELAY_2].step;
-          pass2.u           <= records[DELAY_2].u;
-          pass2.pivot       <= records[DELAY_2].pivot;
-          pass2.pivots      <= {records[DELAY_2].pivot, records[DELAY_2].pivots};
-          pass2.singular    <= records[DELAY_2].singular;
-          pass2.top         <= records[DELAY_2].top;
-          pass2.column_max  <= records[DELAY_2].column_max;
-        end
-        READ_COL: begin
-          rd_en <= 4'hF;
-          for (int b = 0; b < 4; b++)
-            rd_addr[b] <= entry(source_base(pass2.step), pass2.u, other_column(read_column, pass2.step));
-          step_1 <= pass2.step;
-        end
-        READ_STATE: begin
-          rd_en[0]   <= 1'b1;
-          rd_addr[0] <= STATE_BASE + {3'd0, records[0].u};
-          step_1     <= records[0].step;
-        end
-        READ_PIVOT: begin
-          rd_en <= 4'hF;
-          for (int b = 0; b < 4; b++)
-            rd_addr[b] <= entry(source_base(records[0].step), records[0].u, records[0].step);
-          step_1 <= records[0].step;
-        end
+        READ_PASS1: rd_en <= 4'hF;
+        READ_MLOAD: rd_en <= 4'hF;
+        READ_COL: rd_en <= 4'hF;
+        READ_STATE: rd_en[0] <= 1'b1;
+        READ_PIVOT: rd_en <= 4'hF;
         default: ;
       endcase
-      if (slot_start && !records[DELAY_2 - 1].valid)
-        pass2.valid <= 1'b0;
-      if (slot_start && !records[DELAY_1 - 1].valid)
-        pass1.valid <= 1'b0;
       step_2 <= step_1;
       step_3 <= step_2;
+    end
+
+  // bank read addresses
+  logic read_clk;
+
+  mde_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_kind != READ_NONE),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk)
+    case (read_kind)
+      READ_PASS1: begin
+        for (int b = 0; b < 4; b++)
+          rd_addr[b] <= entry(source_base(records[DELAY_1].step), records[DELAY_1].u, records[DELAY_1].step);
+        step_1 <= records[DELAY_1].step;
+      end
+      READ_MLOAD: begin
+        for (int b = 0; b < 4; b++)
+          rd_addr[b] <= (records[DELAY_2].step == 2'd3)
+                        ? entry(H_BASE, records[DELAY_2].u, records[DELAY_2].pivot)
+                        : entry(target_base(records[DELAY_2].step), records[DELAY_2].u, records[DELAY_2].step);
+        step_1 <= records[DELAY_2].step;
+      end
+      READ_COL: begin
+        for (int b = 0; b < 4; b++)
+          rd_addr[b] <= entry(source_base(pass2.step), pass2.u, other_column(read_column, pass2.step));
+        step_1 <= pass2.step;
+      end
+      READ_STATE: begin
+        rd_addr[0] <= STATE_BASE + {3'd0, records[0].u};
+        step_1     <= records[0].step;
+      end
+      READ_PIVOT: begin
+        for (int b = 0; b < 4; b++)
+          rd_addr[b] <= entry(source_base(records[0].step), records[0].u, records[0].step);
+        step_1 <= records[0].step;
+      end
+      default: ;
+    endcase
+
+  // pass contexts
+  logic pass1_load;
+  logic pass1_clear;
+  logic pass2_load;
+  logic pass2_clear;
+  logic pass1_clk;
+  logic pass2_clk;
+
+  assign pass1_load = (read_kind == READ_PASS1);
+  assign pass1_clear = slot_start && !records[DELAY_1 - 1].valid;
+  assign pass2_load = (read_kind == READ_MLOAD);
+  assign pass2_clear = slot_start && !records[DELAY_2 - 1].valid;
+
+  mde_clock_gate u_pass1_gate (
+    .clk     (clk),
+    .en      (pass1_load || pass1_clear),
+    .scan_en (scan_en),
+    .gclk    (pass1_clk)
+  );
+
+  mde_clock_gate u_pass2_gate (
+    .clk     (clk),
+    .en      (pass2_load || pass2_clear),
+    .scan_en (scan_en),
+    .gclk    (pass2_clk)
+  );
+
+  always_ff @(posedge pass1_clk or negedge rst_n)
+    if (!rst_n) begin
+      pass1 <= '0;
+    end else begin
+      if (pass1_load) begin
+        pass1.valid    <= 1'b1;
+        pass1.step     <= records[DELAY_1].step;
+        pass1.u        <= records[DELAY_1].u;
+        pass1.pivot    <= records[DELAY_1].pivot;
+        pass1.pivots   <= {records[DELAY_1].pivot, records[DELAY_1].pivots};
+        pass1.singular <= records[DELAY_1].singular;
+        pass1.top      <= records[DELAY_1].top;
+      end
+      if (pass1_clear)
+        pass1.valid <= 1'b0;
+    end
+
+  always_ff @(posedge pass2_clk or negedge rst_n)
+    if (!rst_n) begin
+      pass2 <= '0;
+    end else begin
+      if (pass2_load) begin
+        pass2.valid      <= 1'b1;
+        pass2.step       <= records[DELAY_2].step;
+        pass2.u          <= records[DELAY_2].u;
+        pass2.pivot      <= records[DELAY_2].pivot;
+        pass2.pivots     <= {records[DELAY_2].pivot, records[DELAY_2].pivots};
+        pass2.singular   <= records[DELAY_2].singular;
+        pass2.top        <= records[DELAY_2].top;
+        pass2.column_max <= records[DELAY_2].column_max;
+      end
+      if (pass2_clear)
+        pass2.valid <= 1'b0;
     end
 
   // read words to operands, H at step 0
@@ -488,9 +580,17 @@ module mde_array_inverse
       recip_pivot    <= winner_operand;
     end
 
-  always_ff @(posedge clk)
-    if (recip_out_valid)
-      reciprocal_latest <= recip_result;
+  logic reciprocal_clk;
+
+  mde_clock_gate u_reciprocal_gate (
+    .clk     (clk),
+    .en      (recip_out_valid),
+    .scan_en (scan_en),
+    .gclk    (reciprocal_clk)
+  );
+
+  always_ff @(posedge reciprocal_clk)
+    reciprocal_latest <= recip_result;
 
   // pass 1 and pass 2 operations
   logic [7:0]       pass1_step_of;
@@ -545,14 +645,23 @@ module mde_array_inverse
   assign column_max_pass1 = column_max_now;
 
   // pass 2 multipliers, from the column that pass 1 wrote
-  always_ff @(posedge clk)
-    if (kind_3 == READ_MLOAD)
-      for (int i = 0; i < 4; i++)
-        multiplier[i] <= unpack_word(rd_data[(pass2.step == 2'd3) ? pass2_step_of[2 * i +: 2] : 2'(i)]);
+  logic multiplier_clk;
+
+  mde_clock_gate u_multiplier_gate (
+    .clk     (clk),
+    .en      (kind_3 == READ_MLOAD),
+    .scan_en (scan_en),
+    .gclk    (multiplier_clk)
+  );
+
+  always_ff @(posedge multiplier_clk)
+    for (int i = 0; i < 4; i++)
+      multiplier[i] <= unpack_word(rd_data[(pass2.step == 2'd3) ? pass2_step_of[2 * i +: 2] : 2'(i)]);
 
   // With three lanes, row 3 follows a cycle later on lane 0.
   lane_op_t held_op;
   logic     held_valid;
+  logic     held_clk;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -560,9 +669,15 @@ module mde_array_inverse
     else
       held_valid <= row_op_valid && (USED == 3);
 
-  always_ff @(posedge clk)
-    if (row_op_valid)
-      held_op <= row_op[3];
+  mde_clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (row_op_valid),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk)
+    held_op <= row_op[3];
 
   always_comb begin
     op_valid = '0;
@@ -586,19 +701,28 @@ module mde_array_inverse
   logic        state_ready;
   logic [16:0] h_max_now;
 
+  logic        maximum_clk;
+
   assign h_max_now = max17(h_max, column_max_now);
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       top_valid <= 1'b0;
-      h_max     <= '0;
-    end else begin
-      top_valid <= 1'b0;
-      if (kind_3 == READ_COL && pass2.step == 2'd0) begin
-        h_max <= (column_3 == 2'd0) ? max17(pass2.column_max, column_max_now) : h_max_now;
-        top_valid <= (column_3 == 2'd2);
-      end
-    end
+    else
+      top_valid <= (kind_3 == READ_COL) && (pass2.step == 2'd0) && (column_3 == 2'd2);
+
+  mde_clock_gate u_maximum_gate (
+    .clk     (clk),
+    .en      (kind_3 == READ_COL && pass2.step == 2'd0),
+    .scan_en (scan_en),
+    .gclk    (maximum_clk)
+  );
+
+  always_ff @(posedge maximum_clk or negedge rst_n)
+    if (!rst_n)
+      h_max <= '0;
+    else
+      h_max <= (column_3 == 2'd0) ? max17(pass2.column_max, column_max_now) : h_max_now;
 
   // state word of steps 0 to 2
   logic [4:0]  top_now;
@@ -606,37 +730,58 @@ module mde_array_inverse
   logic [5:0]  top_u;
   logic [5:0]  top_pivots;
   logic [16:0] top_column_max;
+  logic        top_clk;
 
-  always_ff @(posedge clk)
-    if (kind_3 == READ_COL && column_3 == 2'd2) begin
-      top_u          <= pass2.u;
-      top_pivots     <= pass2.pivots[5:0];
-      top_column_max <= pass2.column_max;
-    end
+  mde_clock_gate u_top_gate (
+    .clk     (clk),
+    .en      (kind_3 == READ_COL && column_3 == 2'd2),
+    .scan_en (scan_en),
+    .gclk    (top_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
+    top_u          <= pass2.u;
+    top_pivots     <= pass2.pivots[5:0];
+    top_column_max <= pass2.column_max;
+  end
 
   assign top_now = bit_length(h_max);
   assign step0_singular = below_threshold_first(top_column_max, top_now, limit);
+
+  logic state_write;
+  logic state_clk;
+
+  assign state_write = kind_3 == READ_COL && column_3 == 2'd2 && pass2.step != 2'd0 && pass2.step != 2'd3;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state_pending  <= 1'b0;
       singular_count <= '0;
     end else begin
-      if (start && !busy)
+      if (begin_inverse)
         singular_count <= '0;
       if (kind_3 == READ_MLOAD && pass2.step == 2'd3 && pass2.singular)
         singular_count <= singular_count + 6'd1;
       if (state_ready)
         state_pending <= 1'b0;
-      if (top_valid) begin
+      if (top_valid || state_write)
         state_pending <= 1'b1;
-        state_address <= STATE_BASE + {3'd0, top_u};
-        state_data    <= {18'd0, top_now, step0_singular, 2'd0, top_pivots};
-      end else if (kind_3 == READ_COL && column_3 == 2'd2 && pass2.step != 2'd0 && pass2.step != 2'd3) begin
-        state_pending <= 1'b1;
-        state_address <= STATE_BASE + {3'd0, pass2.u};
-        state_data    <= {18'd0, pass2.top, pass2.singular, 2'd0, pass2.pivots[5:0]};
-      end
+    end
+
+  mde_clock_gate u_state_gate (
+    .clk     (clk),
+    .en      (top_valid || state_write),
+    .scan_en (scan_en),
+    .gclk    (state_clk)
+  );
+
+  always_ff @(posedge state_clk)
+    if (top_valid) begin
+      state_address <= STATE_BASE + {3'd0, top_u};
+      state_data    <= {18'd0, top_now, step0_singular, 2'd0, top_pivots};
+    end else begin
+      state_address <= STATE_BASE + {3'd0, pass2.u};
+      state_data    <= {18'd0, pass2.top, pass2.singular, 2'd0, pass2.pivots[5:0]};
     end
 
   // bank writes, state word in a free cycle
