@@ -361,8 +361,14 @@ module mde_array_equalizer
         entry_used[head_item[0]] <= 1'b0;
 
       for (int e = 0; e < 2; e++)
-        if (arriving[e] != '0 && (!entry_used[e] || entry_item[e] != arriving_item[e]))
-          entry_used[e] <= 1'b1;
+        if (arriving[e] != '0) begin
+          if (!entry_used[e] || entry_item[e] != arriving_item[e]) begin
+            entry_used[e]     <= 1'b1;
+            entry_singular[e] <= arriving_singular[e];
+          end else begin
+            entry_singular[e] <= entry_singular[e] | arriving_singular[e];
+          end
+        end
 
       if (start_pilots || start_data)
         entry_used <= '0;
@@ -382,7 +388,7 @@ module mde_array_equalizer
         pil_x <= entry_x[e];
       end
 
-  // Each entry has its own gate, and only results that belong to it are written behind it.
+  // one gate per result entry
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic entry_clk;
 
@@ -395,12 +401,10 @@ module mde_array_equalizer
 
     always_ff @(posedge entry_clk) begin
       if (!entry_used[e] || entry_item[e] != arriving_item[e]) begin
-        entry_item[e]     <= arriving_item[e];
-        entry_have[e]     <= arriving[e];
-        entry_singular[e] <= arriving_singular[e];
+        entry_item[e] <= arriving_item[e];
+        entry_have[e] <= arriving[e];
       end else begin
-        entry_have[e]     <= entry_have[e] | arriving[e];
-        entry_singular[e] <= entry_singular[e] | arriving_singular[e];
+        entry_have[e] <= entry_have[e] | arriving[e];
       end
       for (int l = 0; l < USED; l++)
         if (res_valid[l] && (state == STATE_PILOTS || state == STATE_DATA) && res_tag[l][0] == 1'(e) &&
