@@ -142,6 +142,7 @@ module mde_array
   ) u_inverse (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (inverse_start),
     .threshold       (ctx_table[h_ctx].threshold),
     .busy            (inverse_busy),
@@ -179,6 +180,7 @@ module mde_array
   ) u_equalizer (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .rq_valid           (rq_valid),
     .rq_tag             (rq_tag),
     .rq_half            (rq_half),
