@@ -48,7 +48,21 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm GATE] eq "NULL" || $sce eq "NULL"} {
     continue
   }
-  if {[$sce getNet] ne $scan_enable} {
+  # through the buffers that synthesis put on scan_en
+  set net [$sce getNet]
+  for {set depth 0} {$net ne $scan_enable && $net ne "NULL" && $depth < 16} {incr depth} {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      break
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+  if {$net ne $scan_enable} {
     error "clock gate [$inst getName] has its test enable off scan_en"
   }
   incr gates

@@ -39,11 +39,23 @@ floorplan_case() {
   expect "floorplan $name" "$pattern" "$folder/floorplan.log" $?
 }
 
+# scan swap stage on a netlist whose first clock gate has its test enable tied off
+swap_case() {
+  local folder=$scratch/gate_test_enable
+  mkdir -p "$folder/synth" "$folder/floorplan" "$folder/swap"
+  awk '/sky130_fd_sc_hd__sdlclkp_1/ { gate = 1 } gate && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b0)"); gate = 0 } { print }' \
+    "$root/$BUILD/synth/$DESIGN.v" > "$folder/synth/$DESIGN.v"
+  BUILD=$folder $PNR_RUN flow/floorplan.tcl > "$folder/floorplan.log" 2>&1 &&
+    BUILD=$folder $PNR_RUN flow/swap.tcl > "$folder/swap.log" 2>&1
+  expect "swap gate_test_enable" "has its test enable off scan_en" "$folder/swap.log" $?
+}
+
 floorplan_case sdc_name "matches nothing"
 floorplan_case unconstrained "unconstrained endpoints"
 floorplan_case macro_turned "is turned R90"
 floorplan_case macro_moved "not at the frozen"
 floorplan_case supply_open "vccd1 has no supply"
+swap_case
 
 # floorplan check on a broken copy of the placed design or the settings
 lefs=()

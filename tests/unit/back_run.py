@@ -17,7 +17,7 @@ UNIT = ROOT / 'tests' / 'unit'
 RAM_MODEL = ROOT / 'tb' / 'models' / 'sky130_sram_1kbyte_1rw1r_32x256_8.v'
 GATE_MODEL = ROOT / 'tb' / 'models' / 'sky130_fd_sc_hd__sdlclkp_1.v'
 
-PHASE = ['rtl/mde_clock_gate.sv', 'tb/models/sky130_fd_sc_hd__sdlclkp_1.v', 'rtl/mde_phase_cordic.sv', 'rtl/mde_phase_divider.sv',
+PHASE = ['rtl/mde_phase_cordic.sv', 'rtl/mde_phase_divider.sv',
          'rtl/mde_phase.sv']
 EVM = ['rtl/mde_sram_256x32.sv', 'rtl/mde_evm.sv']
 
