@@ -192,3 +192,88 @@ change.
        and is itself B's descriptor, and the model does the same.
      - case ``restart``, cut 136 beats into a data symbol (``+seed=1`` and
        ``+seed=11``)
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 lays the block out again to recover power. It keeps revision
+1.1's function, interfaces, outline and pins, gates the clocks of registers
+and SRAM ports that hold for most of the workload, adds spare cells, and must
+use 15% less power on the workload's frames than release 1.1. Its plan was
+reviewed against the released design, its run records and the locked sign-off
+files before the work started. Five cases failed, and the plan was changed for
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 32 25
+
+   * - id
+     - case
+     - status
+     - answer
+     - run or check
+   * - P1
+     - The floorplan derived the die from the cell area and stopped when it
+       left the frozen outline by more than 0.001 um. One more flip-flop
+       (revision 1.1 has 14,203) moves the height by a 0.01 um step, and the
+       locked ``die_area_um2`` goal has 32 um2 to spare. Clock gates remove
+       enable multiplexers, so the check's band of 48% +/- 0.5 entering
+       placement fails as well.
+     - fixed
+     - The floorplan takes release 1.1's die (2,996.49 x 1,997.66 um), macro
+       places and pins from ``flow/frozen_floorplan.txt``, which
+       ``scripts/frozen_floorplan.py`` generated from release 1.1's routed
+       layout, and stops on a macro off its place. ``scripts/check_floorplan``
+       holds the die, the macros and the pins exactly and reports utilization
+       entering placement (48.1% at ``d5a3d3f``), which may fall as the gates
+       remove multiplexers. Its only utilization bound is 70% placed, for
+       routability.
+     - ``make test-flow``: the floorplan stage fails on a moved macro and the
+       check on a moved pin (13 of 13 cases pass at ``70fe77e``). The CI targets through placement passed on
+       ``d5a3d3f`` in a working tree. CI from a clean clone: CI-TBD.
+   * - P2
+     - A target that three attempts have missed stays pending, but a release
+       run with ``--release`` fails on any pending row, so no release could
+       be made.
+     - fixed
+     - With a row pending, the release run is made without ``--release`` and
+       ends SIGNOFF OPEN, and the README names the item as not signed off,
+       with its figure. The README's release rule states this.
+     - the release record
+   * - P3
+     - Of the macros' 63.6 mW, 32 mW is the fixed 4 mW per macro, and nearly
+       all the rest is clock-pin energy, which the SRAMs charge on every edge
+       whatever ``csb`` is and which only clock gating moves. The power figure
+       averaged the whole run, including an idle tail of about 2,000 cycles
+       after the frames, which gating also shrinks.
+     - fixed
+     - Power is taken in a window over the workload's frames, release 1.1 is
+       measured again in that window, and the goals are 85% of those figures.
+       The breakdown gives the fixed macro power and the macro clock pins
+       apart from the rest.
+     - ``make power-window`` (CI), ``make power-breakdown``,
+       ``runs/power-1.rst``
+   * - P4
+     - A sign-off at the commit of release 1.0 or 1.1 would compare that
+       commit's testbench with today's locked one and fail, so the earlier
+       releases could not be shown to build by their sign-off.
+     - fixed
+     - The earlier releases are built by their own targets from clean
+       checkouts of their commits, and their routed DEFs must match those of
+       their release runs, whose sign-off stands.
+     - REBUILD-TBD
+   * - P5
+     - The design already has the twelve bench runs that the sign-off command
+       allows, and the bench is locked, so no run can be added for the gated
+       logic.
+     - fixed
+     - The plusargs of the existing runs may be widened, and none is
+       narrowed. Coverage and mutants are judged after every RTL change, and
+       an uncovered point or a surviving mutant in new logic is listed in the
+       specification with its reason.
+     - ``signoff run --only lock,design,bench,coverage,mutants`` after the
+       SRAM gates (``03ac467``), after the back-end merge (``a1ece94``) and
+       after the array merge (``c681738``): every bench run passed, the same
+       six mutants survived, none in new logic, and the uncovered points in
+       new logic are those listed under "Clock gating" in the specification
