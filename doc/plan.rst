@@ -12,7 +12,10 @@ AXI4-Stream. Configuration and status are on AXI4-Lite at half the core clock.
 
 The block is implemented flat in sky130hd with eight SRAM macros, at 12.5 ns
 (base revision) and 12.0 ns (ECO revision). The RTL is pipelined for 12.0 ns
-from the start.
+from the start. Release 2.0 has the function of revision 1.1 at both periods
+and release 1.1's outline, macro places and pins. It gates the clocks of the
+registers and SRAM ports that hold for most of the workload, and it carries
+spare cells for metal-only changes.
 
 The subcarrier plan, the 16-sample guard interval and the sharing of one FFT
 by four channels follow Bhangle, "VLSI Design in MIMO-OFDM for Wireless LAN
@@ -24,8 +27,8 @@ system at 5.2-GHz band", Section II and Fig. 2.
 
 The ports, the ingress frame format with its checks, the output records and
 the registers are specified in ``doc/interface.rst``. The faults found in the
-architecture plan before design work, with their fixes and tests, are listed
-in ``doc/design_review.rst``.
+architecture plan before design work and in the plan of release 2.0, with
+their fixes and tests, are listed in ``doc/design_review.rst``.
 
 Fixed names
 -----------
@@ -405,6 +408,12 @@ An address presented in cycle k gives its data in a flip-flop at the start of
 cycle k + 2. A read and a write of one address in one cycle never happen. Words are
 ``{Q[15:0], I[15:0]}`` unless stated.
 
+A macro draws its clock-pin energy on every edge, whether ``csb`` selects it
+or not, so each port's clock is gated in the wrapper by the port's own enable
+(``clk0`` by ``wr_en``, ``clk1`` by ``rd_en``) and runs only in the cycles
+that write or read it. The gated pulse falls with ``clk``, so a read still
+leaves the macro after the falling edge and has the low half of the period.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 30 40
@@ -605,7 +614,7 @@ take a synchronous reset from their own domain's synchronizer, so that every
 change on a crossing path happens at a timed edge. These are ``cfg_enable``,
 ``cfg_points_enable``, ``cfg_threshold``, ``cfg_clear_counters`` and
 ``cfg_ready`` in the configuration domain, and the counters and ``last_code``
-in the egress, with ``error_seen`` in revision 1.1. ``cfg_ready`` is a ``cfg_clk`` flip-flop that is 0 in reset
+in the egress, with ``error_seen``. ``cfg_ready`` is a ``cfg_clk`` flip-flop that is 0 in reset
 and 1 after it. ``cfg_clear_counters`` is held for one ``cfg_clk`` cycle, and
 the core acts on its rising edge. The status bits ``core_reset_active`` and
 ``frame_active`` are registered in the core domain from the synchronized reset
@@ -623,19 +632,175 @@ trees as built are given in the integration notes.
 What a reset of each domain alone does at the ports is specified in
 ``doc/interface.rst``.
 
+Clock gating
+------------
+
+A register group loads through a clock gate instead of an enable multiplexer
+when it has an enable in the RTL, is 16 bits or wider, and holds its value on
+at least half of the workload's ``clk`` edges in the power window
+(``make register-activity`` gives the hold share of every register). Each
+gate is an
+``mde_clock_gate`` instance of ``sky130_fd_sc_hd__sdlclkp_1`` with its test
+enable on ``scan_en``. A gated register loads in exactly the cycles in which
+its multiplexer would have loaded it, so the behaviour is cycle for cycle that
+of release 1.1. There are 72 gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 56 16
+
+   * - instance
+     - gates
+     - registers, with the enable of their gate
+     - bits
+   * - ``u_ingest``
+     - 2
+     - context table (``descriptor_event``), descriptor held inside a frame
+       (``state == OPEN && take && s_axis_tuser``)
+     - 90, 33
+   * - ``u_fft``
+     - 5
+     - delay lines of 32, 16, 8 and 4 words and the 3-word output delay, each
+       on the sample strobe (``shift``, high when a sample enters)
+     - 2,016
+   * - ``u_reorder``
+     - 2
+     - entry queue (``push``), registered write address and data
+       (``in_data``)
+     - 60, 41
+   * - ``u_chest``
+     - 3
+     - bank samples (``read_valid[2]``), per-bank sums (``read_valid[3]``),
+       bank write data (``sum_complete || train_valid``)
+     - 128, 144, 128
+   * - ``u_array.g_lane[i].u_lane``
+     - 4
+     - each lane's datapath pipeline (``active``)
+     - 4 x 1,148
+   * - ``u_array.u_recip``
+     - 1
+     - the reciprocal pipeline, while an operand is in it
+     - 268
+   * - ``u_array.u_equalizer``
+     - 5
+     - each of two result entries (``arriving[e] != 0``), pilot words
+       (``pilot_ready != 0``), y word (``plan_c.valid && plan_c.load``), bank
+       read addresses (``plan_a.valid``)
+     - 474
+   * - ``u_array.u_inverse``
+     - 12
+     - slot records, slot counters, threshold, bank read addresses, pass 1 and
+       pass 2 contexts, latest reciprocal, pass-2 multipliers, held row
+       operation, H maximum, top fields and state word, each on its own load
+       condition
+     - 785
+   * - ``u_phase``
+     - 9
+     - pilot sums (``pil_valid``), working set and tags (``start``), angle
+       entries (``result_valid``), coefficient entries (``divide_done``),
+       CORDIC words (``load || step``), the divider's operands, denominator,
+       divisor, remainders and quotients
+     - 1,025
+   * - ``u_back.u_rotator``
+     - 4
+     - held bundle (``bd_valid && bd_ready``), symbol angles (issue of a
+       SYMBOL_END bundle), each of two output entries
+       (``out_push && out_write == e``)
+     - 157, 64, 2 x 89
+   * - ``u_back.u_evm``
+     - 7
+     - forward register with the first accumulation stage
+       (``take || end_of_readout``), frame end (``take_end``), each of four stream
+       totals, readout buffer (``buffer_push``)
+     - 134, 20, 4 x 32, 128
+   * - ``u_back.u_egress``
+     - 2
+     - skid entry (``push && !out_free``), counters and ``last_code``
+       (``!rst_n || clear || sent``)
+     - 67, 104
+   * - SRAM wrappers
+     - 16
+     - ``clk0`` of each macro (``wr_en``) and ``clk1`` (``rd_en``), see
+       Memories
+     - clock pins
+
+Bits are register bits of the RTL. For the lanes and the pivot reciprocal,
+whose gates date from release 1.0, they are the flip-flops of the synthesized
+netlist. Synthesis of the gated RTL gives 75,292 cells and 14,203 registers
+(``make synth`` on the RTL of ``c681738``). In the back end, the channel
+estimator, the ingest and the reorder buffer, the gates took out 1,472 cells
+of enable multiplexers.
+
+The gates are written in the RTL because synthesis does not insert them
+usefully. It keeps every register under its own name so that the
+register-by-register checks can pair them with the RTL, and with a register
+kept it leaves the enable multiplexer in front of the flip-flop even where it
+adds a gate, so it would add gates and remove no cells.
+
+Large groups without a gate, and the reason:
+
+- the rotator's advance group (about 480 bits), whose enable is high on every
+  edge of the workload;
+- the egress output register (``m_axis_tdata``, ``out_ctx``), because
+  ``out_free`` is always high in the workload;
+- the ingest's descriptor queue (100 bits), whose enable ``push`` ends the
+  worst port path of the design (``s_axis_tdata`` through
+  ``descriptor_legal``);
+- the channel estimator's ``train_*`` and the reorder buffer's ``in_*``
+  registers, which follow ``fo_valid``, high on 58% of the edges, and the
+  ingest's ``smp_re`` and ``smp_im``, high on 78%;
+- the equalizer's ``plan_a`` to ``plan_d`` (169 bits) and the inverse's
+  ``search_*``, ``pair_*`` and ``recip_pivot``, which load every cycle and
+  have no enable.
+
+Groups under 16 bits are not gated, except ``sums_tag`` (14 bits) in the phase
+tracker, which sits behind the ``pil_valid`` gate because its own enable
+implies ``pil_valid``.
+
+The deepest enables in synthesis timing (12.0 ns, slow corner, ideal clocks)
+are the rotator's held bundle, about 17 cells from the phase tracker's read
+pointer with +2.60 ns of slack, the ingest's context table, from
+``s_axis_tuser`` with +2.94 ns, and the equalizer's result entries, about 15
+cells with +4.3 ns.
+
+Where a gated process loads on one of several conditions, the gate's enable
+is their union and the conditions stay inside the process. Without them the
+egress unit testbench fails on a zero-delay race at reset release, in which a
+gated flip-flop sees the new ``rst_n`` while its gate is still open from
+reset. Two such implicit else branches can never be taken and stay uncovered,
+at ``mde_chest.sv:266`` (``else if (train_valid)``) and ``mde_egress.sv:177``
+(``else if (sent)``). In the array the uncovered points in new logic are the
+else arm of the lane condition of ``entry_x`` inside the equalizer's entry
+gate, the default of the inverse's read address case behind ``u_read_gate``,
+and second copies of else arms where logic is split between a gated and an
+ungated process. All are unreachable at four lanes or behind their gate.
+Coverage and mutants were judged after the SRAM gates, after the back-end
+merge and after the array merge. Every bench run passed each time, the same
+six mutants survived (see Open items), and after the array merge 97.8% of the
+lines and 96.0% of the branches were covered.
+
+``make equivalence-spin`` compares the RTL of release 2.0 with that of
+revision 1.1. Both are synthesized by the same script, the netlists are
+paired register by register, and each clock gate is taken as the enable of
+its flip-flops. Against ``d5a3d3f`` (revision 1.1's RTL, no gates) it fails at
+the 16 SRAM clock pins, because the macros are compared at their pins and a
+gated macro clock is a change there that no enable stands for. Against
+``03ac467`` (SRAM gates in, no register gates): RESULT-TBD.
+
 Test
 ----
 
-Every flip-flop is a scan flip-flop after scan insertion. There are 16 chains
-(``scan_in[15:0]`` to ``scan_out[15:0]``), each in one clock domain, so no
-lockup latches are needed. ``scan_out`` is tied low in the RTL and connected
-when the chains are stitched. Clock gates are ``sky130_fd_sc_hd__sdlclkp``
-behind ``mde_clock_gate``, with the test enable on ``scan_en``. There are
-five in the FFT (the delay lines of 32, 16, 8 and 4 words and the output
-delay), one in each lane and one in the pivot reciprocal, and they stop the
-datapath registers while these are idle. In ``shift``, ``scan_en`` and
-``test_mode`` are 1, and ``test_mode`` bypasses the reset synchronizers. In
-``func`` both are 0 by case analysis.
+Every functional flip-flop is a scan flip-flop after scan insertion. There
+are 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), each in one clock
+domain, so no lockup latches are needed. ``scan_out`` is tied low in the RTL
+and connected when the chains are stitched. The spare flip-flops are on no
+chain. Every
+clock gate has its test enable on ``scan_en``, so in shift every gate is open
+and every register and macro port is clocked on every edge, as in release
+1.1. The swap stage follows ``scan_en`` through the buffers that synthesis
+puts on it and stops on a gate whose test enable does not reach it. In
+``shift``, ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses
+the reset synchronizers. In ``func`` both are 0 by case analysis.
 
 EVM floor
 ---------
@@ -687,9 +852,17 @@ synthesis. Its cells enter placement, as scan flops, at 830,672 um2, and with
 the macros' 1,994,830 um2 that is 2,825,502 um2, so 48% asks for a core of
 5,886,463 um2. At 3:2 with a 10 um margin, the die is 2,996.49 x 1,997.66 um
 (``die_area_um2`` 5,985,968), and the core, snapped to the placement grid, is
-2,976.20 x 1,974.72 um (5,877,162 um2, 48.1%). The flow derives these figures
-from the netlist (``flow/floorplan.tcl``) and stops if they depart from the
-outline frozen in ``flow/settings.tcl``.
+2,976.20 x 1,974.72 um (5,877,162 um2, 48.1%).
+
+That outline was derived for release 1.0 and is now fixed. The floorplan
+stage takes the die, the macro places and the pins of release 1.1 from
+``flow/frozen_floorplan.txt``, which ``scripts/frozen_floorplan.py``
+generated from release 1.1's routed layout, and stops on a macro that is not
+at its place. Utilization entering placement then follows the cell area. It
+was 48.1% at ``d5a3d3f`` and is 47.8% with all 72 gates and the spare cells
+(the placed build of ``70fe77e``). The floorplan check holds the die, the
+macros and the pins exactly, and bounds placed utilization at 70% for
+routability.
 
 The macros stand in two rows along the data flow, flush with the north and
 south core edges. The north row holds, west to east, the FFT's 128-word delay
@@ -711,7 +884,8 @@ AXI4-Lite, clocks and resets on the north edge and test pins on the south
 edge (met2). The placer's target density is 0.42: at 0.62 the cells packed
 into the middle of the central channel and global routing overflowed on 15
 edges around the array, at 0.42 none did (``runs/flow-place-1.rst``). Placed
-utilization with taps and repair buffers is 52.1%.
+utilization with taps and repair buffers was 52.4% in release 1.1 and is
+51.8% in the placed build of ``70fe77e``.
 
 Power grid
 ----------
@@ -723,6 +897,108 @@ straps cross every macro onto its met4 supply rails. The supply pins are the
 146 for ``VSS`` (the SRAMs' ``vccd1`` and ``vssd1``), which are the feed points
 of the static IR-drop check.
 Taps stand every 14 um.
+
+Power
+-----
+
+Power is judged on the workload's frames. Sign-off measures it on the routed
+layout with the activity of the workload run
+(``+test=workload +cases=workload``) in a window from the ``clk`` edge that
+takes the first sample beat to the edge that takes the last result beat. The idle cycles
+before the frames and after them are left out.
+
+========  =========================  ===================
+revision  window (ns)                ``clk`` edges
+========  =========================  ===================
+12.5 ns   368.75 to 434,693.75       34,746 of 36,795
+12.0 ns   354 to 417,306             34,746 of 36,795
+========  =========================  ===================
+
+``make power-window`` derives both windows from the run and fails when a
+configuration's window is missing or more than one ``clk`` period off. It
+runs in CI.
+
+The goal of each revision is 85% of release 1.1's figure in the same window,
+measured on a build of release 1.1's commit ``6ad5c89``. Over the whole run,
+which the figures of release 1.1 used, the idle tail lowers the average.
+
+========  ===================  ===============  ==========
+revision  release 1.1, whole   release 1.1,     goal (mW)
+          run (mW)             window (mW)
+========  ===================  ===============  ==========
+12.5 ns   167.252              170.930          145.29
+12.0 ns   172.883              176.714          150.20
+========  ===================  ===============  ==========
+
+``make power-breakdown`` splits a sign-off power measurement by group and by
+unit, with the fixed macro power and the macros' clock pins apart. At
+12.5 ns in the window:
+
+=========================  ===========  ===========
+group (mW)                 release 1.1  release 2.0
+=========================  ===========  ===========
+macros, fixed              32.000       32.000
+macros, clock pins         31.299       14.491
+macros, other              0.284        0.310
+sequential                 44.906       33.475
+combinational              35.621       34.925
+clock                      26.820       22.755
+total                      170.930      137.956
+=========================  ===========  ===========
+
+The fixed part is 4 mW per macro in every build, so the 25.64 mW that the goal asks for come out of the
+other 138.93 mW, 18.5% of them. The clock-pin energy is charged on every edge
+of a port's clock, so only gating the port clocks reduces it. The SRAM gates
+alone (``03ac467``) took it to 14.491 mW and the total to 156.013 mW. The
+register gates then took the sequential power from 44.858 to 33.475 mW and
+the clock power from 28.824 to 22.755 mW. The release 2.0 column is the
+routed build of ``c681738`` with ``70fe77e``. Every figure is from sign-off's
+power check alone (``--only power``) and is recorded in
+``runs/power-1.rst``. The 12.0 ns revision of release 2.0 has not been
+measured yet. The SRAMs have a typical view only, so their figures are
+estimates.
+
+Spare cells
+-----------
+
+Spare cells are placed for metal-only changes. A cluster of 15 cells stands
+at each free point of a 220 um grid centred on the core. Of the grid's 13 by
+8 points, the macros, their halos and the channel mouths leave 54, which hold
+810 cells, 1.06% of the cells entering placement. A cluster contains:
+
+=============================  =========
+cell                           count
+=============================  =========
+``sky130_fd_sc_hd__inv_2``     3
+``sky130_fd_sc_hd__buf_4``     2
+``sky130_fd_sc_hd__nand2_2``   2
+``sky130_fd_sc_hd__nor2_2``    2
+``sky130_fd_sc_hd__mux2_2``    1
+``sky130_fd_sc_hd__a21o_2``    1
+``sky130_fd_sc_hd__a22o_2``    1
+``sky130_fd_sc_hd__sdfxtp_1``  1
+``sky130_fd_sc_hd__sdfrtp_1``  1
+``sky130_fd_sc_hd__conb_1``    1 (tie)
+=============================  =========
+
+The place stage puts the clusters down after global placement, in two lines
+with the tie cell in the middle of the first, and legalizes them with the
+rest. Every input, the flip-flops' ``CLK`` and ``RESET_B`` included, is tied
+low to the cluster's own tie cell, and every output is left open. The spare
+flip-flops are therefore no sinks of the clock tree and are on no scan chain.
+Cells and tie nets are kept under ``dont_touch``, so repair neither sizes nor
+removes them, and a change that uses a spare cell must lift the mark on the
+cell and on its tie net first. The place stage stops on any other count of
+clusters.
+
+The cells of the cluster at grid row r and column c are named
+``spare_C<r>_<c>_<kind>_<index>`` (for example ``spare_C3_5_nand2_1``), its
+tie cell ``spare_C<r>_<c>_tie`` and its tie net ``spare_C<r>_<c>_low``.
+``make spare-check`` (in CI) fails on the placed layout where a spare input is
+not tied in its cluster, an output is loaded, a tie drives other cells, or the
+count of clusters, kinds or cells differs from the settings.
+``make spare-map`` writes ``doc/spares.rst``, the map of the routed base layout with
+each cluster's box and each cell's place.
 
 Unit interfaces
 ---------------
@@ -853,34 +1129,35 @@ registers.
 ``cfg_clear_counters`` and ``cfg_ready`` into the core, and ``cfg_enable`` and
 ``cfg_ready`` gate ``s_axis_tready`` directly between frames. The core returns
 ``cnt_frames``, ``cnt_errors``, ``cnt_singular``, ``last_code``,
-``frame_active`` and ``core_reset_active``, and in revision 1.1 also
-``error_seen``, which the egress keeps beside ``cnt_errors``. Units that gate clocks take
+``frame_active``, ``core_reset_active`` and ``error_seen``, which the egress
+keeps beside ``cnt_errors``. Units that gate clocks take
 ``scan_en`` as the clock gates' test enable.
 
 Open items
 ----------
 
-Every sign-off check passes at both revisions. Six of the mutants that the
-sign-off command draws survive the bench, within its bars:
+Six of the mutants that the sign-off command draws survive the bench, within
+its bars. They are the same six before and after the clock gates of release
+2.0:
 
 =========================================  ==========================================
 mutant                                     status
 =========================================  ==========================================
 ``mde_lane.sv:220``, ``valid_4`` of lane   a lost reset of a pipeline valid bit,
 1 never reset                              which no run shows at the ports
-``mde_ingest.sv:130``, ``symbol[0]``       equivalent: ``symbol | 1 >= 4`` and
+``mde_ingest.sv:131``, ``symbol[0]``       equivalent: ``symbol | 1 >= 4`` and
 stuck at 1 in ``symbol >= 9'd4``           ``symbol >= 4`` agree for every value
 ``mde_fft_twiddle16.sv:33``, bit 12 of     a saturation value that no frame of the
 the saturation constant inverted           bench reaches
 ``mde_fft_bf2i.sv:14``, bit 15 of the      a saturation test that no frame of the
 difference stuck at 0 in ``> 32767``       bench reaches
-``mde_array_equalizer.sv:294``,            equivalent at every ``LANES`` value
+``mde_array_equalizer.sv:314``,            equivalent at every ``LANES`` value
 ``res_valid[1]`` stuck at 0 in ``rewind``  built: lane 1 always shares its item and
                                            rewind group with another lane of its
                                            group, whose results arrive in the same
                                            cycle, and the inverse never drives the
                                            lanes in the data state
-``mde_array_equalizer.sv:342``,            equivalent: in the data state a used
+``mde_array_equalizer.sv:403``,            equivalent: in the data state a used
 ``entry_have`` compare stuck at 0          entry always holds the one item of its
                                            parity among the head item and the next,
                                            and in the pilot state an entry is freed
