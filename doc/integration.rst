@@ -3,7 +3,8 @@ Integration notes
 
 Bergamot-MDE is delivered as one hard block, ``bergamot_mde``, with its GDS,
 LEF, Liberty views at the three sign-off corners, the routed netlist, SPEF and
-the SDC of each mode. These notes give what the chip's top level must provide.
+the SDC of each mode, at 12.5 ns (base revision) and at 12.0 ns. These notes
+give what the chip's top level must provide.
 
 Clocks
 ------
@@ -44,10 +45,10 @@ the synchronizers are bypassed and the resets act directly.
 
 Inside the block each synchronizer stands at the centroid of its domain's
 registers and drives a buffer tree clustered by placement, as a clock tree
-is. The table gives the trees as routed, from the layout's own extraction
-(``make reset-report``). Insertion counts from the synchronizer's output, and
-arrival from the clock edge at the block's port, so every register sees a
-release within the arrival window of the same edge.
+is. The table gives the trees of release 1.1 as routed, from the layout's own
+extraction (``make reset-report``). Insertion counts from the synchronizer's
+output, and arrival from the clock edge at the block's port, so every
+register sees a release within the arrival window of the same edge.
 
 =========================  ==============  ==============  ==============  ==============
 figure                     ``rst_n``, ss   ``rst_n``, ff   ``cfg_rst_n``,  ``cfg_rst_n``,
@@ -103,26 +104,23 @@ more than the rest.
 DFT
 ---
 
-Every flop is on one of 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``,
-each in one clock domain. In shift, ``scan_en`` and ``test_mode`` are 1 and
-both clocks run at 50 ns. In functional mode both must be held at 0.
+Every functional flop is on one of 16 scan chains, ``scan_in[i]`` to
+``scan_out[i]``, each in one clock domain. In shift, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 50 ns. In functional mode both
+must be held at 0.
 
-Chains 0 to 14 are on ``clk`` and chain 15 on ``cfg_clk``. In the base and
-12.0 ns revisions the ``clk`` chains hold 937 or 938 flops and chain 15 holds
-140. Revision 1.1 adds its register ``error_seen`` to chain 12, ahead of the
-lowest bit of ERRORS, so that chain holds 939 flops there and a shift pattern
-for it is one bit longer.
+Chains 0 to 14 are on ``clk`` and chain 15 on ``cfg_clk``. The chain lengths
+are given under Release 2.0.
 
 Views
 -----
 
 ``make views`` writes the views of the base revision (12.5 ns) from the
-routed database into ``build/flow/views_base``, ``make views-eco`` those
-of the 12.0 ns revision from the ECO database into ``build/flow/views_eco``,
-and ``make views-feco`` those of revision 1.1 into ``build/flow/views_feco``.
-The GDS comes from ``make gds``, ``make eco-gds`` and ``make feco-gds``. Each corner and mode is handled in a session
-of its own, as sign-off handles them, so that a view never mixes the delays of
-two corners.
+routed database into ``build/flow/views_base``, and ``make views-eco`` those
+of the 12.0 ns revision from the ECO database into ``build/flow/views_eco``.
+The GDS comes from ``make gds`` and ``make eco-gds``. Each corner and mode is
+handled in a session of its own, as sign-off handles them, so that a view
+never mixes the delays of two corners.
 
 ======================================  =======================================
 file                                    contents
@@ -183,29 +181,105 @@ count, which is the register nearest the mean clock arrival at that corner.
 The written files carry no comments, so the reasons for their exceptions
 stand in the committed constraints.
 
-The views have been read back, each corner and mode in a session of its own,
-and checked for the abstract's pins and the models' arcs (``make views``). They
-have not been used for a top-level floorplan or route, and no top level has
-timed the block through them, flat or with the models. The derates, clock
+The views of release 1.1 were read back, each corner and mode in a session of
+its own, and checked for the abstract's pins and the models' arcs
+(``make views``). They have not been used for a top-level floorplan or
+route, and no top level has timed the block through them, flat or with the
+models. The derates, clock
 uncertainty and duty-cycle allowance that the top level must add are those
 listed above.
 
-On the base revision, the slow model gave the flat figures of
+On the base revision of release 1.1, the slow model gave the flat figures of
 ``s_axis_tdata[19]`` (setup to ``clk``) and ``m_axis_tvalid`` (clock to
 output) within 0.1 ps when read at the same slews and load. Read by OpenSTA
 at the slow and fast corners, the written constraints gave every port path
 the slack of the committed ones within 0.2 ps.
 
-Revision 1.1
-------------
+Release 2.0
+-----------
 
-Revision 1.1 is the 12.0 ns revision with a change to two registers, made on
-its routed database without laying the block out again. ID reads 0x4D444502,
-whose low byte names the revision (0x01 in the base and 12.0 ns revisions),
-so software can tell the two apart. STATUS[2] is ``error_seen``, a sticky
-flag that is set when a status record with an end code other than 0 is sent
-and is cleared by CTRL.clear_counters and by ``rst_n``. The interface
-specification gives its timing. Every other register, and every port, pin,
-clock and reset, is as in the 12.0 ns revision, and the block's outline and
-abstract are unchanged. Its timing models, parasitics and netlists are its
-own, from ``make views-feco``.
+Release 2.0 lays the block out again to draw less power. Both of its
+revisions have the function of revision 1.1: ID reads 0x4D444502 and
+STATUS[2] is ``error_seen``, a sticky flag that is set when a status record
+with an end code other than 0 is sent and is cleared by CTRL.clear_counters
+and by ``rst_n``. The interface specification gives its timing. The ports,
+clocks, resets, port budgets, outline and pin places are those of release
+1.1, so the abstract's signal pins do not move.
+
+Clock gates
+~~~~~~~~~~~
+
+The block contains 72 clock gates, each a ``sky130_fd_sc_hd__sdlclkp_1`` with
+its test enable on ``scan_en``. While ``scan_en`` is 1 every gate is open, so
+in shift every flop and SRAM port is clocked on every edge, as in release
+1.1.
+
+Sixteen of the gates drive the SRAM port clocks. Each macro's ``clk0`` runs
+only in the cycles that write it and ``clk1`` only in the cycles that read
+it, each gated by the port's own enable. A read leaves the macro after the
+falling edge of the gated clock, which follows the falling edge of ``clk``,
+so the duty-cycle rule under Clocks still sets the read budget. The gates
+need nothing from the top level.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 810 spare cells for metal-only changes, in 54 clusters of 15
+on a 220 um grid. ``doc/spares.rst`` maps them on the routed base layout, with
+the count of each kind, each cluster's box and each cell's place. Every input
+of a spare cell, a flip-flop's clock and reset included, is tied low to its
+cluster's tie cell, every output is open, and the cells and tie nets are
+marked ``dont_touch``. A change that uses a spare cell is made as follows:
+
+#. Take the nearest cluster that holds the kind needed.
+#. Lift ``dont_touch`` on the cell and on its cluster's tie net
+   (``unset_dont_touch``). The router refuses to change either while it is
+   marked.
+#. Take the inputs that the change uses off the tie net and connect them and
+   the output to the change's nets. Inputs that it does not use stay tied.
+#. A spare flip-flop takes its clock from a leaf net of the clock tree near
+   it and, for ``sdfrtp``, its reset from the reset tree of its domain. It
+   stays off the scan chains unless the change stitches it in.
+#. Route the changed nets, changing metal and via layers only, and sign the
+   layout off again.
+
+``make spare-check`` and ``make spare-map`` report a spare cell with a loaded
+output as a fault, so they hold only for a layout that no change has used.
+
+Scan chains
+~~~~~~~~~~~
+
+There are 16 chains, as before, and the spare flip-flops are on none. The
+chains are stitched by placement, so their order differs from release 1.1's
+and test patterns must be generated for this layout. Chain lengths from
+``make scan-routed`` (``chains.log``): CHAINS-TBD.
+
+In release 1.1 the ``clk`` chains held 937 or 938 flops and chain 15 held
+140. Revision 1.1 added ``error_seen`` to chain 12, ahead of the lowest bit
+of ERRORS, so that chain held 939 flops there.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Release 1.0 is commit ``932a071`` and release 1.1 is commit ``6ad5c89``. Each
+is built from a clean checkout of its commit (``git checkout 932a071`` or
+``git checkout 6ad5c89``) with the targets of that commit:
+
+=======  ===========  ===================================  ===================================
+release  commit       layouts                              views
+=======  ===========  ===================================  ===================================
+1.0      ``932a071``  ``make gds``, ``make eco-gds``       ``make views``, ``make views-eco``
+1.1      ``6ad5c89``  ``make gds``, ``make eco-gds``,      ``make views``, ``make views-eco``,
+                      ``make feco-gds``                    ``make views-feco``
+=======  ===========  ===================================  ===================================
+
+Release 1.1 holds the base and 12.0 ns revisions of release 1.0, unchanged,
+and revision 1.1, which is the 12.0 ns revision with ``error_seen`` and the
+new ID added on its routed database. Its GDS, routed DEF and netlist are
+written under ``build/flow/feco`` and its views into
+``build/flow/views_feco``. In release 1.0 and in the base and 12.0 ns
+revisions of release 1.1, ID reads 0x4D444501 and STATUS[2] reads 0. The
+sign-off of both releases is that of their own release runs
+(``runs/release-1.0.rst``, ``runs/release-1.1.rst``). A ``make signoff`` at
+either commit fails its lock check, because it compares that commit's
+testbench with the one locked now.
