@@ -15,6 +15,7 @@ SIMULATE = $(SIMULATOR) sim --seed $(2) --top $(1)
 # equivalence
 EQUIVALENCE := eqcheck
 EQUIVALENCE_CHECK = tools/equivalence.sh $(1) $(2) $(3)
+EQUIVALENCE_SPIN = tools/equivalence_spin.sh $(1) $(2) $(3)
 
 TOOLS := $(SYNTHESIZER) $(PNR) $(SIMULATOR) $(EQUIVALENCE)
 TOOL_VERSIONS = $(SYNTHESIZER) --version; $(PNR) -version; $(SIMULATOR) --version; $(EQUIVALENCE) --version
