@@ -199,9 +199,11 @@ slack-agreement:
 	  --setup $(AGREEMENT_SIGNOFF)/timing/func/ss_100C_1v60/sta.tsv --hold $(AGREEMENT_SIGNOFF)/timing/func/ff_n40C_1v95/sta.tsv
 
 routed-picture: runs/routed.png
-runs/routed.png: $(BUILD)/route/stamp scripts/picture.tcl
-	PICTURE_DEF=$(BUILD)/route/route.def PICTURE_FILE=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+runs/routed.png: $(BUILD)/route/stamp scripts/picture.tcl scripts/mark_picture.py
+	PICTURE_DEF=$(BUILD)/route/route.def PICTURE_FILE=$(BUILD)/route/routed.png PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/route/picture.log 2>&1 || { tail $(BUILD)/route/picture.log; exit 1; }
+	python3 scripts/mark_picture.py --def $(BUILD)/route/route.def --picture $(BUILD)/route/routed.png \
+	  --prefix $(shell sed -n 's/^set spare_prefix //p' $(SETTINGS)) --out $@
 
 # whole sign-off, outside continuous integration; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-full: $(BUILD)/final/stamp
@@ -251,6 +253,21 @@ equivalence-routed: $(BUILD)/route/stamp
 
 equivalence-eco: $(ECO)/stamp
 	$(call EQUIVALENCE_CHECK,$(ECO)/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equivalence_eco)
+
+# the RTL of release 2.0 against an earlier one, both synthesized by the same script, clock gates taken
+# as the enables of their flops. The default is revision 1.1's RTL with the gated SRAM clocks (03ac467):
+# against revision 1.1's own (d5a3d3f) the macros' clock pins differ, since the job compares macros at
+# their pins. SPIN_REFERENCE=932a071 (release 1.0, whose ID differs) shows the job failing.
+SPIN_REFERENCE ?= 03ac467
+SPIN := $(BUILD)/spin_$(SPIN_REFERENCE)
+.PHONY: equivalence-spin
+equivalence-spin: $(BUILD)/synth/stamp $(MACRO_LIBS) $(MACRO_LEFS)
+	rm -rf $(SPIN) && mkdir -p $(SPIN)/src
+	git archive $(SPIN_REFERENCE) rtl | tar -x -C $(SPIN)/src
+	SYNTH_DIR=$(SPIN) FLOW_PERIOD=$(FLOW_PERIOD) \
+	  RTL_FILES="$(SPIN)/src/rtl/mde_pkg.sv $$(ls $(SPIN)/src/rtl/*.sv | grep -v '/mde_pkg.sv$$' | sort)" \
+	  $(call SYNTH_COMMAND,$(SPIN)/$(DESIGN)) > $(SPIN)/synth.log 2>&1 || { tail -30 $(SPIN)/synth.log; exit 1; }
+	$(call EQUIVALENCE_SPIN,$(SPIN)/$(DESIGN).v,$(SYNTH_OUT),$(SPIN)/equivalence)
 
 test-flow: $(BUILD)/synth/stamp $(BUILD)/place/stamp
 	PNR_RUN="$(PNR_RUN)" tests/flow/flow_checks.sh

@@ -6,8 +6,11 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros over the rows, without the grid and the taps
+# cells and macros over the rows, without the grid and the taps, the die alone
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -width $::env(PICTURE_WIDTH) \
+  -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/met4 false} \
