@@ -252,7 +252,10 @@ Scan chains
 There are 16 chains, as before, and the spare flip-flops are on none. The
 chains are stitched by placement, so their order differs from release 1.1's
 and test patterns must be generated for this layout. Chain lengths from
-``make scan-routed`` (``chains.log``): CHAINS-TBD.
+``make scan-routed`` (``chains.log``, routed base layout built from
+``e430fba``): chains 0 to 14 (``clk``) hold 937 or 938 flops, 14,063 in all,
+and chain 15 (``cfg_clk``) holds 140; each of the 16 shifts in the scan
+bench.
 
 In release 1.1 the ``clk`` chains held 937 or 938 flops and chain 15 held
 140. Revision 1.1 added ``error_seen`` to chain 12, ahead of the lowest bit

@@ -785,7 +785,12 @@ paired register by register, and each clock gate is taken as the enable of
 its flip-flops. Against ``d5a3d3f`` (revision 1.1's RTL, no gates) it fails at
 the 16 SRAM clock pins, because the macros are compared at their pins and a
 gated macro clock is a change there that no enable stands for. Against
-``03ac467`` (SRAM gates in, no register gates): RESULT-TBD.
+``03ac467`` (SRAM gates in, no register gates) the job, run from a reset of
+both domains, finds them EQUIVALENT, every register gate taken as the enable
+of its flops. Registers are not paired one to one there, since a register
+that moved behind a gate out of a block with an asynchronous reset loads
+while that reset is held, where it held before; the register-by-register
+form of the same job was left undecided on such registers.
 
 Test
 ----
