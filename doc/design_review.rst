@@ -231,7 +231,8 @@ each.
        routability.
      - ``make test-flow``: the floorplan stage fails on a moved macro and the
        check on a moved pin (13 of 13 cases pass at ``70fe77e``). The CI targets through placement passed on
-       ``d5a3d3f`` in a working tree. CI from a clean clone: CI-TBD.
+       ``d5a3d3f`` in a working tree. ``.ci/run`` from a clean clone of ``d5a3d3f`` with an
+       empty home folder passed in 938 s.
    * - P2
      - A target that three attempts have missed stays pending, but a release
        run with ``--release`` fails on any pending row, so no release could
@@ -262,7 +263,13 @@ each.
      - The earlier releases are built by their own targets from clean
        checkouts of their commits, and their routed DEFs must match those of
        their release runs, whose sign-off stands.
-     - REBUILD-TBD
+     - Clean checkouts of ``932a071`` and ``6ad5c89``, built with an empty
+       build folder by ``make gds eco-gds`` (and ``feco-gds`` for 1.1) at eight
+       threads: every routed DEF is byte-identical to its release run's (base
+       ``b4bcccd9e1014c9f``, 12.0 ns ``57eaf1f001db921e``, revision 1.1
+       ``63bb4024ab627fb0``, the first 16 hex digits of SHA-256). ``make views
+       views-eco views-feco`` built and read back release 1.1's views; release
+       1.0's views were built from its checkout by ``make views views-eco``.
    * - P5
      - The design already has the twelve bench runs that the sign-off command
        allows, and the bench is locked, so no run can be added for the gated
