@@ -67,17 +67,17 @@ the 1 KB macro and 13.808 pJ on the 2 KB one, so at 80 MHz each macro takes 3.06
 whether it is selected or not. The script fails unless the parts add up to sign-off's figures and
 the clock pins account for the timer's macro internal power.
 
-=====================  ======  =====
-group                  mW      share
-=====================  ======  =====
-macro, fixed 4 mW x 8  32.000  18.7%
-macro clock pins       31.299  18.3%
-macro, other           0.284   0.2%
-sequential             44.906  26.3%
-combinational          35.621  20.8%
-clock                  26.820  15.7%
+=====================  =======  =====
+group                  mW       share
+=====================  =======  =====
+macro, fixed 4 mW x 8  32.000   18.7%
+macro clock pins       31.299   18.3%
+macro, other           0.284    0.2%
+sequential             44.906   26.3%
+combinational          35.621   20.8%
+clock                  26.820   15.7%
 total                  170.930
-=====================  ======  =====
+=====================  =======  =====
 
 By unit, the array took 64.6 mW (16 fixed, 17.7 clock pins, 21.0 sequential, 9.7 combinational),
 ``top`` 48.4 (26.8 clock tree, 21.7 combinational, of which repair buffers named ``rebuffer`` 18.8),
@@ -126,17 +126,17 @@ above; they were not written down before the changes were made.
 Release 2.0, base, window (``make power-breakdown`` on the routed build of ``e430fba``'s RTL and
 flow, the same layout as the release runs' at eight threads):
 
-=====================  ======  =====  ===============
-group                  mW      share  against 1.1
-=====================  ======  =====  ===============
-macro, fixed 4 mW x 8  32.000  23.2%  0
-macro clock pins       14.491  10.5%  -16.808
-macro, other           0.310   0.2%   +0.026
-sequential             33.475  24.3%  -11.431
-combinational          34.925  25.3%  -0.696
-clock                  22.755  16.5%  -4.065
-total                  137.956        -32.974 (-19.3%)
-=====================  ======  =====  ===============
+=====================  =======  =====  ================
+group                  mW       share  against 1.1
+=====================  =======  =====  ================
+macro, fixed 4 mW x 8  32.000   23.2%  0
+macro clock pins       14.491   10.5%  -16.808
+macro, other           0.310    0.2%   +0.026
+sequential             33.475   24.3%  -11.431
+combinational          34.925   25.3%  -0.696
+clock                  22.755   16.5%  -4.065
+total                  137.956         -32.974 (-19.3%)
+=====================  =======  =====  ================
 
 The 12.0 ns revision, the same layout timed at 12.0 ns (its ECO round touched no cell, below),
 reads 142.367 mW in its window (macro clock pins 15.094, sequential 34.870, combinational 36.380,
