@@ -204,7 +204,11 @@ STATUS[2] is ``error_seen``, a sticky flag that is set when a status record
 with an end code other than 0 is sent and is cleared by CTRL.clear_counters
 and by ``rst_n``. The interface specification gives its timing. The ports,
 clocks, resets, port budgets, outline and pin places are those of release
-1.1, so the abstract's signal pins do not move.
+1.1, so the abstract's signal pins do not move. The ECO round at 12.0 ns
+found nothing under its margins and changed no cell, so the 12.0 ns revision
+is the base layout timed at 12.0 ns: its DEF and routed netlist are the base
+revision's byte for byte and its GDS is streamed from that DEF, so only its
+timing views and constraints differ.
 
 Clock gates
 ~~~~~~~~~~~
@@ -285,4 +289,5 @@ revisions of release 1.1, ID reads 0x4D444501 and STATUS[2] reads 0. The
 sign-off of both releases is that of their own release runs
 (``runs/release-1.0.rst``, ``runs/release-1.1.rst``). A ``make signoff`` at
 either commit fails its lock check, because it compares that commit's
-testbench with the one locked now.
+testbench with the one locked now (reasoned from the lock check, not
+run).
