@@ -959,9 +959,11 @@ register gates then took the sequential power from 44.858 to 33.475 mW and
 the clock power from 28.824 to 22.755 mW. The release 2.0 column is the
 routed build of ``c681738`` with ``70fe77e``. Every figure is from sign-off's
 power check alone (``--only power``) and is recorded in
-``runs/power-1.rst``. The 12.0 ns revision of release 2.0 has not been
-measured yet. The SRAMs have a typical view only, so their figures are
-estimates.
+``runs/power-1.rst``. The 12.0 ns revision of release 2.0, the same layout
+timed at 12.0 ns, reads 142.367 mW in its window against release 1.1's
+176.714 mW. The whole sign-off of both gave the same two figures
+(``runs/release-2.0.rst``). The SRAMs have a typical view only, so their
+figures are estimates.
 
 Spare cells
 -----------

@@ -35,6 +35,11 @@ run                   stage               setup (ns)              TNS   hold (ns
                       12.0 ns, PASS                                                               deck 0
 ``release-1.1``       release sign-off    +0.955 at 12.5,         0     +0.100          55        router 0,         52.4%
                       of all three, PASS  +0.455 at 12.0 (both)                                   deck 0
+``power-1``           routed, power in    sign-off ``slack``:     0     +0.093 (ff)     --        router 0          52.4%
+                      the window          +1.273 at 12.5
+``release-2.0``       record and release  +1.273 at 12.5,         0     +0.093          --        router 0,         52.4%
+                      sign-off, base       +0.773 at 12.0                                          deck 0
+                      PASS, 12.0 ns open
 ====================  ==================  ======================  ====  ==============  ========  ================  =====
 
 The equivalence jobs of the placed netlist are in ``flow-equivalence-1``. ``eco-round-1`` and
@@ -44,6 +49,10 @@ the reset trees before and after, and is the closing run of both revisions in on
 signoff``. ``release-1.0`` is the release run, with the times of its parts and the netlists that
 each check ran on. ``eco-functional-1`` is revision 1.1, the register change made on the routed
 12.0 ns database, with its cells, nets, layers and timing before and after. ``release-1.1`` is the
-release run of all three revisions, and traces the base revision's worst setup path.
+release run of all three revisions, and traces the base revision's worst setup path. ``power-1``
+is release 2.0's power recovery: the window, release 1.1 in it, the breakdown, each change with its
+saving and the routed runs that judged them. ``release-2.0`` gives the recorded and the release run
+of release 2.0, and the item that stays open.
 
-Pictures: ``placed.jpg`` (``make picture``) and ``routed.png`` (``make routed-picture``).
+Pictures: ``placed.jpg`` (``make picture``, release 1.x) and ``routed.png`` (``make routed-picture``,
+release 2.0, with each spare cluster boxed).
