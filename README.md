@@ -64,8 +64,8 @@ the check refuses to compare a layout with itself. The item stands in
 stands in for it (the round's count of touched cells is 0 and both DEFs are
 identical); all its other checks pass. So the release run was made without
 the release bars, which fail on any pending row. The commits after
-`289d6bb` add the release record and this README, and change no file that
-the build reads.
+`289d6bb` add the release record, this README and edits to the documents
+and records, and change no file that the build reads.
 
 Release 1.1 is commit `6ad5c89` and release 1.0 commit `932a071`; both stand
 as their release runs signed them off (see "Earlier releases").
