@@ -394,3 +394,16 @@ path-trace:
 	    > $(BUILD)/trace/$(TRACE_NAME)_$$period.log 2>&1 || { tail -20 $(BUILD)/trace/$(TRACE_NAME)_$$period.log; exit 1; }; \
 	  tail -1 $(BUILD)/trace/$(TRACE_NAME)_$$period.log; \
 	done
+
+# setup endpoints of a routed layout that fail at a given period on the flow's own extraction,
+# sorted into the classes of runs/speed-1.rst
+PATHS_DB ?= $(BUILD)/route/route.odb
+PATHS_PERIOD ?= 10.0
+PATHS_NAME ?= base
+PATHS_OUT := build/speed/$(PATHS_NAME)_$(PATHS_PERIOD)
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(dir $(PATHS_OUT))
+	PATHS_DB=$(PATHS_DB) PATHS_SPEF_DIR=$(dir $(PATHS_DB)) PATHS_PERIOD=$(PATHS_PERIOD) PATHS_FILE=$(PATHS_OUT).tsv \
+	  PATHS_BOUND=0.0 $(PNR_RUN) scripts/failing_paths.tcl > $(PATHS_OUT).log 2>&1 || { tail -20 $(PATHS_OUT).log; exit 1; }
+	python3 scripts/path_classes.py $(PATHS_OUT).tsv
