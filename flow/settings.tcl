@@ -1,6 +1,6 @@
 # timing target
-# Synthesis and every repair aim at the revision's 12.0 ns, not at the base 12.5 ns that sign-off reads.
-set flow_period 12.0
+# Synthesis and every repair aim at the fast grade's 10.0 ns, the shortest period that sign-off reads.
+set flow_period 10.0
 
 # floorplan
 # Die, macro places and pins are release 1.1's (frozen_floorplan.txt).
