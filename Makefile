@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: slack-agreement reset-report all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-eco scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff-eco eco eco-gds signoff check early equivalence equivalence-routed equivalence-eco test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
+.PHONY: signoff-fast slack-agreement reset-report all synth floorplan swap global place cts groute route gds picture routed-picture check-skew check-routed scan-routed scan-eco scan-placed xcheck test-skew test-scan test-xcheck signoff-full signoff-eco eco eco-gds signoff check early equivalence equivalence-routed equivalence-eco test-flow test-equivalence signoff-front model-tests ci tools-present clean-flow versions
 .DELETE_ON_ERROR:
 
 all: place
@@ -183,7 +183,7 @@ test-scan: $(BUILD)/route/stamp
 test-xcheck:
 	SIMULATE_COMMAND="$(call SIMULATE,xcheck_tb,1)" tests/xcheck/negative.sh build/dft/xcheck_negative
 
-# reset trees of both revisions at both periods, on the flow's own extraction
+# reset trees of the layouts at the three periods, on the flow's own extraction
 RESET_REPORT = RESET_DB=$(1) RESET_SPEF_DIR=$(dir $(1)) RESET_PERIOD=$(2) RESET_REPORT=$(BUILD)/reset/$(3)_$(2).rpt \
   $(PNR_RUN) scripts/report_reset.tcl > $(BUILD)/reset/$(3)_$(2).log 2>&1 || { tail -20 $(BUILD)/reset/$(3)_$(2).log; exit 1; }
 reset-report: $(BUILD)/route/stamp $(ECO)/stamp
@@ -191,6 +191,7 @@ reset-report: $(BUILD)/route/stamp $(ECO)/stamp
 	$(call RESET_REPORT,$(BUILD)/route/route.odb,$(BASE_PERIOD),base)
 	$(call RESET_REPORT,$(BUILD)/route/route.odb,$(ECO_PERIOD),base)
 	$(call RESET_REPORT,$(ECO)/eco.odb,$(ECO_PERIOD),eco)
+	$(call RESET_REPORT,$(BUILD)/route/route.odb,$(FAST_PERIOD),base)
 	@cat $(BUILD)/reset/*.rpt
 
 # agreement of the flow's endpoint slacks with a sign-off run's on the same layout, the base one at
@@ -223,6 +224,11 @@ SIGNOFF_ECO := $(BUILD)/signoff_eco
 signoff-eco: $(ECO)/gds.stamp
 	signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO) $(SIGNOFF_FLAGS)
 
+# whole sign-off of the 10.0 ns grade, on the base layout
+SIGNOFF_FAST := $(BUILD)/signoff_fast
+signoff-fast: $(BUILD)/final/stamp
+	signoff run signoff/$(DESIGN)_fast.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FAST) $(SIGNOFF_FLAGS)
+
 # Every check runs, so that one failure leaves the rest judged; the target fails if any did. The
 # revisions' sign-offs run one after another: two side by side ran out of memory, since each run
 # holds 10 to 13 GB and starts tools of several GB each.
@@ -230,7 +236,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	@status=0; \
 	for target in signoff-full check-routed scan-routed xcheck check-skew signoff-eco check-eco-unchanged scan-eco \
-	    reset-report views views-eco; do \
+	    signoff-fast reset-report views views-eco views-fast; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -338,6 +344,7 @@ versions:
 HANDOFF_REVISION ?= base
 BASE_PERIOD := $(shell sed -n 's/^set clk_period .* : \([0-9.]*\)}\]$$/\1/p' $(SDC_FUNC))
 ECO_PERIOD := $(shell sed -n 's/^set eco_period //p' eco/settings.tcl 2> /dev/null)
+FAST_PERIOD := $(shell sed -n 's/^vars = { clk_period = "\([0-9.]*\)" }$$/\1/p' signoff/$(DESIGN)_fast.toml)
 HANDOFF_DB ?= $(BUILD)/route/route.odb
 HANDOFF_PERIOD ?= $(BASE_PERIOD)
 HANDOFF := $(BUILD)/views_$(HANDOFF_REVISION)
@@ -348,11 +355,14 @@ HANDOFF_INPUTS := flow/views.tcl $(COMMON) $(HANDOFF)/period $(HANDOFF_DB)
 HANDOFF_STEP = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_PERIOD=$(HANDOFF_PERIOD) HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=$(1) \
   $(call PNR_COMMAND,flow/views.tcl) > $(HANDOFF)/$(1)/$(1).log 2>&1 || { tail -40 $(HANDOFF)/$(1)/$(1).log; exit 1; }
 
-.PHONY: views views-eco FORCE
+.PHONY: views views-eco views-fast FORCE
 views: $(HANDOFF)/check/stamp
 
 views-eco:
 	$(MAKE) --no-print-directory views HANDOFF_REVISION=eco HANDOFF_DB=$(BUILD)/eco/eco.odb HANDOFF_PERIOD=$(ECO_PERIOD)
+
+views-fast:
+	$(MAKE) --no-print-directory views HANDOFF_REVISION=fast HANDOFF_PERIOD=$(FAST_PERIOD)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/stamp ;
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/stamp ;

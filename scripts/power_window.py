@@ -13,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 PROBE = ROOT / "tests/power/window_probe.sv"
-CONFIGS = ["signoff/bergamot_mde.toml", "signoff/bergamot_mde_eco.toml"]
+CONFIGS = ["signoff/bergamot_mde.toml", "signoff/bergamot_mde_eco.toml", "signoff/bergamot_mde_fast.toml"]
 TIMES = ["first_edge_ns", "first_descriptor_ns", "first_sample_ns", "last_sample_ns", "first_result_ns",
          "last_result_ns", "end_ns"]
 
