@@ -52,36 +52,107 @@ module mde_ingest
     PENDING
   } state_t;
 
-  // frame state
-  state_t     state;
-  logic       ready;
-  logic [7:0] skip_left;
-  logic [8:0] beat;
-  logic [8:0] symbol;
-  logic [7:0] symbol_count;
-  logic       frame_ctx;
-  logic       next_ctx;
-  logic [7:0] sequence_number;
-  logic [1:0] ctx_busy;
-  logic       inverse_pending;
-  logic       inverse_ctx;
-  logic [31:0] pending_data;
-  logic       pending_last;
+  function automatic logic descriptor_valid(input logic [27:0] word);
+    descriptor_valid = word[7:0] != 8'd0 && word[18:16] <= MOD_QAM256 && word[21:19] <= MOD_QAM256
+                       && word[24:22] <= MOD_QAM256 && word[27:25] <= MOD_QAM256;
+  endfunction
+
+  function automatic logic ready_rule(input logic [$clog2(DEPTH):0] count, input state_t state_after,
+                                      input logic busy_after, input logic inverse_after);
+    ready_rule = count != ($clog2(DEPTH) + 1)'(DEPTH) && state_after != PENDING
+                 && (state_after == OPEN || (!busy_after && !inverse_after));
+  endfunction
+
+  // The beat taken at the port is registered at the pins, and the frame state
+  // below works on it one cycle later. Its registers hold the state of the
+  // cycle before, and the current state is formed from them and the beat.
+  logic        take;
+  logic        taken;
+  logic        taken_user;
+  logic        taken_last;
+  logic        taken_start;
+  logic [27:0] taken_data;
+  logic        beat_clk;
+
+  assign take = s_axis_tvalid && s_axis_tready;
+
+  // A descriptor that opens a frame is decoded ahead of its register, because
+  // tready depends on it a few gates after the register.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      taken <= 1'b0;
+      taken_user <= 1'b0;
+      taken_last <= 1'b0;
+      taken_start <= 1'b0;
+    end else begin
+      taken <= take;
+      taken_user <= take && s_axis_tuser;
+      taken_last <= take && s_axis_tlast;
+      taken_start <= take && s_axis_tuser && !s_axis_tlast && descriptor_valid(s_axis_tdata[27:0]);
+    end
+
+  mde_clock_gate u_beat_gate (
+    .clk     (clk),
+    .en      (take),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n)
+    if (!rst_n)
+      taken_data <= '0;
+    else
+      taken_data <= s_axis_tdata[27:0];
+
+  // frame state of the beat's cycle
+  state_t      state;
+  logic [7:0]  skip_left;
+  logic [8:0]  beat;
+  logic [8:0]  symbol;
+  logic [7:0]  symbol_count;
+  logic        frame_ctx;
+  logic        next_ctx;
+  logic [7:0]  sequence_number;
+  logic [1:0]  ctx_busy;
+  logic        inverse_pending;
+  logic        inverse_ctx;
+  logic        kept;
+  logic        computed_last;
+  logic        pending_accept;
+  logic [27:0] pending_data;
+  logic        pending_start;
 
   // inverse and retire pulses, registered because they cross the core
-  logic       inverse_done;
-  logic       inverse_done_ctx;
-  logic [1:0] retire;
+  logic        inverse_done;
+  logic        inverse_done_ctx;
+  logic [1:0]  retire;
+
+  // inputs of the beat's cycle
+  logic        inverse_done_late;
+  logic        inverse_done_ctx_late;
+  logic [1:0]  retire_late;
+  logic        points_enable_late;
+  logic [15:0] threshold_late;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       inverse_done <= 1'b0;
       inverse_done_ctx <= 1'b0;
       retire <= '0;
+      inverse_done_late <= 1'b0;
+      inverse_done_ctx_late <= 1'b0;
+      retire_late <= '0;
+      points_enable_late <= 1'b0;
+      threshold_late <= '0;
     end else begin
       inverse_done <= inv_done;
       inverse_done_ctx <= inv_ctx;
       retire <= ctx_retire;
+      inverse_done_late <= inverse_done;
+      inverse_done_ctx_late <= inverse_done_ctx;
+      retire_late <= retire;
+      points_enable_late <= cfg_points_enable;
+      threshold_late <= cfg_threshold;
     end
 
   // queue towards the FFT
@@ -89,45 +160,30 @@ module mde_ingest
   logic [$clog2(DEPTH)-1:0] queue_head;
   logic [$clog2(DEPTH)-1:0] queue_tail;
   logic [$clog2(DEPTH):0]   queue_count;
+  logic [$clog2(DEPTH):0]   queue_fill;
   logic                     push;
   item_t                    push_item;
   logic                     pop;
-
-  // The port shows tready on a descriptor only when it can be accepted. The
-  // configuration inputs gate it directly, so that a disable or a configuration
-  // reset takes effect in the same cycle.
-  logic take;
-  logic descriptor_allowed;
-
-  assign descriptor_allowed = cfg_enable && cfg_ready && !ctx_busy[next_ctx] && !inverse_pending;
-  assign s_axis_tready = ready && (state != IDLE || (cfg_enable && cfg_ready));
-  assign take = s_axis_tvalid && s_axis_tready;
+  logic                     bypass;
 
   // descriptor fields and checks
-  logic [31:0] descriptor;
-  logic        descriptor_last;
+  logic [27:0] descriptor;
   logic        descriptor_legal;
+  logic        descriptor_start;
   logic        descriptor_event;
-  logic        pending_accept;
 
-  assign pending_accept = (state == PENDING) && descriptor_allowed && queue_count != ($clog2(DEPTH) + 1)'(DEPTH);
-  assign descriptor_event = (state == IDLE && take && s_axis_tuser) || pending_accept;
-  assign descriptor = (state == PENDING) ? pending_data : s_axis_tdata;
-  assign descriptor_last = (state == PENDING) ? pending_last : s_axis_tlast;
-  assign descriptor_legal = descriptor[7:0] != 8'd0 && descriptor[18:16] <= MOD_QAM256 && descriptor[21:19] <= MOD_QAM256
-                            && descriptor[24:22] <= MOD_QAM256 && descriptor[27:25] <= MOD_QAM256;
+  assign descriptor_event = (state == IDLE && taken_user) || pending_accept;
+  assign descriptor = (state == PENDING) ? pending_data : taken_data;
+  assign descriptor_legal = descriptor_valid(descriptor);
+  assign descriptor_start = (state == PENDING) ? pending_start : taken_start;
 
   // beat position in an open frame
-  logic kept;
-  logic computed_last;
   logic training_complete;
   logic [7:0] data_complete;
   logic [8:0] cut_pad;
   sym_tag_t   block_tag;
   sym_tag_t   end_tag;
 
-  assign kept = (skip_left == 8'd0) && (beat >= 9'(GUARD_BEATS));
-  assign computed_last = (skip_left == 8'd0) && (symbol == 9'(symbol_count) + 9'd3) && (beat == 9'(SYMBOL_BEATS - 1));
   assign training_complete = (symbol >= 9'd4);
   assign data_complete = training_complete ? 8'(symbol - 9'd4) : 8'd0;
 
@@ -145,7 +201,7 @@ module mde_ingest
     end_tag.code = CODE_OK;
   end
 
-  // events of the beat taken at the port
+  // events of the registered beat
   logic frame_end;
   logic frame_start;
   logic clear_inverse;
@@ -153,8 +209,8 @@ module mde_ingest
   always_comb begin
     push = 1'b0;
     push_item = '0;
-    push_item.sample_i = s_axis_tdata[11:0];
-    push_item.sample_q = s_axis_tdata[27:16];
+    push_item.sample_i = taken_data[11:0];
+    push_item.sample_q = taken_data[27:16];
     frame_end = 1'b0;
     frame_start = 1'b0;
     clear_inverse = 1'b0;
@@ -164,19 +220,16 @@ module mde_ingest
       push_item.tag.ctx = next_ctx;
       push_item.tag.index = 8'd0;
       push_item.flush = 1'b1;
-      if (!descriptor_legal) begin
-        push = 1'b1;
-        push_item.tag.code = CODE_BAD_DESCRIPTOR;
-      end else if (descriptor_last) begin
-        push = 1'b1;
-        push_item.tag.code = CODE_EARLY_LAST;
-      end else begin
+      if (descriptor_start) begin
         frame_start = 1'b1;
+      end else begin
+        push = 1'b1;
+        push_item.tag.code = descriptor_legal ? CODE_EARLY_LAST : CODE_BAD_DESCRIPTOR;
       end
-    end else if (state == OPEN && take) begin
+    end else if (state == OPEN && taken) begin
       push_item.tag = end_tag;
       push_item.pad = cut_pad;
-      if (s_axis_tuser) begin
+      if (taken_user) begin
         push = 1'b1;
         push_item.flush = 1'b1;
         push_item.tag.code = CODE_USER_INSIDE;
@@ -188,9 +241,9 @@ module mde_ingest
         push_item.flush = 1'b1;
         push_item.pad = 9'd0;
         push_item.tag.index = symbol_count;
-        push_item.tag.code = s_axis_tlast ? CODE_OK : CODE_MISSING_LAST;
+        push_item.tag.code = taken_last ? CODE_OK : CODE_MISSING_LAST;
         frame_end = 1'b1;
-      end else if (s_axis_tlast) begin
+      end else if (taken_last) begin
         push = 1'b1;
         push_item.flush = 1'b1;
         push_item.tag.code = CODE_EARLY_LAST;
@@ -205,7 +258,175 @@ module mde_ingest
     end
   end
 
-  // frame state and descriptor bookkeeping
+  // current frame state, after the registered beat
+  state_t     state_now;
+  logic [7:0] skip_left_now;
+  logic [8:0] beat_now;
+  logic [8:0] symbol_now;
+  logic [7:0] symbol_count_now;
+  logic       frame_ctx_now;
+  logic       next_ctx_now;
+  logic [7:0] sequence_number_now;
+  logic [1:0] ctx_busy_now;
+  logic       inverse_pending_now;
+  logic       inverse_ctx_now;
+
+  always_comb begin
+    state_now = state;
+    skip_left_now = skip_left;
+    beat_now = beat;
+    symbol_now = symbol;
+    symbol_count_now = symbol_count;
+    frame_ctx_now = frame_ctx;
+    next_ctx_now = next_ctx;
+    sequence_number_now = sequence_number;
+
+    if (descriptor_event) begin
+      frame_ctx_now = next_ctx;
+      next_ctx_now = !next_ctx;
+      sequence_number_now = sequence_number + 8'd1;
+      state_now = frame_start ? OPEN : IDLE;
+      skip_left_now = descriptor[15:8];
+      symbol_count_now = descriptor[7:0];
+      beat_now = '0;
+      symbol_now = '0;
+    end else if (state == OPEN && taken) begin
+      if (taken_user) begin
+        state_now = PENDING;
+      end else if (frame_end) begin
+        state_now = IDLE;
+      end else if (skip_left != 8'd0) begin
+        skip_left_now = skip_left - 8'd1;
+      end else if (beat == 9'(SYMBOL_BEATS - 1)) begin
+        beat_now = '0;
+        symbol_now = symbol + 9'd1;
+      end else begin
+        beat_now = beat + 9'd1;
+      end
+    end
+
+    for (int c = 0; c < 2; c++)
+      ctx_busy_now[c] = (descriptor_event && next_ctx == 1'(c)) || (ctx_busy[c] && !retire_late[c]);
+
+    inverse_pending_now = frame_start
+                          || (inverse_pending && !clear_inverse && !(inverse_done_late && inverse_done_ctx_late == inverse_ctx));
+    inverse_ctx_now = frame_start ? next_ctx : inverse_ctx;
+  end
+
+  assign frame_active = |ctx_busy_now;
+
+  // A descriptor that arrives inside a frame is kept until that frame has ended.
+  logic pending_store;
+  logic pending_clk;
+
+  assign pending_store = state == OPEN && taken && taken_user;
+
+  mde_clock_gate u_pending_gate (
+    .clk     (clk),
+    .en      (pending_store),
+    .scan_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n)
+    if (!rst_n) begin
+      pending_data <= '0;
+      pending_start <= 1'b0;
+    end else begin
+      pending_data <= taken_data;
+      pending_start <= taken_start;
+    end
+
+  // The context table is written a cycle after the descriptor's event, and the
+  // new entry is shown on ctx_table from the event's cycle on.
+  ctx_t [1:0] context_table;
+  ctx_t       context_entry;
+  logic       context_clk;
+
+  always_comb begin
+    context_entry.n_sym = descriptor[7:0];
+    context_entry.mod0 = descriptor[18:16];
+    context_entry.mod1 = descriptor[21:19];
+    context_entry.mod2 = descriptor[24:22];
+    context_entry.mod3 = descriptor[27:25];
+    context_entry.points_enable = points_enable_late;
+    context_entry.threshold = threshold_late;
+    context_entry.seq = sequence_number;
+    ctx_table = context_table;
+    if (descriptor_event)
+      ctx_table[next_ctx] = context_entry;
+  end
+
+  mde_clock_gate u_context_gate (
+    .clk     (clk),
+    .en      (descriptor_event),
+    .scan_en (scan_en),
+    .gclk    (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n)
+    if (!rst_n)
+      context_table <= '0;
+    else
+      context_table[next_ctx] <= context_entry;
+
+  // The queue holds the items before the registered beat's. That item is the
+  // newest entry as the feeder sees it, and goes straight to the sample
+  // registers when the queue is empty.
+  logic [$clog2(DEPTH):0] count_next;
+
+  assign queue_fill = queue_count + ($clog2(DEPTH) + 1)'(push);
+  assign count_next = queue_fill - ($clog2(DEPTH) + 1)'(pop);
+  assign bypass = pop && queue_count == '0;
+
+  always_ff @(posedge clk)
+    if (push && !bypass)
+      queue[queue_tail] <= push_item;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push && !bypass)
+        queue_tail <= queue_tail + 1'b1;
+      if (pop && !bypass)
+        queue_head <= queue_head + 1'b1;
+      queue_count <= count_next;
+    end
+
+  // The ready rule is evaluated a cycle ahead for each kind of beat that the
+  // next cycle can register, so that tready is a few gates from registers.
+  logic busy_same;
+  logic busy_flip;
+  logic inverse_kept;
+  logic inverse_end;
+  logic accept_next;
+  logic start_next;
+  logic kept_next;
+  logic last_next;
+  logic ready_start;
+  logic ready_refused;
+  logic ready_idle;
+  logic ready_pending_start;
+  logic ready_pending_refused;
+  logic ready_open;
+  logic ready_sample;
+  logic ready_end;
+
+  always_comb begin
+    busy_same = ctx_busy_now[next_ctx_now] && !retire[next_ctx_now];
+    busy_flip = ctx_busy_now[!next_ctx_now] && !retire[!next_ctx_now];
+    inverse_kept = inverse_pending_now && !(inverse_done && inverse_done_ctx == inverse_ctx_now);
+    inverse_end = inverse_kept && symbol_now >= 9'd4;
+    accept_next = state_now == PENDING && cfg_enable && cfg_ready && !ctx_busy_now[next_ctx_now] && !inverse_pending_now
+                  && queue_fill != ($clog2(DEPTH) + 1)'(DEPTH);
+    start_next = pending_store ? taken_start : pending_start;
+    kept_next = (skip_left_now == 8'd0) && (beat_now >= 9'(GUARD_BEATS));
+    last_next = (skip_left_now == 8'd0) && (symbol_now == 9'(symbol_count_now) + 9'd3) && (beat_now == 9'(SYMBOL_BEATS - 1));
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state <= IDLE;
@@ -216,145 +437,56 @@ module mde_ingest
       frame_ctx <= 1'b0;
       next_ctx <= 1'b0;
       sequence_number <= '0;
-    end else begin
-      if (descriptor_event) begin
-        frame_ctx <= next_ctx;
-        next_ctx <= !next_ctx;
-        sequence_number <= sequence_number + 8'd1;
-        state <= frame_start ? OPEN : IDLE;
-        skip_left <= descriptor[15:8];
-        symbol_count <= descriptor[7:0];
-        beat <= '0;
-        symbol <= '0;
-      end else if (state == OPEN && take) begin
-        if (s_axis_tuser) begin
-          state <= PENDING;
-        end else if (frame_end) begin
-          state <= IDLE;
-        end else if (skip_left != 8'd0) begin
-          skip_left <= skip_left - 8'd1;
-        end else if (beat == 9'(SYMBOL_BEATS - 1)) begin
-          beat <= '0;
-          symbol <= symbol + 9'd1;
-        end else begin
-          beat <= beat + 9'd1;
-        end
-      end
-    end
-
-  // A descriptor that arrives inside a frame is kept until that frame has ended.
-  // This gate and the context gate take their enables from the ingress port, so
-  // the enables arrive with its input delay.
-  logic pending_clk;
-
-  mde_clock_gate u_pending_gate (
-    .clk     (clk),
-    .en      (state == OPEN && take && s_axis_tuser),
-    .scan_en (scan_en),
-    .gclk    (pending_clk)
-  );
-
-  always_ff @(posedge pending_clk or negedge rst_n)
-    if (!rst_n) begin
-      pending_data <= '0;
-      pending_last <= 1'b0;
-    end else begin
-      pending_data <= s_axis_tdata;
-      pending_last <= s_axis_tlast;
-    end
-
-  // context table
-  logic context_clk;
-
-  mde_clock_gate u_context_gate (
-    .clk     (clk),
-    .en      (descriptor_event),
-    .scan_en (scan_en),
-    .gclk    (context_clk)
-  );
-
-  always_ff @(posedge context_clk or negedge rst_n)
-    if (!rst_n) begin
-      ctx_table <= '0;
-    end else begin
-      ctx_table[next_ctx].n_sym <= descriptor[7:0];
-      ctx_table[next_ctx].mod0 <= descriptor[18:16];
-      ctx_table[next_ctx].mod1 <= descriptor[21:19];
-      ctx_table[next_ctx].mod2 <= descriptor[24:22];
-      ctx_table[next_ctx].mod3 <= descriptor[27:25];
-      ctx_table[next_ctx].points_enable <= cfg_points_enable;
-      ctx_table[next_ctx].threshold <= cfg_threshold;
-      ctx_table[next_ctx].seq <= sequence_number;
-    end
-
-  // contexts in use, and the inverse of the last frame with training
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
       ctx_busy <= '0;
       inverse_pending <= 1'b0;
       inverse_ctx <= 1'b0;
+      kept <= 1'b0;
+      computed_last <= 1'b0;
+      pending_accept <= 1'b0;
+      ready_start <= 1'b0;
+      ready_refused <= 1'b0;
+      ready_idle <= 1'b0;
+      ready_pending_start <= 1'b0;
+      ready_pending_refused <= 1'b0;
+      ready_open <= 1'b0;
+      ready_sample <= 1'b0;
+      ready_end <= 1'b0;
     end else begin
-      for (int c = 0; c < 2; c++)
-        if (descriptor_event && next_ctx == 1'(c))
-          ctx_busy[c] <= 1'b1;
-        else if (retire[c])
-          ctx_busy[c] <= 1'b0;
-      if (frame_start) begin
-        inverse_pending <= 1'b1;
-        inverse_ctx <= next_ctx;
-      end else if (clear_inverse || (inverse_done && inverse_done_ctx == inverse_ctx)) begin
-        inverse_pending <= 1'b0;
-      end
+      state <= state_now;
+      skip_left <= skip_left_now;
+      beat <= beat_now;
+      symbol <= symbol_now;
+      symbol_count <= symbol_count_now;
+      frame_ctx <= frame_ctx_now;
+      next_ctx <= next_ctx_now;
+      sequence_number <= sequence_number_now;
+      ctx_busy <= ctx_busy_now;
+      inverse_pending <= inverse_pending_now;
+      inverse_ctx <= inverse_ctx_now;
+      kept <= kept_next;
+      computed_last <= last_next;
+      pending_accept <= accept_next;
+      ready_start <= state_now == IDLE && ready_rule(count_next, OPEN, 1'b0, 1'b0);
+      ready_refused <= state_now == IDLE && ready_rule(count_next + 1'b1, IDLE, busy_flip, inverse_kept);
+      ready_idle <= state_now == IDLE && ready_rule(count_next, IDLE, busy_same, inverse_kept);
+      ready_pending_start <= accept_next && start_next && ready_rule(count_next, OPEN, 1'b0, 1'b0);
+      ready_pending_refused <= accept_next && !start_next && ready_rule(count_next + 1'b1, IDLE, busy_flip, inverse_kept);
+      ready_open <= state_now == OPEN && ready_rule(count_next, OPEN, 1'b0, 1'b0);
+      ready_sample <= state_now == OPEN && !last_next && ready_rule(count_next + ($clog2(DEPTH) + 1)'(kept_next), OPEN, 1'b0, 1'b0);
+      ready_end <= state_now == OPEN && ready_rule(count_next + 1'b1, IDLE, busy_same, inverse_end);
     end
 
-  assign frame_active = |ctx_busy;
+  // The port shows tready on a descriptor only when it can be accepted. The
+  // configuration inputs gate it directly, so that a disable or a configuration
+  // reset takes effect in the same cycle.
+  logic ready_in_frame;
+  logic ready_between;
 
-  // queue
-  always_ff @(posedge clk)
-    if (push)
-      queue[queue_tail] <= push_item;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      queue_head <= '0;
-      queue_tail <= '0;
-      queue_count <= '0;
-    end else begin
-      if (push)
-        queue_tail <= queue_tail + 1'b1;
-      if (pop)
-        queue_head <= queue_head + 1'b1;
-      queue_count <= queue_count + ($clog2(DEPTH) + 1)'(push) - ($clog2(DEPTH) + 1)'(pop);
-    end
-
-  // tready for the next cycle, from the state that this cycle leaves
-  logic                   next_after;
-  logic                   busy_after;
-  logic                   inverse_after;
-  logic [$clog2(DEPTH):0] count_after;
-  state_t                 state_after;
-
-  always_comb begin
-    count_after = queue_count + ($clog2(DEPTH) + 1)'(push) - ($clog2(DEPTH) + 1)'(pop);
-    if (descriptor_event)
-      state_after = frame_start ? OPEN : IDLE;
-    else if (state == OPEN && take && s_axis_tuser)
-      state_after = PENDING;
-    else if (state == OPEN && frame_end)
-      state_after = IDLE;
-    else
-      state_after = state;
-    next_after = next_ctx ^ descriptor_event;
-    busy_after = ctx_busy[next_after] && !retire[next_after];
-    inverse_after = frame_start || (inverse_pending && !clear_inverse && !(inverse_done && inverse_done_ctx == inverse_ctx));
-  end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      ready <= 1'b0;
-    else
-      ready <= count_after != ($clog2(DEPTH) + 1)'(DEPTH) && state_after != PENDING
-               && (state_after == OPEN || (!busy_after && !inverse_after));
+  assign ready_in_frame = (ready_start && taken_start) || ready_pending_start || (ready_open && !taken)
+                          || (ready_sample && taken && !taken_user && !taken_last);
+  assign ready_between = (ready_refused && taken_user && !taken_start) || (ready_idle && !taken_user) || ready_pending_refused
+                         || (ready_end && !taken_user && ((taken && computed_last) || taken_last));
+  assign s_axis_tready = ready_in_frame || (ready_between && cfg_enable && cfg_ready);
 
   // feeder: samples, pad zeros and END blocks to the FFT
   logic       load;
@@ -364,9 +496,9 @@ module mde_ingest
   sym_tag_t   flush_tag;
   item_t      head_item;
 
-  assign head_item = queue[queue_head];
+  assign head_item = (queue_count != '0) ? queue[queue_head] : push_item;
   assign load = !smp_valid || fft_ready;
-  assign pop = load && !generating && queue_count != '0;
+  assign pop = load && !generating && queue_fill != '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
