@@ -92,6 +92,7 @@ module mde_array_equalizer
   logic [6:0]  group;
   logic [1:0]  term;
   logic [5:0]  head_item;
+  logic [5:0]  rewind_item;
   logic [2:0]  pilot_count;
 
   logic        rewind;
@@ -307,16 +308,40 @@ module mde_array_equalizer
   assign head_complete = entry_used[head_item[0]] && (entry_item[head_item[0]] == head_item) && (entry_have[head_item[0]] == 4'hF);
   assign send = (state == STATE_DATA) && head_complete && bd_ready;
 
+  // A rewind goes to the lowest group among the discarded results and the group at issue. The
+  // groups are ordered from registers alone, so the late test against the head only selects.
+  logic [USED-1:0]       discard;
+  logic [USED-1:0][6:0]  result_group;
+  logic [USED-1:0][USED-1:0] result_first;
+  logic [USED-1:0]       issue_first;
+  logic [USED-1:0]       lowest;
+
   always_comb begin
-    rewind = 1'b0;
-    rewind_group = group;
-    for (int l = 0; l < USED; l++)
-      if (res_valid[l] && state == STATE_DATA && !res_tag[l][9] && res_tag[l][5:0] >= head_item + 6'd2) begin
-        if (!rewind || 7'((9'(res_tag[l][5:0]) * 9'd4 + 9'(res_tag[l][7:6])) / 9'(USED)) < rewind_group)
-          rewind_group = 7'((9'(res_tag[l][5:0]) * 9'd4 + 9'(res_tag[l][7:6])) / 9'(USED));
-        rewind = 1'b1;
+    for (int l = 0; l < USED; l++) begin
+      discard[l] = res_valid[l] && state == STATE_DATA && !res_tag[l][9] && res_tag[l][5:0] >= rewind_item;
+      result_group[l] = 7'((9'(res_tag[l][5:0]) * 9'd4 + 9'(res_tag[l][7:6])) / 9'(USED));
+    end
+
+    // ties go to the lower lane
+    result_first = '0;
+    for (int l = 0; l < USED; l++) begin
+      issue_first[l] = issuing && (group < result_group[l]);
+      for (int k = l + 1; k < USED; k++) begin
+        result_first[l][k] = (result_group[l] <= result_group[k]);
+        result_first[k][l] = !result_first[l][k];
       end
-    if (rewind && issuing && group < rewind_group)
+    end
+
+    rewind = discard != '0;
+    rewind_group = '0;
+    for (int l = 0; l < USED; l++) begin
+      lowest[l] = discard[l] && !issue_first[l];
+      for (int k = 0; k < USED; k++)
+        if (k != l)
+          lowest[l] = lowest[l] && !(discard[k] && result_first[k][l]);
+      rewind_group = rewind_group | (lowest[l] ? result_group[l] : '0);
+    end
+    if (lowest == '0)
       rewind_group = group;
   end
 
@@ -420,6 +445,7 @@ module mde_array_equalizer
       guard        <= '0;
       pilot_phase  <= 1'b0;
       head_item    <= '0;
+      rewind_item  <= 6'd2;
       head_tag     <= '0;
       head_half    <= 1'b0;
       pilot_count  <= '0;
@@ -456,11 +482,14 @@ module mde_array_equalizer
             state       <= STATE_DATA;
             pilot_phase <= 1'b0;
             head_item   <= '0;
+            rewind_item <= 6'd2;
           end
         end
         STATE_DATA: begin
-          if (send)
-            head_item <= head_item + 6'd1;
+          if (send) begin
+            head_item   <= head_item + 6'd1;
+            rewind_item <= rewind_item + 6'd1;
+          end
           if (send && head_item == 6'(DATA - 1))
             state <= STATE_SYMBOL;
         end

@@ -125,10 +125,12 @@ module mde_array_inverse
   endfunction
 
   // pivot of steps 1 to 3 against threshold * 2^(top - 12), in H units
-  function automatic logic below_threshold(input logic [16:0] size, input logic [5:0] x,
-                                           input logic [4:0] top, input logic [15:0] threshold_value);
-    logic signed [8:0] shift;
-    shift = 9'(x) - 9'sd35 - 9'(top);
+  function automatic logic signed [8:0] threshold_shift(input logic [5:0] x, input logic [4:0] top);
+    return 9'(x) - 9'sd35 - 9'(top);
+  endfunction
+
+  function automatic logic below_threshold(input logic [16:0] size, input logic signed [8:0] shift,
+                                           input logic [15:0] threshold_value);
     if (size == '0)
       return threshold_value != '0;
     if (shift > 9'sd1)
@@ -160,10 +162,6 @@ module mde_array_inverse
       if (step == 2'(position))
         result[2 * position +: 2] = row;
     return result;
-  endfunction
-
-  function automatic logic [16:0] max17(input logic [16:0] a, input logic [16:0] b);
-    return (a > b) ? a : b;
   endfunction
 
   // slot counters
@@ -307,6 +305,7 @@ module mde_array_inverse
   logic [1:0]  step_1;
   logic [1:0]  step_2;
   logic [1:0]  step_3;
+  logic        fixed_3;
   context_t    pass1;
   context_t    pass2;
   operand_t    reciprocal_latest;
@@ -351,6 +350,7 @@ module mde_array_inverse
       endcase
       step_2 <= step_1;
       step_3 <= step_2;
+      fixed_3 <= (step_2 == 2'd0) && (kind_2 != READ_MLOAD);
     end
 
   // bank read addresses
@@ -461,7 +461,7 @@ module mde_array_inverse
 
   always_comb
     for (int b = 0; b < 4; b++)
-      read_operand[b] = (step_3 == 2'd0 && kind_3 != READ_MLOAD) ? unpack_fixed(rd_data[b]) : unpack_word(rd_data[b]);
+      read_operand[b] = fixed_3 ? unpack_fixed(rd_data[b]) : unpack_word(rd_data[b]);
 
   // pivot search
   logic [3:0][16:0] search_magnitude;
@@ -528,7 +528,15 @@ module mde_array_inverse
   operand_t    pair_second_operand;
   logic [16:0] pair_first_magnitude;
   logic [16:0] pair_second_magnitude;
+  logic [8:0]  pair_first_shift;
+  logic [8:0]  pair_second_shift;
   logic [13:0] pair_state;
+  logic [3:0][8:0] search_shift;
+
+  // the threshold's shift is formed for every candidate while the search runs
+  always_comb
+    for (int b = 0; b < 4; b++)
+      search_shift[b] = threshold_shift(search_operand[b].x, (search_step == 2'd0) ? 5'd0 : state_word[13:9]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -546,20 +554,27 @@ module mde_array_inverse
       pair_second_operand   <= search_operand[second_winner];
       pair_first_magnitude  <= search_magnitude[first_winner];
       pair_second_magnitude <= search_magnitude[second_winner];
+      pair_first_shift      <= search_shift[first_winner];
+      pair_second_shift     <= search_shift[second_winner];
       pair_state            <= (search_step == 2'd0) ? '0 : state_word[13:0];
     end
 
   logic        take_second;
   logic [1:0]  winner;
   operand_t    winner_operand;
-  logic [16:0] winner_magnitude;
+  logic        first_below;
+  logic        second_below;
+  logic        winner_below;
 
+  // both candidates are held to the threshold while the comparison decides between them
   always_comb begin
     take_second = !pair_first_found ||
                   (pair_second_found && larger(pair_second_magnitude, pair_second_operand.x, pair_first_magnitude, pair_first_operand.x));
     winner = take_second ? pair_second : pair_first;
     winner_operand = take_second ? pair_second_operand : pair_first_operand;
-    winner_magnitude = take_second ? pair_second_magnitude : pair_first_magnitude;
+    first_below = below_threshold(pair_first_magnitude, pair_first_shift, limit);
+    second_below = below_threshold(pair_second_magnitude, pair_second_shift, limit);
+    winner_below = take_second ? second_below : first_below;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -574,8 +589,7 @@ module mde_array_inverse
   always_ff @(posedge clk) begin
       pivot_row_q    <= winner;
       pivot_list     <= with_pivot(pair_state[5:0], pair_step, winner);
-      pivot_singular <= pair_state[8] ||
-                        ((pair_step != 2'd0) && below_threshold(winner_magnitude, winner_operand.x, pair_state[13:9], limit));
+      pivot_singular <= pair_state[8] || ((pair_step != 2'd0) && winner_below);
       pivot_top      <= pair_state[13:9];
       recip_pivot    <= winner_operand;
     end
@@ -598,7 +612,6 @@ module mde_array_inverse
   lane_op_t [3:0]   row_op;
   logic             row_op_valid;
   operand_t [3:0]   multiplier;
-  logic [16:0]      column_max_now;
 
   assign pass1_step_of = step_of_row(pass1.pivots);
   assign pass2_step_of = step_of_row(pass2.pivots);
@@ -606,9 +619,6 @@ module mde_array_inverse
   always_comb begin
     row_op = '0;
     row_op_valid = 1'b0;
-    column_max_now = '0;
-    for (int i = 0; i < 4; i++)
-      column_max_now = max17(column_max_now, magnitude(read_operand[i]));
     if (kind_3 == READ_PASS1) begin
       row_op_valid = 1'b1;
       for (int i = 0; i < 4; i++) begin
@@ -638,6 +648,47 @@ module mde_array_inverse
         else
           row_op[i].tag = {1'b0, 2'(i), entry(target_base(pass2.step), pass2.u, other_column(column_3, pass2.step))};
       end
+    end
+  end
+
+  // column maximum
+  // Only the H words of step 0 reach it, so the words are taken in the fixed format without the
+  // late format select. Every pair is compared at once, and the running maximum's base, chosen
+  // from registers, joins the same compare stage.
+  logic [4:0][16:0] maximum_input;
+  logic [4:0][4:0]  not_below;
+  logic [4:0]       column_wins;
+  logic [4:0]       running_wins;
+  logic [16:0]      column_max_now;
+  logic [16:0]      h_max_next;
+  logic [16:0]      h_max;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      maximum_input[b] = magnitude(unpack_fixed(rd_data[b]));
+    maximum_input[4] = (column_3 == 2'd0) ? pass2.column_max : h_max;
+
+    // ties go to the lower input
+    not_below = '0;
+    for (int i = 0; i < 5; i++)
+      for (int j = i + 1; j < 5; j++) begin
+        not_below[i][j] = (maximum_input[i] >= maximum_input[j]);
+        not_below[j][i] = !not_below[i][j];
+      end
+
+    column_max_now = '0;
+    h_max_next = '0;
+    for (int i = 0; i < 5; i++) begin
+      column_wins[i] = (i < 4);
+      running_wins[i] = 1'b1;
+      for (int j = 0; j < 5; j++)
+        if (j != i) begin
+          if (j < 4)
+            column_wins[i] = column_wins[i] && not_below[i][j];
+          running_wins[i] = running_wins[i] && not_below[i][j];
+        end
+      column_max_now = column_max_now | (column_wins[i] ? maximum_input[i] : '0);
+      h_max_next = h_max_next | (running_wins[i] ? maximum_input[i] : '0);
     end
   end
 
@@ -694,16 +745,13 @@ module mde_array_inverse
 
   // step 0 checks its pivot once every entry of H has been seen
   logic        top_valid;
-  logic [16:0] h_max;
+  logic [4:0]  h_top;
   logic        state_pending;
   logic [8:0]  state_address;
   logic [31:0] state_data;
   logic        state_ready;
-  logic [16:0] h_max_now;
 
   logic        maximum_clk;
-
-  assign h_max_now = max17(h_max, column_max_now);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -718,11 +766,15 @@ module mde_array_inverse
     .gclk    (maximum_clk)
   );
 
+  // The top bit of the maximum is the top bit of all its inputs together, which is known sooner.
   always_ff @(posedge maximum_clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       h_max <= '0;
-    else
-      h_max <= (column_3 == 2'd0) ? max17(pass2.column_max, column_max_now) : h_max_now;
+      h_top <= '0;
+    end else begin
+      h_max <= h_max_next;
+      h_top <= bit_length(maximum_input[0] | maximum_input[1] | maximum_input[2] | maximum_input[3] | maximum_input[4]);
+    end
 
   // state word of steps 0 to 2
   logic [4:0]  top_now;
@@ -745,7 +797,7 @@ module mde_array_inverse
     top_column_max <= pass2.column_max;
   end
 
-  assign top_now = bit_length(h_max);
+  assign top_now = h_top;
   assign step0_singular = below_threshold_first(top_column_max, top_now, limit);
 
   logic state_write;

@@ -26,6 +26,17 @@ module mde_array_recip
 
   localparam seed_table_t SEED = seed_table();
 
+  typedef logic [17:0] negative_table_t [128];
+
+  function automatic negative_table_t negative_seed_table();
+    negative_table_t table_value;
+    for (int index = 0; index < 128; index++)
+      table_value[index] = -18'(SEED[index]);
+    return table_value;
+  endfunction
+
+  localparam negative_table_t NEGATIVE_SEED = negative_seed_table();
+
   function automatic logic [5:0] significant16(input logic signed [15:0] value);
     logic [15:0] bits;
     logic [5:0]  count;
@@ -57,12 +68,15 @@ module mde_array_recip
     .gclk    (data_clk)
   );
 
-  // shared multiplier
+  // shared multiplier, its factors loaded a cycle ahead of their stage
   logic signed [16:0] factor_x;
   logic signed [17:0] factor_y;
+  logic [8:0]         lift;
+  logic signed [34:0] lift_term;
   logic signed [34:0] product;
 
-  assign product = 35'(factor_x) * 35'(factor_y);
+  assign lift_term = {2'b00, lift, 24'd0};
+  assign product = 35'(factor_x) * 35'(factor_y) + lift_term;
 
   // mantissas to 15 significant bits
   logic signed [15:0] a;
@@ -70,86 +84,106 @@ module mde_array_recip
   logic signed [7:0]  x;
   logic               zero;
   logic [5:0]         shift_in;
+  logic signed [15:0] a_next;
 
-  always_comb
+  always_comb begin
     shift_in = 6'd15 - ((significant16(pivot.re) > significant16(pivot.im)) ? significant16(pivot.re) : significant16(pivot.im));
+    a_next = pivot.re <<< shift_in;
+  end
 
   always_ff @(posedge data_clk)
     if (in_valid) begin
-      a    <= pivot.re <<< shift_in;
+      a    <= a_next;
       b    <= pivot.im <<< shift_in;
       x    <= 8'(pivot.x) - 8'(shift_in);
       zero <= (pivot.re == '0) && (pivot.im == '0);
     end
 
   // squared magnitude and seed
-  logic [31:0] square;
+  // The two squares are added in the seed stage, which has no product, to keep the adder off the
+  // multiplier's stages.
+  logic [31:0] square_a;
+  logic [31:0] square_b;
+  logic [31:0] square_sum;
   logic [1:0]  lead;
-  logic [15:0] f;
   logic [8:0]  y0;
   logic [1:0]  lead_next;
   logic [31:0] square_shifted;
+  logic [15:0] f_next;
+  logic [8:0]  y0_next;
+  logic [17:0] y0_negative;
 
   always_comb begin
-    if (square[31])
+    square_sum = square_a + square_b;
+    if (square_sum[31])
       lead_next = 2'd0;
-    else if (square[30])
+    else if (square_sum[30])
       lead_next = 2'd1;
-    else if (square[29])
+    else if (square_sum[29])
       lead_next = 2'd2;
     else
       lead_next = 2'd3;
-    square_shifted = square << lead_next;
+    square_shifted = square_sum << lead_next;
+    f_next = square_shifted[31:16];
+    y0_next = SEED[square_shifted[30:24]];
+    y0_negative = NEGATIVE_SEED[square_shifted[30:24]];
   end
 
   // The Newton step keeps t = 2^25 - f * y0 as its offset from 2^24, which stays below 2^17.
-  logic signed [17:0] t_offset;
-  logic [16:0]        y1;
+  // Only the low 18 bits of -f * y0 are kept, so y0 is negated in the seed table, and y1 takes
+  // y0 * 2^7 as y0 * 2^24 added into the product.
+  logic signed [17:0] t_offset_next;
+  logic [16:0]        y1_next;
   logic signed [34:0] r_re;
   logic signed [34:0] r_im;
   logic signed [7:0]  x_late;
   logic               zero_late;
 
   always_comb begin
-    factor_x = 'x;
-    factor_y = 'x;
-    if (valid[1]) begin
-      factor_x = 17'(a);
-      factor_y = 18'(a);
-    end else if (valid[2]) begin
-      factor_x = 17'(b);
-      factor_y = 18'(b);
-    end else if (valid[4]) begin
-      factor_x = {1'b0, f};
-      factor_y = {9'd0, y0};
-    end else if (valid[5]) begin
-      factor_x = {8'd0, y0};
-      factor_y = t_offset;
-    end else if (valid[6]) begin
-      factor_x = 17'(a);
-      factor_y = {1'b0, y1};
-    end else begin
-      factor_x = 17'(b);
-      factor_y = {1'b0, y1};
+    t_offset_next = 18'(product);
+    y1_next = 17'(product >>> 17);
+  end
+
+  // Pivots are at least seven cycles apart, so a new pivot's first factors never meet the stage
+  // that loads the last ones. The real part's factor is negated here to take the negation off
+  // the product's path.
+  always_ff @(posedge data_clk) begin
+    if (in_valid) begin
+      factor_x <= 17'(a_next);
+      factor_y <= 18'(a_next);
     end
+    if (valid[1]) begin
+      factor_x <= 17'(b);
+      factor_y <= 18'(b);
+    end
+    if (valid[3]) begin
+      factor_x <= {1'b0, f_next};
+      factor_y <= y0_negative;
+    end
+    if (valid[4]) begin
+      factor_x <= {8'd0, y0};
+      factor_y <= t_offset_next;
+    end
+    if (valid[5]) begin
+      factor_x <= -17'(a);
+      factor_y <= {1'b0, y1_next};
+    end
+    if (valid[6])
+      factor_x <= 17'(b);
+    lift <= valid[4] ? y0 : '0;
   end
 
   always_ff @(posedge data_clk) begin
     if (valid[1])
-      square <= 32'(product);
+      square_a <= 32'(product);
     if (valid[2])
-      square <= square + 32'(product);
+      square_b <= 32'(product);
     if (valid[3]) begin
       lead <= lead_next;
-      f    <= square_shifted[31:16];
-      y0   <= SEED[square_shifted[30:24]];
+      y0   <= y0_next;
     end
-    if (valid[4])
-      t_offset <= 18'(35'sd16777216 - product);
-    if (valid[5])
-      y1 <= {y0, 7'd0} + 17'(product >>> 17);
     if (valid[6]) begin
-      r_re      <= -product;
+      r_re      <= product;
       x_late    <= x;
       zero_late <= zero;
     end

@@ -249,7 +249,7 @@ module mde_lane
   logic [TAG_BITS-1:0] tag_5;
   logic signed [34:0]  total_re_5;
   logic signed [34:0]  total_im_5;
-  logic [6:0]          scale_5;
+  logic signed [8:0]   scale_5;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -261,7 +261,7 @@ module mde_lane
       equalize_5 <= equalize_4;
       final_5    <= final_4;
       tag_5      <= tag_4;
-      scale_5    <= scale_4;
+      scale_5    <= 9'(scale_4) - 9'sd62;
       total_re_5 <= sum_re_4 + carry_re_4;
       total_im_5 <= sum_im_4 + carry_im_4;
     end
@@ -279,8 +279,10 @@ module mde_lane
 
   logic [34:0]        magnitude_bits;
   logic [5:0]         significant;
-  logic signed [8:0]  exponent_raw;
+  logic [5:0]         exponent_raw;
   logic signed [8:0]  exponent_limit;
+  logic signed [8:0]  significant_limit;
+  logic signed [8:0]  significant_floor;
   logic signed [34:0] point_re;
   logic signed [34:0] point_im;
 
@@ -298,8 +300,11 @@ module mde_lane
     for (int k = 0; k < 35; k++)
       if (magnitude_bits[k])
         significant = 6'(k + 1);
-    exponent_raw = 9'(scale_5) - 9'sd62 + 9'(significant);
+    // the limits are moved onto the bit count, so they do not wait for the exponent's adder
+    exponent_raw = scale_5[5:0] + significant;
     exponent_limit = final_5 ? 9'(W_EXPONENT_MAX) : 9'sd63;
+    significant_limit = exponent_limit - scale_5;
+    significant_floor = -scale_5;
     point_re = (total_re_5 + 35'sd4) >>> 3;
     point_im = (total_im_5 + 35'sd4) >>> 3;
   end
@@ -315,8 +320,8 @@ module mde_lane
     tag_6      <= tag_5;
     total_re_6 <= total_re_5;
     total_im_6 <= total_im_5;
-    zero_6     <= (total_re_5 == '0 && total_im_5 == '0) || (exponent_raw < 9'sd0);
-    exponent_6 <= (exponent_raw > exponent_limit) ? exponent_limit[5:0] : exponent_raw[5:0];
+    zero_6     <= (total_re_5 == '0 && total_im_5 == '0) || ($signed(9'(significant)) < significant_floor);
+    exponent_6 <= ($signed(9'(significant)) > significant_limit) ? exponent_limit[5:0] : exponent_raw;
     lead_6     <= 6'd34 - significant;
     point_6    <= {saturate16(point_im), saturate16(point_re)};
   end
