@@ -528,15 +528,17 @@ module mde_array_inverse
   operand_t    pair_second_operand;
   logic [16:0] pair_first_magnitude;
   logic [16:0] pair_second_magnitude;
-  logic [8:0]  pair_first_shift;
-  logic [8:0]  pair_second_shift;
+  logic        pair_first_below;
+  logic        pair_second_below;
   logic [13:0] pair_state;
-  logic [3:0][8:0] search_shift;
+  logic [3:0]  search_below;
 
-  // the threshold's shift is formed for every candidate while the search runs
+  // every candidate is held to the threshold while the search runs
   always_comb
     for (int b = 0; b < 4; b++)
-      search_shift[b] = threshold_shift(search_operand[b].x, (search_step == 2'd0) ? 5'd0 : state_word[13:9]);
+      search_below[b] = below_threshold(search_magnitude[b],
+                                        threshold_shift(search_operand[b].x, (search_step == 2'd0) ? 5'd0 : state_word[13:9]),
+                                        limit);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -554,27 +556,22 @@ module mde_array_inverse
       pair_second_operand   <= search_operand[second_winner];
       pair_first_magnitude  <= search_magnitude[first_winner];
       pair_second_magnitude <= search_magnitude[second_winner];
-      pair_first_shift      <= search_shift[first_winner];
-      pair_second_shift     <= search_shift[second_winner];
+      pair_first_below      <= search_below[first_winner];
+      pair_second_below     <= search_below[second_winner];
       pair_state            <= (search_step == 2'd0) ? '0 : state_word[13:0];
     end
 
   logic        take_second;
   logic [1:0]  winner;
   operand_t    winner_operand;
-  logic        first_below;
-  logic        second_below;
   logic        winner_below;
 
-  // both candidates are held to the threshold while the comparison decides between them
   always_comb begin
     take_second = !pair_first_found ||
                   (pair_second_found && larger(pair_second_magnitude, pair_second_operand.x, pair_first_magnitude, pair_first_operand.x));
     winner = take_second ? pair_second : pair_first;
     winner_operand = take_second ? pair_second_operand : pair_first_operand;
-    first_below = below_threshold(pair_first_magnitude, pair_first_shift, limit);
-    second_below = below_threshold(pair_second_magnitude, pair_second_shift, limit);
-    winner_below = take_second ? second_below : first_below;
+    winner_below = take_second ? pair_second_below : pair_first_below;
   end
 
   always_ff @(posedge clk or negedge rst_n)
