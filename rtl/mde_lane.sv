@@ -249,7 +249,7 @@ module mde_lane
   logic [TAG_BITS-1:0] tag_5;
   logic signed [34:0]  total_re_5;
   logic signed [34:0]  total_im_5;
-  logic signed [8:0]   scale_5;
+  logic signed [8:0]   exponent_base_5;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -258,12 +258,12 @@ module mde_lane
       valid_5 <= valid_4;
 
   always_ff @(posedge data_clk) begin
-      equalize_5 <= equalize_4;
-      final_5    <= final_4;
-      tag_5      <= tag_4;
-      scale_5    <= 9'(scale_4) - 9'sd62;
-      total_re_5 <= sum_re_4 + carry_re_4;
-      total_im_5 <= sum_im_4 + carry_im_4;
+      equalize_5      <= equalize_4;
+      final_5         <= final_4;
+      tag_5           <= tag_4;
+      exponent_base_5 <= 9'(scale_4) - 9'sd62;
+      total_re_5      <= sum_re_4 + carry_re_4;
+      total_im_5      <= sum_im_4 + carry_im_4;
     end
 
   // exponent, normalizing shift, Q4.12 rounding
@@ -301,10 +301,10 @@ module mde_lane
       if (magnitude_bits[k])
         significant = 6'(k + 1);
     // the limits are moved onto the bit count, so they do not wait for the exponent's adder
-    exponent_raw = scale_5[5:0] + significant;
+    exponent_raw = exponent_base_5[5:0] + significant;
     exponent_limit = final_5 ? 9'(W_EXPONENT_MAX) : 9'sd63;
-    significant_limit = exponent_limit - scale_5;
-    significant_floor = -scale_5;
+    significant_limit = exponent_limit - exponent_base_5;
+    significant_floor = -exponent_base_5;
     point_re = (total_re_5 + 35'sd4) >>> 3;
     point_im = (total_im_5 + 35'sd4) >>> 3;
   end
