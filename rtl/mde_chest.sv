@@ -186,7 +186,13 @@ module mde_chest
   logic [5:0]         sum_used;
   logic [1:0]         sum_column;
 
-  assign subtract = training_negative(read_column[3], read_symbol[3]) ^ LTF_NEGATIVE[read_used[3]];
+  // the sign and the restart are decoded a cycle ahead, off the adders' select fan-out
+  logic first_term;
+
+  always_ff @(posedge clk) begin
+    subtract <= training_negative(read_column[2], read_symbol[2]) ^ LTF_NEGATIVE[read_used[2]];
+    first_term <= read_symbol[2] == 2'd0;
+  end
 
   always_comb
     for (int r = 0; r < 4; r++) begin
@@ -205,7 +211,7 @@ module mde_chest
 
   always_ff @(posedge sum_clk)
     for (int r = 0; r < 4; r++) begin
-      if (read_symbol[3] == 2'd0) begin
+      if (first_term) begin
         sum_re[r] <= subtract ? -term_re[r] : term_re[r];
         sum_im[r] <= subtract ? -term_im[r] : term_im[r];
       end else begin

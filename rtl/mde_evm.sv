@@ -231,39 +231,52 @@ module mde_evm
     singular_4 <= singular_3;
   end
 
-  // squares in byte halves
-  logic [15:0] high_i_5;
-  logic [15:0] cross_i_5;
+  // squares in byte halves, the high byte's products split again by nibble of the other factor
+  logic [11:0] high_upper_i_5;
+  logic [11:0] high_lower_i_5;
+  logic [11:0] cross_upper_i_5;
+  logic [11:0] cross_lower_i_5;
   logic [15:0] low_i_5;
-  logic [15:0] high_q_5;
-  logic [15:0] cross_q_5;
+  logic [11:0] high_upper_q_5;
+  logic [11:0] high_lower_q_5;
+  logic [11:0] cross_upper_q_5;
+  logic [11:0] cross_lower_q_5;
   logic [15:0] low_q_5;
   logic [7:0]  address_5;
   logic        first_5;
   logic        singular_5;
 
   always_ff @(posedge clk) begin
-    high_i_5 <= error_i_4[15:8] * error_i_4[15:8];
-    cross_i_5 <= error_i_4[15:8] * error_i_4[7:0];
+    high_upper_i_5 <= error_i_4[15:8] * error_i_4[15:12];
+    high_lower_i_5 <= error_i_4[15:8] * error_i_4[11:8];
+    cross_upper_i_5 <= error_i_4[15:8] * error_i_4[7:4];
+    cross_lower_i_5 <= error_i_4[15:8] * error_i_4[3:0];
     low_i_5 <= error_i_4[7:0] * error_i_4[7:0];
-    high_q_5 <= error_q_4[15:8] * error_q_4[15:8];
-    cross_q_5 <= error_q_4[15:8] * error_q_4[7:0];
+    high_upper_q_5 <= error_q_4[15:8] * error_q_4[15:12];
+    high_lower_q_5 <= error_q_4[15:8] * error_q_4[11:8];
+    cross_upper_q_5 <= error_q_4[15:8] * error_q_4[7:4];
+    cross_lower_q_5 <= error_q_4[15:8] * error_q_4[3:0];
     low_q_5 <= error_q_4[7:0] * error_q_4[7:0];
     address_5 <= address_4;
     first_5 <= first_4;
     singular_5 <= singular_4;
   end
 
-  logic [31:0] error_6;
+  // squares per axis
+  logic [31:0] square_i_6;
+  logic [31:0] square_q_6;
   logic [7:0]  address_6;
   logic        first_6;
+  logic        singular_6;
 
   always_ff @(posedge clk) begin
-    error_6 <= singular_5 ? 32'd0 :
-               {high_i_5, 16'd0} + {7'd0, cross_i_5, 9'd0} + {16'd0, low_i_5} +
-               {high_q_5, 16'd0} + {7'd0, cross_q_5, 9'd0} + {16'd0, low_q_5};
+    square_i_6 <= {high_upper_i_5, 20'd0} + {4'd0, high_lower_i_5, 16'd0} + {7'd0, cross_upper_i_5, 13'd0} +
+                  {11'd0, cross_lower_i_5, 9'd0} + {16'd0, low_i_5};
+    square_q_6 <= {high_upper_q_5, 20'd0} + {4'd0, high_lower_q_5, 16'd0} + {7'd0, cross_upper_q_5, 13'd0} +
+                  {11'd0, cross_lower_q_5, 9'd0} + {16'd0, low_q_5};
     address_6 <= address_5;
     first_6 <= first_5;
+    singular_6 <= singular_5;
   end
 
   // read-modify-write of the sum; the first data symbol writes without reading
@@ -299,7 +312,7 @@ module mde_evm
   logic        first_7;
 
   always_ff @(posedge clk) begin
-    error_7 <= error_6;
+    error_7 <= singular_6 ? 32'd0 : square_i_6 + square_q_6;
     address_7 <= address_6;
     first_7 <= first_6;
   end

@@ -335,6 +335,7 @@ module mde_fft
 
   mde_fft_twiddle16 u_twiddle_2 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .advance     (valid[BF4 +: TWIDDLE_2_STAGES]),
     .in_re       (bf4_re),
     .in_im       (bf4_im),

@@ -1,5 +1,6 @@
 module mde_fft_twiddle16 (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic [2:0]         advance,
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
@@ -81,6 +82,18 @@ module mde_fft_twiddle16 (
     endcase
   end
 
+  // each stage clocked only when it advances
+  logic [2:0] stage_clk;
+
+  for (genvar g = 0; g < 3; g++) begin : g_stage
+    mde_clock_gate u_stage_gate (
+      .clk     (clk),
+      .en      (advance[g]),
+      .scan_en (scan_en),
+      .gclk    (stage_clk[g])
+    );
+  end
+
   // operand register
   logic signed [15:0] re_a;
   logic signed [15:0] im_a;
@@ -89,15 +102,14 @@ module mde_fft_twiddle16 (
   logic               c_negative_a;
   logic               d_negative_a;
 
-  always_ff @(posedge clk)
-    if (advance[0]) begin
-      re_a <= in_re;
-      im_a <= in_im;
-      c_magnitude_a <= c_magnitude;
-      d_magnitude_a <= d_magnitude;
-      c_negative_a <= c_negative;
-      d_negative_a <= d_negative;
-    end
+  always_ff @(posedge stage_clk[0]) begin
+    re_a <= in_re;
+    im_a <= in_im;
+    c_magnitude_a <= c_magnitude;
+    d_magnitude_a <= d_magnitude;
+    c_negative_a <= c_negative;
+    d_negative_a <= d_negative;
+  end
 
   // products by constants
   logic signed [30:0] ac;
@@ -107,15 +119,14 @@ module mde_fft_twiddle16 (
   logic               c_negative_b;
   logic               d_negative_b;
 
-  always_ff @(posedge clk)
-    if (advance[1]) begin
-      ac <= scaled(re_a, c_magnitude_a);
-      bd <= scaled(im_a, d_magnitude_a);
-      ad <= scaled(re_a, d_magnitude_a);
-      bc <= scaled(im_a, c_magnitude_a);
-      c_negative_b <= c_negative_a;
-      d_negative_b <= d_negative_a;
-    end
+  always_ff @(posedge stage_clk[1]) begin
+    ac <= scaled(re_a, c_magnitude_a);
+    bd <= scaled(im_a, d_magnitude_a);
+    ad <= scaled(re_a, d_magnitude_a);
+    bc <= scaled(im_a, c_magnitude_a);
+    c_negative_b <= c_negative_a;
+    d_negative_b <= d_negative_a;
+  end
 
   // signs as inversion plus carry, round, scale by 2^-14 and saturate
   logic signed [31:0] rounded_re;
@@ -124,10 +135,9 @@ module mde_fft_twiddle16 (
   assign rounded_re = (32'(ac) ^ {32{c_negative_b}}) + (32'(bd) ^ {32{!d_negative_b}}) + 32'(c_negative_b) + 32'(!d_negative_b) + 32'sd8192;
   assign rounded_im = (32'(ad) ^ {32{d_negative_b}}) + (32'(bc) ^ {32{c_negative_b}}) + 32'(d_negative_b) + 32'(c_negative_b) + 32'sd8192;
 
-  always_ff @(posedge clk)
-    if (advance[2]) begin
-      out_re <= saturate(rounded_re[31:14]);
-      out_im <= saturate(rounded_im[31:14]);
-    end
+  always_ff @(posedge stage_clk[2]) begin
+    out_re <= saturate(rounded_re[31:14]);
+    out_im <= saturate(rounded_im[31:14]);
+  end
 
 endmodule

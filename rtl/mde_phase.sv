@@ -142,7 +142,6 @@ module mde_phase
     .scan_en     (scan_en),
     .load        (cordic_run && iteration == 4'd0),
     .step        (cordic_run),
-    .iteration   (iteration),
     .abs_re      (abs_re[cordic_stream]),
     .abs_im      (abs_im[cordic_stream]),
     .negative_re (negative_re[cordic_stream]),

@@ -3,7 +3,6 @@ module mde_phase_cordic (
   input  logic        scan_en,
   input  logic        load,
   input  logic        step,
-  input  logic [3:0]  iteration,
   input  logic [17:0] abs_re,
   input  logic [17:0] abs_im,
   input  logic        negative_re,
@@ -51,11 +50,16 @@ module mde_phase_cordic (
   assign re_minus_im = {2'b00, abs_re, 2'b00} - {2'b00, abs_im, 2'b00};
 
   // later micro-rotations
+  // The shift count and the angle step are kept here, counted from the load, so
+  // that the shared iteration count and the table stay out of the adder paths.
+  logic [3:0]         shift_x;
+  logic [3:0]         shift_y;
+  logic [17:0]        step_angle;
   logic signed [21:0] x_shifted;
   logic signed [21:0] y_shifted;
 
-  assign x_shifted = x >>> iteration;
-  assign y_shifted = y >>> iteration;
+  assign x_shifted = x >>> shift_x;
+  assign y_shifted = y >>> shift_y;
 
   logic rotation_clk;
 
@@ -74,11 +78,22 @@ module mde_phase_cordic (
     end else if (!y[21]) begin
       x <= x + y_shifted;
       y <= y - x_shifted;
-      z <= z + arctangent(iteration);
+      z <= z + step_angle;
     end else begin
       x <= x - y_shifted;
       y <= y + x_shifted;
-      z <= z - arctangent(iteration);
+      z <= z - step_angle;
+    end
+
+  always_ff @(posedge rotation_clk)
+    if (load) begin
+      shift_x <= 4'd1;
+      shift_y <= 4'd1;
+      step_angle <= arctangent(4'd1);
+    end else begin
+      shift_x <= shift_x + 4'd1;
+      shift_y <= shift_y + 4'd1;
+      step_angle <= arctangent(shift_x + 4'd1);
     end
 
   assign magnitude = x;
