@@ -27,6 +27,7 @@
     "rtl/mde_regs.sv",
     "rtl/mde_reorder.sv",
     "rtl/mde_reset_sync.sv",
+    "rtl/mde_revision.sv",
     "rtl/mde_rotator.sv",
     "rtl/mde_sram_256x32.sv",
     "rtl/mde_sram_512x32.sv"

@@ -35,7 +35,7 @@ module mde_regs (
   input  logic        core_reset_active
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4d444502;
+  localparam logic [23:0] IDENTITY = 24'h4d4445;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -130,6 +130,13 @@ module mde_regs (
         if (write_strobe[b])
           scratch[8*b +: 8] <= write_data[8*b +: 8];
 
+  // revision byte of the ID, from tie cells that a metal change can reconnect
+  logic [7:0] revision;
+
+  mde_revision u_revision (
+    .revision (revision)
+  );
+
   // reads: the value at the edge that takes the address
   logic [31:0] read_value;
   logic        read_mapped;
@@ -137,7 +144,7 @@ module mde_regs (
   always_comb begin
     read_mapped = 1'b1;
     case (s_axil_araddr[11:2])
-      WORD_ID:        read_value = IDENTITY;
+      WORD_ID:        read_value = {IDENTITY, revision};
       WORD_CTRL:      read_value = {30'd0, cfg_points_enable, cfg_enable};
       WORD_THRESHOLD: read_value = {16'd0, cfg_threshold};
       WORD_STATUS:    read_value = {29'd0, error_seen, core_reset_active, frame_active};
