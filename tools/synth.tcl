@@ -35,6 +35,12 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 read_rtl -top $design {*}$::env(RTL_FILES)
 
+# revision ties
+# Each tie cell of the ID's revision byte and its nets are held, or synthesis would fold the
+# constant into the read multiplexer and drop the cell that a metal change reconnects.
+set_dont_touch [get_cells u_regs/u_revision/u_bit*]
+set_dont_touch [get_nets {u_regs/u_revision/high[*] u_regs/u_revision/low[*]}]
+
 # constraints at the flow's target period
 set ::clk_period $::env(FLOW_PERIOD)
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FUNC)
