@@ -94,7 +94,7 @@ $(BUILD)/global/stamp: flow/global.tcl flow/stitch.tcl $(COMMON) $(BUILD)/swap/s
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/swap/swap.odb,$(call PNR_STAGE,global))
 
 place: $(BUILD)/place/stamp
-$(BUILD)/place/stamp: flow/place.tcl flow/reset_tree.tcl flow/spares.tcl $(COMMON) $(BUILD)/global/stamp
+$(BUILD)/place/stamp: flow/place.tcl flow/reset_tree.tcl flow/spares.tcl flow/revision.tcl $(COMMON) $(BUILD)/global/stamp
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/global/global.odb,$(call PNR_STAGE,place))
 
 cts: $(BUILD)/cts/stamp

@@ -8,6 +8,10 @@ global_placement -timing_driven -incremental -density $place_density
 source [file join [file dirname [info script]] spares.tcl]
 place_spares
 
+# revision ties
+source [file join [file dirname [info script]] revision.tcl]
+place_revision_cells
+
 # repair at the flow's period
 # Every port that switches gets a buffer of its own, so that the outside sees one cell's pin.
 estimate_parasitics -placement
@@ -43,6 +47,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_revision_cells
 
 # report
 estimate_parasitics -placement

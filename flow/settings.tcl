@@ -83,6 +83,10 @@ set spare_mix {
 }
 set spare_clusters 54
 
+# revision ID
+# The tie cells of the ID's revision byte, one for each bit, which a metal change reconnects.
+set revision_cells {u_regs.u_revision.u_bit*}
+
 # reset trees, one from each synchronizer's output
 set reset_tree_roots {core u_core_reset.u_bypass/X config u_cfg_reset.u_bypass/X}
 set reset_tree_leaf_fanout 24
