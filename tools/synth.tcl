@@ -36,8 +36,9 @@ set_keep_hierarchy -all -across
 read_rtl -top $design {*}$::env(RTL_FILES)
 
 # revision ties
-# Each tie cell of the ID's revision byte and its nets are held, or synthesis would fold the
-# constant into the read multiplexer and drop the cell that a metal change reconnects.
+# The tie cells of the ID's revision byte and their nets are held, so that each cell keeps a net of
+# its own into the read multiplexer for a metal change to reconnect, whatever optimisation would
+# make of the constant.
 set_dont_touch [get_cells u_regs/u_revision/u_bit*]
 set_dont_touch [get_nets {u_regs/u_revision/high[*] u_regs/u_revision/low[*]}]
 
