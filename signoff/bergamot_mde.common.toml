@@ -39,3 +39,8 @@ reason = "the register block decodes addr[11:2] of its byte address and ignores 
 what = "unread_input"
 names = ["s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
 reason = "bits [31:28] of a sample beat and of a descriptor beat are ignored by the stream format"
+
+[[fault]]
+name = "revision_tie"
+build = "python3 tests/faults/revision_tie.py build/flow/route/route.def build/flow/eco/eco.def"
+fails = "gatesim"
