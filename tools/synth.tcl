@@ -35,6 +35,13 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 read_rtl -top $design {*}$::env(RTL_FILES)
 
+# revision ties
+# The tie cells of the ID's revision byte and their nets are held, so that each cell keeps a net of
+# its own into the read multiplexer for a metal change to reconnect, whatever optimisation would
+# make of the constant.
+set_dont_touch [get_cells u_regs/u_revision/u_bit*]
+set_dont_touch [get_nets {u_regs/u_revision/high[*] u_regs/u_revision/low[*]}]
+
 # constraints at the flow's target period
 set ::clk_period $::env(FLOW_PERIOD)
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FUNC)
