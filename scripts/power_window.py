@@ -53,7 +53,8 @@ def clock_period(plusargs, design):
 
 def run_probe(source, plusargs, log, extra=()):
     design = json.loads((source / "design.json").read_text())
-    files = [*design["files"], *sorted(str(path.relative_to(source)) for path in (source / "tb/models").glob("*.v")),
+    models = [path for folder in ("tb/models", "tests/models") for path in (source / folder).glob("*.v")]
+    files = [*design["files"], *sorted(str(path.relative_to(source)) for path in models),
              *design["bench"]["files"], str(PROBE), *map(str, extra)]
     missing = [name for name in files if not (source / name).is_file()]
     if missing:

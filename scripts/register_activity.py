@@ -27,7 +27,8 @@ def fail(message):
 def elaborate(design, out):
     netlist = out / "rtl.json"
     blackboxes = " ".join(f"--blackboxed-module {cell}" for cell in CELLS)
-    models = " ".join(sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb/models").glob("*.v")))
+    models = " ".join(sorted(str(path.relative_to(ROOT)) for folder in ("tb/models", "tests/models")
+                             for path in (ROOT / folder).glob("*.v")))
     script = (f"read_slang {' '.join(design['files'])} {models} --top {design['top']} {blackboxes}; "
               f"hierarchy -top {design['top']}; proc; flatten; opt_clean; write_json {netlist}")
     log = out / "yosys.log"

@@ -6,7 +6,7 @@ build=${BUILD:-$root/build/lanes}
 case_name=${CASE:-single}
 jobs=${JOBS:-2}
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-models=$(ls "$root"/tb/models/*.v)
+models=$(ls "$root"/tb/models/*.v "$root"/tests/models/*.v)
 failed=0
 
 for lanes in 3 4 5 6; do

@@ -19,7 +19,7 @@ sources=()
 for file in $files; do
   sources+=("$rtl/${file#rtl/}")
 done
-for file in "${sources[@]}" "$root"/tb/models/*.v "$root/$case_stem.in.hex" "$root/$case_stem.out.hex" "$root/$case_stem.cfg.hex"; do
+for file in "${sources[@]}" "$root"/tb/models/*.v "$root"/tests/models/*.v "$root/$case_stem.in.hex" "$root/$case_stem.out.hex" "$root/$case_stem.cfg.hex"; do
   if [ ! -f "$file" ]; then
     echo "XCHECK FAIL: no file $file"
     exit 1
@@ -31,7 +31,7 @@ if [ -z "$simulate" ]; then
   exit 1
 fi
 
-(cd "$root" && timeout 300 $simulate "${sources[@]}" tb/models/*.v tests/xcheck/xcheck_tb.sv +case="$case_stem") \
+(cd "$root" && timeout 300 $simulate "${sources[@]}" tb/models/*.v tests/models/*.v tests/xcheck/xcheck_tb.sv +case="$case_stem") \
   > "$build/xcheck.log" 2>&1
 status=$?
 grep -E '^(X at|ERROR|resets|cycle)' "$build/xcheck.log"
