@@ -98,7 +98,7 @@ $(BUILD)/place/stamp: flow/place.tcl flow/reset_tree.tcl flow/spares.tcl $(COMMO
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/global/global.odb,$(call PNR_STAGE,place))
 
 cts: $(BUILD)/cts/stamp
-$(BUILD)/cts/stamp: flow/cts.tcl flow/balance.tcl $(COMMON) $(BUILD)/place/stamp
+$(BUILD)/cts/stamp: flow/cts.tcl flow/balance.tcl flow/spares.tcl $(COMMON) $(BUILD)/place/stamp
 	$(call stage,$@,$(filter-out %/stamp,$^) $(BUILD)/place/place.odb,$(call PNR_STAGE,cts))
 
 groute: $(BUILD)/groute/stamp
@@ -238,13 +238,20 @@ signoff:
 # spare cells of a layout, checked and mapped; doc/spares.rst is the map of the routed base layout
 SPARE_DEF ?= $(BUILD)/route/route.def
 SPARE_MAP ?= doc/spares.rst
-.PHONY: spare-map spare-check
+.PHONY: spare-map spare-check spare-reach
 spare-map: $(BUILD)/route/stamp
 	python3 scripts/spare_map.py --def $(SPARE_DEF) --lef $(CELL_LEF) --settings $(SETTINGS) --out $(SPARE_MAP)
 
 spare-check: $(BUILD)/place/stamp
 	python3 scripts/spare_map.py --def $(BUILD)/place/placed.def --lef $(CELL_LEF) --settings $(SETTINGS) \
 	  --out $(BUILD)/place/spares.rst
+	python3 scripts/spare_reach.py --def $(BUILD)/place/placed.def $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	  --settings $(SETTINGS)
+
+# distances on the routed layout
+spare-reach: $(BUILD)/route/stamp
+	python3 scripts/spare_reach.py --def $(SPARE_DEF) $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	  --settings $(SETTINGS)
 
 # checks of the placed design
 check: $(BUILD)/place/stamp

@@ -94,11 +94,6 @@ proc check_constrained {} {
     if {[string trim $line] eq ""} {
       continue
     }
-    # Spare flip-flops have their clock pin tied low; other unclocked pins still stop the stage.
-    if {[string match "Warning: There are * unclocked register/latch pins." $line] ||
-        [string match "$::spare_prefix*/CLK" [string trim $line]]} {
-      continue
-    }
     set bterm [$block findBTerm [string trim $line]]
     if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [[$bterm getNet] getITermCount] == 0} {
       continue

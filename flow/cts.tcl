@@ -55,6 +55,8 @@ puts "clock tree: [llength $macro_clock_pins] SRAM clock pins taken off the cloc
 set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -max_skew $clock_tree_skew
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] spares.tcl]
+hold_spare_flops
 
 # tree balance, a first time on the bare trees
 source [file join [file dirname [info script]] balance.tcl]

@@ -4,14 +4,14 @@ load_design $build/global/global.odb
 # timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
 
-# spare cells
-source [file join [file dirname [info script]] spares.tcl]
-place_spares
-
-# repair at the flow's period
+# port buffers
 # Every port that switches gets a buffer of its own, so that the outside sees one cell's pin.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# spare cells
+source [file join [file dirname [info script]] spares.tcl]
+place_spares
 
 # reset trees
 # Repair had buffered each synchronized reset, one net of up to 1,400 loads across the die, as a

@@ -64,24 +64,29 @@ set tie_cell sky130_fd_sc_hd__conb_1
 set port_buffer_cell sky130_fd_sc_hd__buf_2
 
 # spare cells
-# Clusters for metal-only changes, one at each free point of a grid over the core. Of its 13 by 8
-# points, the macros, their halos and the channel mouths leave 54, which hold 810 cells, about 1%
-# of the cells entering placement. The place stage stops on any other count of clusters.
+# Clusters for metal-only changes, put down after global placement. Each takes in the cell farthest
+# from every cluster so far, a distance counted in units of that cell's reach (the first match of
+# its unit in spare_reach), and as many cells still out of reach as it can. Every bin of the rows
+# counts as a cell of the top level, since later repair puts buffers anywhere. A cell counts as
+# reached within spare_cover_share of its reach, which leaves room for legalization, and clusters
+# left over shorten the longest distance. The place stage stops where a cell is left beyond its
+# reach. 100 clusters of 11 cells hold 1,100 cells, 1% of the 111,000 placed instances besides taps.
 set spare_prefix spare_
-set spare_pitch {220.0 220.0}
+set spare_clusters 100
+set spare_reach {u_regs 150.0 * 300.0}
+set spare_cover_share 0.85
 set spare_cluster_lines 2
 set spare_mix {
-  inv sky130_fd_sc_hd__inv_2 3
-  buf sky130_fd_sc_hd__buf_4 2
-  nand2 sky130_fd_sc_hd__nand2_2 2
-  nor2 sky130_fd_sc_hd__nor2_2 2
+  inv sky130_fd_sc_hd__inv_2 2
+  buf sky130_fd_sc_hd__buf_4 1
+  nand2 sky130_fd_sc_hd__nand2_2 1
+  nor2 sky130_fd_sc_hd__nor2_2 1
   mux2 sky130_fd_sc_hd__mux2_2 1
   a21o sky130_fd_sc_hd__a21o_2 1
   a22o sky130_fd_sc_hd__a22o_2 1
   sdfxtp sky130_fd_sc_hd__sdfxtp_1 1
   sdfrtp sky130_fd_sc_hd__sdfrtp_1 1
 }
-set spare_clusters 54
 
 # reset trees, one from each synchronizer's output
 set reset_tree_roots {core u_core_reset.u_bypass/X config u_cfg_reset.u_bypass/X}

@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
 import re
 import sys
 
 
-def read_settings(path, names):
+def read_settings(path, names, optional=()):
     text = open(path).read()
     values = {}
     for match in re.finditer(r"^\s*set\s+(\w+)\s+", text, re.M):
         name = match.group(1)
-        if name not in names:
+        if name not in names and name not in optional:
             continue
         start = match.end()
         if text[start] == "{":
@@ -97,7 +98,7 @@ def main():
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings, ["spare_prefix", "spare_mix", "spare_clusters", "tie_cell"])
+    settings = read_settings(args.settings, ["spare_prefix", "spare_mix", "spare_clusters", "tie_cell"], ["revision_cells"])
     prefix = settings["spare_prefix"]
     tie_cell = settings["tie_cell"]
     mix = settings["spare_mix"]
@@ -107,7 +108,7 @@ def main():
     failures = []
 
     # clusters by name
-    name_pattern = re.compile(r"^%sC(\d+)_(\d+)_(?:(tie)|(\w+?)_(\d+))$" % re.escape(prefix))
+    name_pattern = re.compile(r"^%sC(\d+)_(?:(tie)|(\w+?)_(\d+))$" % re.escape(prefix))
     clusters = collections.defaultdict(list)
     for name, (master, place) in components.items():
         if not name.startswith(prefix):
@@ -116,21 +117,24 @@ def main():
         if not match:
             failures.append("%s does not follow the spare naming" % name)
             continue
-        row, column, tie, kind, index = match.groups()
+        number, tie, kind, index = match.groups()
         kind = "tie" if tie else kind
         if place is None:
             failures.append("%s is not placed" % name)
         if master not in masters:
             failures.append("%s is a %s, which the LEF lacks" % (name, master))
             continue
-        clusters[(int(row), int(column))].append((name, kind, master, place))
+        clusters[int(number)].append((name, kind, master, place))
 
-    # ties and outputs
+    # ties, clocks and outputs
+    clocked = []
     for key, cells in clusters.items():
         ties = [name for name, kind, master, place in cells if kind == "tie"]
         if len(ties) != 1 or components[ties[0]][0] != tie_cell:
-            failures.append("cluster C%d_%d has %d tie cells of %s" % (key + (len(ties), tie_cell)))
-        tie_nets = {pins.get((tie, pin)) for tie in ties for pin in masters[tie_cell]["pins"]} - {None}
+            failures.append("cluster C%d has %d tie cells of %s" % (key, len(ties), tie_cell))
+        low = {pins.get((tie, "LO")) for tie in ties} - {None}
+        high = {pins.get((tie, "HI")) for tie in ties} - {None}
+        tie_nets = low | high
         for name, kind, master, place in cells:
             if kind == "tie":
                 for net in tie_nets:
@@ -144,8 +148,18 @@ def main():
                 failures.append("%s is a %s, not the %s of the mix" % (name, master, kinds[kind][0]))
             for pin, direction in masters[master]["pins"].items():
                 net = pins.get((name, pin))
-                if direction == "INPUT" and net not in tie_nets:
-                    failures.append("%s/%s is %s, not tied in its cluster" % (name, pin, "open" if net is None else "on " + net))
+                if direction != "INPUT":
+                    pass
+                elif pin == "CLK":
+                    if net is None or net in tie_nets:
+                        failures.append("%s/CLK is %s, not clocked" % (name, "open" if net is None else "on " + net))
+                    else:
+                        clocked.append(name)
+                elif pin == "RESET_B":
+                    if net not in high:
+                        failures.append("%s/RESET_B is %s, not tied high in its cluster" % (name, "open" if net is None else "on " + net))
+                elif net not in low:
+                    failures.append("%s/%s is %s, not tied low in its cluster" % (name, pin, "open" if net is None else "on " + net))
                 if direction == "OUTPUT" and net is not None and len(nets[net]) > 1:
                     loads = ["%s/%s" % connection for connection in nets[net] if connection != (name, pin)]
                     failures.append("%s/%s drives %s" % (name, pin, ", ".join(loads[:3])))
@@ -158,7 +172,7 @@ def main():
         counted = collections.Counter(kind for name, kind, master, place in cells)
         for kind, (master, count) in kinds.items():
             if counted[kind] != count:
-                failures.append("cluster C%d_%d has %d of %s, the mix gives %d" % (key + (counted[kind], kind, count)))
+                failures.append("cluster C%d has %d of %s, the mix gives %d" % (key, counted[kind], kind, count))
     total = sum(len(cells) for cells in clusters.values())
     if total != per_cluster * int(settings["spare_clusters"]):
         failures.append("%d spare cells, the settings give %d" % (total, per_cluster * int(settings["spare_clusters"])))
@@ -166,8 +180,10 @@ def main():
     # map
     lines = [".. Generated by scripts/spare_map.py from %s. Change the spare settings of the flow, not this file." % args.layout, "",
              "Spare cells", "===========", "",
-             "The layout holds %d spare cells in %d clusters of %d, each with its own tie cell. A cluster's box and a "
-             "cell's place are given in um, a place as the lower left corner of the cell." % (total, len(clusters), per_cluster), ""]
+             "The layout holds %d spare cells in %d clusters of %d, each with its own tie cell. The %d spare "
+             "flip-flops are clocked, and every other input is tied. A cluster's box and a cell's place are given in "
+             "um, a place as the lower left corner of the cell."
+             % (total, len(clusters), per_cluster, len(clocked)), ""]
     summary = [(kind, master, count, sum(1 for cells in clusters.values() for cell in cells if cell[1] == kind))
                for kind, (master, count) in kinds.items()]
     summary.append(("tie", tie_cell, 1, len(clusters)))
@@ -180,16 +196,35 @@ def main():
         placed = sorted((cell for cell in cells if cell[3] is not None), key=lambda cell: (cell[3][1], cell[3][0]))
         if not placed:
             continue
-        boxes.append(("C%d_%d" % key,
+        boxes.append(("C%d" % key,
                       "%.2f" % min(place[0] for name, kind, master, place in placed),
                       "%.2f" % min(place[1] for name, kind, master, place in placed),
                       "%.2f" % max(place[0] + masters[master]["width"] for name, kind, master, place in placed),
                       "%.2f" % max(place[1] + masters[master]["height"] for name, kind, master, place in placed),
-                      len(cells)))
-        rows += [("C%d_%d" % key, name, master, "%.2f" % place[0], "%.2f" % place[1]) for name, kind, master, place in placed]
-    lines += simple_table(["Cluster", "x0", "y0", "x1", "y1", "Cells"], boxes, "lrrrrr")
+                      len(cells),
+                      " ".join(sorted({pins.get((name, "CLK")) or "open" for name, kind, master, place in cells
+                                       if "CLK" in masters[master]["pins"]}))))
+        rows += [("C%d" % key, name, master, "%.2f" % place[0], "%.2f" % place[1]) for name, kind, master, place in placed]
+    lines += simple_table(["Cluster", "x0", "y0", "x1", "y1", "Cells", "Flop clock net"], boxes, "lrrrrrl")
     lines += ["", "Cells", "-----", ""]
     lines += simple_table(["Cluster", "Cell", "Master", "x", "y"], rows, "lllrr")
+
+    # revision-ID tie cells
+    if "revision_cells" in settings:
+        patterns = settings["revision_cells"]
+        patterns = patterns.split() if isinstance(patterns, str) else patterns
+        revision = sorted((name, master, place) for name, (master, place) in components.items()
+                          if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns))
+        if not revision:
+            failures.append("no instance matches revision_cells %s" % " ".join(patterns))
+        for name, master, place in revision:
+            if place is None:
+                failures.append("%s is not placed" % name)
+        lines += ["", "Revision ID cells", "-----------------", "",
+                  "The tie cells that set the revision ID, for a metal change of the ID.", ""]
+        lines += simple_table(["Cell", "Master", "x", "y"],
+                              [(name, master, "%.2f" % place[0] if place else "", "%.2f" % place[1] if place else "")
+                               for name, master, place in revision], "llrr")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
 

@@ -102,5 +102,36 @@ check_case layers "signal layers met1-met5"
 check_case chain "ends at None"
 check_case pin_moved "pin m_axis_tlast is"
 
+# spare reach on a copy of the placed design without the cluster nearest the register block's
+# first cell
+spare_case() {
+  local folder=$scratch/spare_reach
+  mkdir -p "$folder"
+  local prefix cluster count total
+  prefix=$(sed -n 's/^set spare_prefix //p' "$SETTINGS")
+  cluster=$(awk -v tie="^ *- ${prefix}C[0-9]+_tie " '
+    /^ *- u_regs\./ && !found { x = $(NF - 4); y = $(NF - 3); found = 1 }
+    $0 ~ tie { name[++n] = $2; tx[n] = $(NF - 4); ty[n] = $(NF - 3) }
+    END {
+      for (i = 1; i <= n; i++) {
+        d = (tx[i] > x ? tx[i] - x : x - tx[i]) + (ty[i] > y ? ty[i] - y : y - ty[i])
+        if (!best || d < best) { best = d; pick = name[i] }
+      }
+      sub(/tie$/, "", pick); print pick
+    }' "$BUILD/place/placed.def")
+  count=$(grep -cE "^ *- ${cluster}[a-z0-9_]+ sky130" "$BUILD/place/placed.def")
+  total=$(sed -n 's/^COMPONENTS \([0-9]*\) ;/\1/p' "$BUILD/place/placed.def")
+  sed -E -e "/^ *- ${cluster}[a-z0-9_]+ sky130/d" -e "s/ \( ${cluster}[a-z0-9_]+ [A-Za-z0-9_]+ \)//g" \
+    -e "s/^COMPONENTS $total ;/COMPONENTS $((total - count)) ;/" "$BUILD/place/placed.def" > "$folder/placed.def"
+  python3 scripts/spare_reach.py --def "$folder/placed.def" "${lefs[@]}" --settings "$SETTINGS" > "$folder/reach.log" 2>&1
+  expect "spare reach without ${cluster%_}" "u_regs: .* beyond 150 um" "$folder/reach.log" $?
+
+  head -n 2000 "$BUILD/place/placed.def" > "$folder/cut.def"
+  python3 scripts/spare_reach.py --def "$folder/cut.def" "${lefs[@]}" --settings "$SETTINGS" > "$folder/cut.log" 2>&1
+  expect "spare reach on a cut layout" "FAIL reading" "$folder/cut.log" $?
+}
+
+spare_case
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
