@@ -4,6 +4,11 @@ load_design $build/global/global.odb
 # timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
 
+# port buffers
+# Every port that switches gets a buffer of its own, so that the outside sees one cell's pin.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
 # spare cells
 source [file join [file dirname [info script]] spares.tcl]
 place_spares
@@ -11,11 +16,6 @@ place_spares
 # revision ties
 source [file join [file dirname [info script]] revision.tcl]
 place_revision_cells
-
-# repair at the flow's period
-# Every port that switches gets a buffer of its own, so that the outside sees one cell's pin.
-estimate_parasitics -placement
-buffer_ports -inputs -outputs
 
 # reset trees
 # Repair had buffered each synchronized reset, one net of up to 1,400 loads across the die, as a
