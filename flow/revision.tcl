@@ -24,11 +24,12 @@ proc revision_bits {} {
       error "revision: [$inst getName] drives $loads pins, not one"
     }
 
-    # the flop behind the port, through the port buffer once there is one
+    # the flop behind the port, through the port buffer and any buffers or inverter pairs that
+    # timing-driven placement put in front of it
     set flop ""
     set port [$block findBTerm "s_axil_rdata\[$bit\]"]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-    for {set depth 0} {$depth < 4 && $flop eq "" && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 16 && $flop eq "" && $net ne "NULL"} {incr depth} {
       set driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
