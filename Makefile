@@ -417,10 +417,11 @@ path-trace:
 PATHS_DB ?= $(BUILD)/route/route.odb
 PATHS_PERIOD ?= 10.0
 PATHS_NAME ?= base
+PATHS_PLACED ?= 0
 PATHS_OUT := build/speed/$(PATHS_NAME)_$(PATHS_PERIOD)
 .PHONY: path-classes
 path-classes:
 	@mkdir -p $(dir $(PATHS_OUT))
 	PATHS_DB=$(PATHS_DB) PATHS_SPEF_DIR=$(dir $(PATHS_DB)) PATHS_PERIOD=$(PATHS_PERIOD) PATHS_FILE=$(PATHS_OUT).tsv \
-	  PATHS_BOUND=0.0 $(PNR_RUN) scripts/failing_paths.tcl > $(PATHS_OUT).log 2>&1 || { tail -20 $(PATHS_OUT).log; exit 1; }
+	  PATHS_BOUND=0.0 PATHS_PLACED=$(PATHS_PLACED) $(PNR_RUN) scripts/failing_paths.tcl > $(PATHS_OUT).log 2>&1 || { tail -20 $(PATHS_OUT).log; exit 1; }
 	python3 scripts/path_classes.py $(PATHS_OUT).tsv

@@ -6,17 +6,27 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 foreach name {PATHS_DB PATHS_SPEF_DIR PATHS_PERIOD PATHS_FILE PATHS_BOUND} {
   if {![info exists ::env($name)]} { error "failing paths: $name is not set" }
 }
+# A placed database has no extraction, so its wires are estimated from placement, with ideal clocks
+# since the tree is not built yet.
+set placed [expr {[info exists ::env(PATHS_PLACED)] && $::env(PATHS_PLACED)}]
 set spef $::env(PATHS_SPEF_DIR)/slow.spef
-if {![file exists $spef]} { error "failing paths: no parasitics $spef beside the database" }
+if {!$placed && ![file exists $spef]} { error "failing paths: no parasitics $spef beside the database" }
 set_thread_count $::env(THREADS)
 read_db $::env(PATHS_DB)
 read_liberty $::env(STD_LIB)
 foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
-read_spef $spef
 set ::clk_period $::env(PATHS_PERIOD)
-set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+if {$placed} {
+  read_checked_sdc $::env(SDC_FUNC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_checked_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+}
 
 proc clock_name {clock} {
   if {$clock eq ""} { return "-" }
