@@ -284,3 +284,137 @@ each.
        after the array merge (``c681738``): every bench run passed, the same
        six mutants survived, none in new logic, and the uncovered points in
        new logic are those listed under "Clock gating" in the specification
+
+Review of a metal-only change on release 2.0
+--------------------------------------------
+
+A metal-only change was planned on release 2.0's routed layout: CTRL[2]
+``halt_on_error``, which stops descriptor acceptance once a frame has ended in
+error, with STATUS[3] ``halted`` and ID 0x4D444503, made with spare cells
+alone. The plan was reviewed once against the released design, its spare map,
+the frozen check's rules and release 1.1's change record. Q2 shows that the
+change cannot be made in metal on release 2.0, so it waits for a layout with
+spares by the register block. The other cases stand for that later change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 32 25
+
+   * - id
+     - case
+     - status
+     - answer
+     - run or check
+   * - Q1
+     - The halt was taken from ``error_seen``, which the egress sets about
+       300 cycles after the ingest ends the frame in error. By then the next
+       descriptor has been accepted, so one more frame of at least 1,600
+       beats is always replayed.
+     - waiting for the change
+     - The ingest sets the halt at the beat that ends a frame with a
+       non-zero code. A code 3 beat, which becomes the next descriptor, then
+       waits inside the ingest until the halt is released. The specification
+       gives the edges.
+     - bench cases of the change: each end code with the halt set, and the
+       next descriptor refused
+   * - Q2
+     - No spare cluster lies within 600 um of the register block. Every
+       read-back, write-data and ID branch starts at a size-1 driver, and
+       630 um of met2 (about 86 fF) breaks the 0.5 ns transition limit. A
+       clock stub for a new CTRL flop also breaks the 150 ps clock-pin slew.
+     - layout part fixed in release 3.0; the change waits
+     - Release 3.0 places clusters by the register block, in the channels and
+       by every unit, with a measured distance target, and gives the ID's low
+       byte its own tie cells.
+     - ``make spare-check`` (reach script), the change's electrical check
+   * - Q3
+     - Clock and signal nets that the change joins have met4 and via3
+       wiring. Rerouted on met3 and below, they fail the ``[frozen]``
+       layers ``met4`` and ``via3``.
+     - waiting for the change
+     - Hold each joined net's wiring as special wire, route only its new
+       branch and splice it in, or list those nets under ``except`` with the
+       reason and hold fewer layers.
+     - the change's ``frozen`` check
+   * - Q4
+     - The nearest clock leaf may be a gated one. A halt flop on the FFT's
+       gated leaf never loads while the ingest is halted, so the halt is
+       never released.
+     - layout part fixed in release 3.0; the change waits
+     - Release 3.0 clocks its spare flip-flops from ungated leaves of their
+       domain from the start, so a change touches no clock net.
+     - the change's bench case (halt, then release by clear_counters and by a
+       write of 0), the clock tree of the spare flops in the spare map
+   * - Q5
+     - A spare flop that keeps its spare name is left out of the scan flops,
+       so the chain walk reports a chain that crosses domains. Renamed after
+       the synthesized register, it shows as a removed and an added cell in
+       ``placement`` and ``clock_tree``.
+     - waiting for the change
+     - Rename each used flop after its register, and list both names under
+       ``except`` with the reason.
+     - the change's scan shift and ``frozen`` check
+
+Review of the release 3.0 plan
+------------------------------
+
+Release 3.0 adds a 10.0 ns grade on the same layout as the 12.5 and 12.0 ns
+revisions, spares placed by the logic, and a revision ID that a metal change
+can alter. Its plan was reviewed once against the released design, the locked
+testbench and limits, and the records. Four cases failed, and the plan was
+changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 32 25
+
+   * - id
+     - case
+     - status
+     - answer
+     - run or check
+   * - S1
+     - The plan let latency grow inside the engine. The END wait is fixed at
+       298 + p cycles, so one register in the FFT, the ingest's feed, the
+       reorder entry or the back end makes it 299 and the END-wait runs
+       fail. The phase chain has 44 cycles of slack per symbol, so a
+       two-cycle CORDIC micro-rotation (+48) makes 324 cycles per symbol.
+     - fixed
+     - Both budgets are stated and every added cycle is listed against them.
+       No change adds a cycle: the ingest's beat register is paid back in
+       its queue, and the array and datapath changes select or split within
+       their stages. ``equivalence-spin`` is expected to differ where
+       registers are retimed.
+     - the bench's END-wait runs and ``bench_symbol_cycles`` (320), the
+       cycle budget in ``runs/speed-1.rst``
+   * - S2
+     - At 10.0 ns the ingress path has about 3.2 ns after setup and skew,
+       against 4.46 ns in release 2.0. The latency-free fixes reach only
+       -0.03 to -0.13 ns, a plain pin register adds a cycle, and a skidded
+       ``s_axis_tready`` lets a descriptor in while both contexts are busy.
+     - fixed
+     - One structure was chosen before any RTL, with its budget: the beat
+       registered at the pins, the frame state a cycle behind it,
+       ``s_axis_tready`` formed from registers, and the cycle paid back in
+       the queue.
+     - structure and budget in ``runs/speed-1.rst``, routed slack on
+       ``s_axis_*`` at 10.0 ns
+   * - S3
+     - Synthesis keeps modules by name only and may fold the constant
+       outputs of tie cells. The ID's tie cells would vanish, and no check
+       would notice, since the value read is the same.
+     - fixed
+     - The eight tie cells and their nets are ``dont_touch`` in synthesis and
+       layout, and the place stage stops unless each drives one pin of the
+       read multiplexer. Without the mark, the synthesis run of this release
+       kept the cells as well, so the mark is a guard.
+     - the fault ``revision_tie`` (``gatesim`` fails on the changed DEF), the
+       tie cells in ``doc/spares.rst``
+   * - S4
+     - Three whole sign-offs one after another take about 2.6 hours. The
+       recorded run and the release run together leave no room in one
+       working day to run again after a failure.
+     - fixed
+     - The recorded run is committed first, and the release run follows on
+       its own day, started early.
+     - the release record

@@ -149,6 +149,43 @@ corrected to 77,900 cells, close to the 76,000 of the sign-off limits.
 ``LANES`` 5 and 6 build four lanes and behave exactly like 4 (see Changes from
 the architecture plan). The RTL works at every legal value.
 
+Pipeline at 10.0 ns
+~~~~~~~~~~~~~~~~~~~
+
+The registers added for the 10.0 ns grade move no cycle at a port or inside
+the engine: the END wait stays 298 + p cycles and a symbol 320 cycles.
+
+The ingest registers every beat that it takes at the pins (``taken``,
+``taken_user``, ``taken_last``, ``taken_data[27:0]`` behind its own clock gate,
+and ``taken_start``, a legal descriptor without ``tlast``, decoded ahead of the
+register). Its frame state (state, skip and beat counters, symbol, contexts,
+pending inverse, sequence number) then works on the registered beat one cycle
+after the port, with the retire and inverse-done pulses and the configuration
+fields of the beat's cycle registered once more beside it, so that it holds
+the state of the cycle before. The current state, the context table and
+``frame_active`` are formed from these registers where they are read.
+``s_axis_tready`` is a few gates from registers: eight ready terms, one for
+each kind of beat that the last cycle could take, are worked out a cycle
+ahead and selected by the registered beat, and the terms between frames are
+gated by ``cfg_enable`` and ``cfg_ready`` as before. The queue holds its
+entries less the registered beat's item, and the feeder counts that item and
+takes it straight into the sample registers when the queue is empty, which
+pays back the beat register's cycle.
+
+In the array, the channel inverse compares the column maximum's five inputs
+pairwise in one step, reads the step-0 words in the fixed format and takes
+its running base from registers (``fixed_3``, ``h_top``), and tests every
+pivot candidate against the threshold during the pair search
+(``pair_first_below``, ``pair_second_below``). The reciprocal loads its
+multiplier's factors a cycle ahead (``factor_x``, ``factor_y``), adds the two
+squares in the seed stage (``square_a``, ``square_b``) and adds y0 * 2^24 into
+the product (``lift``). The equalizer compares against a registered
+``rewind_item`` (head + 2), and the lanes' exponent limits act on the bit
+count (``exponent_base_5``). The EVM splits its squares by nibble and spreads
+the sum over the stage before the accumulator, the CORDIC counts its own shift
+and angle step, the second twiddle's stages run on gated clocks, and the
+channel estimate decodes its sign and first-term flag a stage early.
+
 Frame context
 -------------
 
@@ -632,6 +669,28 @@ trees as built are given in the integration notes.
 What a reset of each domain alone does at the ports is specified in
 ``doc/interface.rst``.
 
+Periods
+~~~~~~~
+
+One layout is signed off at three periods of ``clk``, with ``cfg_clk`` at
+twice the period in each:
+
+=======================  ========  ===========  ==================================
+configuration            ``clk``   ``cfg_clk``  closed by
+=======================  ========  ===========  ==================================
+``bergamot_mde``         12.5 ns   25.0 ns      the layout
+``bergamot_mde_eco``     12.0 ns   24.0 ns      the layout and its timing ECO round
+``bergamot_mde_fast``    10.0 ns   20.0 ns      the layout
+=======================  ========  ===========  ==================================
+
+Synthesis and every repair of the flow aim at 10.0 ns. The port budgets are
+fixed in ns (5.4 ns on ``s_axis_*``, 4.8 ns on ``m_axis_*``, 10.8 ns on
+``s_axil_*``), so a port path loses the whole change of period, 2.5 ns on
+``clk`` and 5.0 ns on ``cfg_clk`` between 12.5 and 10.0 ns. An SRAM read keeps
+half a period less the duty-cycle allowance of 5% of the period, 4.5 ns at
+10.0 ns. The workload window of each configuration is the same 34,746 cycles
+(``make power-window``).
+
 Clock gating
 ------------
 
@@ -968,18 +1027,27 @@ figures are estimates.
 Spare cells
 -----------
 
-Spare cells are placed for metal-only changes. A cluster of 15 cells stands
-at each free point of a 220 um grid centred on the core. Of the grid's 13 by
-8 points, the macros, their halos and the channel mouths leave 54, which hold
-810 cells, 1.06% of the cells entering placement. A cluster contains:
+Spare cells are placed for metal-only changes where the logic is, so that a
+change can reach one from any cell with a short branch. The place stage puts
+100 clusters down after global placement by a greedy cover: each cluster is
+centred near the cell farthest from every cluster so far, with distance
+counted against that cell's reach, and takes in as many cells still out of
+reach as it can. The reach is 150 um for the register block and 300 um for
+every other cell, Manhattan between cell centres, and a cell counts as
+reached within 85% of it, to leave room for legalization. Every free bin of
+the rows counts as a cell of the top level, since repair later puts buffers
+anywhere. The stage stops where a cell is left beyond its reach.
+
+A cluster holds 11 cells, so the 1,100 cells are about 1% of the placed
+instances:
 
 =============================  =========
 cell                           count
 =============================  =========
-``sky130_fd_sc_hd__inv_2``     3
-``sky130_fd_sc_hd__buf_4``     2
-``sky130_fd_sc_hd__nand2_2``   2
-``sky130_fd_sc_hd__nor2_2``    2
+``sky130_fd_sc_hd__inv_2``     2
+``sky130_fd_sc_hd__buf_4``     1
+``sky130_fd_sc_hd__nand2_2``   1
+``sky130_fd_sc_hd__nor2_2``    1
 ``sky130_fd_sc_hd__mux2_2``    1
 ``sky130_fd_sc_hd__a21o_2``    1
 ``sky130_fd_sc_hd__a22o_2``    1
@@ -988,24 +1056,44 @@ cell                           count
 ``sky130_fd_sc_hd__conb_1``    1 (tie)
 =============================  =========
 
-The place stage puts the clusters down after global placement, in two lines
-with the tie cell in the middle of the first, and legalizes them with the
-rest. Every input, the flip-flops' ``CLK`` and ``RESET_B`` included, is tied
-low to the cluster's own tie cell, and every output is left open. The spare
-flip-flops are therefore no sinks of the clock tree and are on no scan chain.
-Cells and tie nets are kept under ``dont_touch``, so repair neither sizes nor
-removes them, and a change that uses a spare cell must lift the mark on the
-cell and on its tie net first. The place stage stops on any other count of
-clusters.
+The spare flip-flops are clocked from the start. Each one's ``CLK`` is put on
+the root net of its domain before the tree is built, so the tree builder
+hangs it on an ungated leaf: ``cfg_clk`` where the cluster serves the register
+block, ``clk`` elsewhere, chosen by the unit's own registers. A metal change
+then touches no clock net and needs no new clock branch, which the 150 ps
+clock-pin slew would not allow over a long stub, and a flop on a gated leaf
+could never load while its gate is shut. The cost is the clock power of 200
+flops. ``D``, ``SCD`` and ``SCE`` are tied low and ``RESET_B`` high, to the
+cluster's own tie cell, and ``Q`` is open, so the flops are on no scan chain.
+Every other input is tied low and every output left open. The cells and tie
+nets are kept under ``dont_touch``, the flip-flops only once the tree is
+built, since a marked flop stops the tree builder.
 
-The cells of the cluster at grid row r and column c are named
-``spare_C<r>_<c>_<kind>_<index>`` (for example ``spare_C3_5_nand2_1``), its
-tie cell ``spare_C<r>_<c>_tie`` and its tie net ``spare_C<r>_<c>_low``.
-``make spare-check`` (in CI) fails on the placed layout where a spare input is
-not tied in its cluster, an output is loaded, a tie drives other cells, or the
-count of clusters, kinds or cells differs from the settings.
-``make spare-map`` writes ``doc/spares.rst``, the map of the routed base layout with
-each cluster's box and each cell's place.
+The cells of cluster n are named ``spare_C<n>_<kind>_<index>`` (for example
+``spare_C12_nand2_0``), its tie cell ``spare_C<n>_tie`` and its tie nets
+``spare_C<n>_low`` and ``spare_C<n>_high``. ``make spare-check`` (in CI) fails
+on the placed layout where a spare input is not tied in its cluster or a flop
+not clocked from an ungated leaf, an output is loaded, a tie drives other
+cells, the count of clusters, kinds or cells differs from the settings, or a
+cell lies beyond its reach of a spare of any kind
+(``scripts/spare_reach.py``, which measures every standard cell against the
+nearest spare of each kind and gives the largest distance by unit).
+``make spare-map`` writes ``doc/spares.rst``, the map of the routed base
+layout, with each cluster's box, each cell's place and the revision-ID tie
+cells.
+
+Revision ID
+-----------
+
+The ID register's low byte, the revision (0x02), comes from eight
+``sky130_fd_sc_hd__conb_1`` cells in ``mde_revision``, one for each bit, whose
+``HI`` or ``LO`` pin drives that bit of the read multiplexer. Synthesis and
+layout keep the cells and their nets under ``dont_touch``, and the place stage
+puts each cell beside the read-data flop of its bit (``u_regs.u_revision.u_bit0``
+to ``u_bit7``, listed with their places in ``doc/spares.rst``). A metal change
+alters a bit by moving the one connection from ``LO`` to ``HI`` or back. The
+fault ``revision_tie`` makes that change to bit 0 in a copy of the routed DEF,
+and gate-level simulation of the final netlist must then fail on the ID read.
 
 Unit interfaces
 ---------------

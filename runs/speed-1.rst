@@ -85,8 +85,10 @@ A plain register at the pin would add a cycle of ingress latency and move the EN
 
 The structure chosen keeps every port cycle and every internal cycle:
 
-* The beat register. Each taken beat (``s_axis_tdata``, ``tlast``, ``tuser``, and the take
-  itself) is registered at the pin. The ingest's frame state (state, beat and symbol counters,
+* The beat register. Each taken beat (``s_axis_tdata[27:0]``, ``tlast``, ``tuser``, and the take
+  itself) is registered at the pin, with one bit decoded ahead of it (``taken_start``: a legal
+  descriptor without ``tlast``), since the first version without it missed ``s_axis_tready`` by
+  0.219 ns. The ingest's frame state (state, beat and symbol counters,
   contexts, the pending inverse, sequence number) then works on the registered beat, one cycle
   after the port, together with registered copies of its internal inputs (context retire, inverse
   done), so that it computes exactly what release 2.0 computed a cycle earlier.
