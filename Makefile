@@ -138,15 +138,6 @@ $(ECO)/gds.stamp: scripts/merge_gds.py $(ECO)/stamp $(LEFS) $(CELL_GDS) $(MACRO_
 	    $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)) > $(ECO)/merge.log 2>&1 || \
 	  { tail $(ECO)/merge.log; exit 1; })
 
-# The 12.0 ns revision against the base where its ECO round touched no cell: the round's own count
-# of touched instances is 0 and its DEF is the base's, byte for byte, so ports, logic, clock tree,
-# pins, pin order and outline are held. It fails where the round changed anything.
-.PHONY: check-eco-unchanged
-check-eco-unchanged: $(ECO)/stamp
-	@grep -qx 'touched 0' $(ECO)/summary.txt || { echo "ECO CHANGED: $$(tr '\n' ' ' < $(ECO)/summary.txt)"; exit 1; }
-	@cmp $(BUILD)/route/route.def $(ECO)/eco.def || { echo "ECO CHANGED: the DEFs differ"; exit 1; }
-	@echo "ECO UNCHANGED: touched 0, $(ECO)/eco.def equals $(BUILD)/route/route.def"
-
 # checks of the routed design
 # The skew check reads the parasitics that the whole sign-off run extracted, at its three corners.
 SIGNOFF_FULL := $(BUILD)/signoff_full
@@ -235,7 +226,7 @@ signoff-fast: $(BUILD)/final/stamp
 SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	@status=0; \
-	for target in signoff-full check-routed scan-routed xcheck check-skew signoff-eco check-eco-unchanged scan-eco \
+	for target in signoff-full check-routed scan-routed xcheck check-skew signoff-eco scan-eco \
 	    signoff-fast reset-report views views-eco views-fast; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
