@@ -16,6 +16,7 @@ SIMULATE = $(SIMULATOR) sim --seed $(2) --top $(1)
 EQUIVALENCE := eqcheck
 EQUIVALENCE_CHECK = tools/equivalence.sh $(1) $(2) $(3)
 EQUIVALENCE_SPIN = tools/equivalence_spin.sh $(1) $(2) $(3)
+MUTANT_EQUIVALENCE = tools/mutant_equivalence.sh $(1) "$(2)"
 
 TOOLS := $(SYNTHESIZER) $(PNR) $(SIMULATOR) $(EQUIVALENCE)
 TOOL_VERSIONS = $(SYNTHESIZER) --version; $(PNR) -version; $(SIMULATOR) --version; $(EQUIVALENCE) --version
