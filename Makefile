@@ -291,6 +291,13 @@ equivalence-spin: $(BUILD)/synth/stamp $(MACRO_LIBS) $(MACRO_LEFS)
 	  $(call SYNTH_COMMAND,$(SPIN)/$(DESIGN)) > $(SPIN)/synth.log 2>&1 || { tail -30 $(SPIN)/synth.log; exit 1; }
 	$(call EQUIVALENCE_SPIN,$(SPIN)/$(DESIGN).v,$(SYNTH_OUT),$(SPIN)/equivalence)
 
+# The ingest's kept register without its reset, as the mutant check draws it, proved equal to the RTL.
+# MUTANT_CHANGE="s/(beat_now >= 9'(GUARD_BEATS));/(beat_now > 9'(GUARD_BEATS));/" shows the check failing.
+MUTANT_CHANGE ?= /^ *kept <= 1'b0;$$/d
+.PHONY: mutant-equivalence
+mutant-equivalence:
+	$(call MUTANT_EQUIVALENCE,$(BUILD)/mutant_equivalence,$(MUTANT_CHANGE))
+
 test-flow: $(BUILD)/synth/stamp $(BUILD)/place/stamp
 	PNR_RUN="$(PNR_RUN)" tests/flow/flow_checks.sh
 
