@@ -204,7 +204,8 @@ runs/routed.png: $(BUILD)/route/stamp scripts/picture.tcl scripts/mark_picture.p
 	PICTURE_DEF=$(BUILD)/route/route.def PICTURE_FILE=$(BUILD)/route/routed.png PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/route/picture.log 2>&1 || { tail $(BUILD)/route/picture.log; exit 1; }
 	python3 scripts/mark_picture.py --def $(BUILD)/route/route.def --picture $(BUILD)/route/routed.png \
-	  --prefix $(shell sed -n 's/^set spare_prefix //p' $(SETTINGS)) --out $@
+	  --prefix $(shell sed -n 's/^set spare_prefix //p' $(SETTINGS)) \
+	  --cells '$(shell sed -n 's/^set revision_cells {\(.*\)}$$/\1/p' $(SETTINGS))' --out $@
 
 # whole sign-off, outside continuous integration; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-full: $(BUILD)/final/stamp

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Draws a box around each cluster of named instances (the spare cells) on a layout picture that
-shows the die and nothing else, reading the places from the DEF."""
+"""Draws a box around each cluster of named instances (the spare cells), and a box of another colour
+around a group of single cells (the revision ID's tie cells), on a layout picture that shows the
+die and nothing else, reading the places from the DEF."""
 import argparse
+import fnmatch
 import re
 import struct
 import sys
@@ -66,7 +68,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--picture", required=True, help="PNG of the die area alone")
-    parser.add_argument("--prefix", required=True, help="instance name prefix; clusters are named C<row>_<column>")
+    parser.add_argument("--prefix", required=True, help="instance name prefix; clusters are named C<number>")
+    parser.add_argument("--cells", help="glob of the instances boxed together in the second colour")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -75,7 +78,7 @@ def main():
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     clusters = {}
     for name, x, y in re.findall(r"- (%s\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)" % re.escape(args.prefix), text):
-        match = re.search(r"C\d+_\d+", name)
+        match = re.match(r"%sC\d+_" % re.escape(args.prefix), name)
         if not match:
             sys.exit("instance %s names no cluster" % name)
         box = clusters.setdefault(match.group(0), [int(x), int(y), int(x), int(y)])
@@ -83,14 +86,25 @@ def main():
         box[2], box[3] = max(box[2], int(x)), max(box[3], int(y))
     if not clusters:
         sys.exit("no instance starts with %s" % args.prefix)
+    group = []
+    if args.cells:
+        for name, x, y in re.findall(r"- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text):
+            if fnmatch.fnmatchcase(name.replace("\\", ""), args.cells):
+                group.append((int(x), int(y)))
+        if not group:
+            sys.exit("no instance matches %s" % args.cells)
 
     width, height, channels, rows = read_png(args.picture)
     scale = width / (die[2] - die[0])
     if abs(height - (die[3] - die[1]) * scale) > 2:
         sys.exit("picture %d x %d does not show the die alone" % (width, height))
-    mark = (255, 40, 40, 255)[:channels]
+    boxes = [(box, (255, 40, 40, 255)) for box in clusters.values()]
+    if group:
+        xs, ys = [x for x, _ in group], [y for _, y in group]
+        boxes.append(([min(xs), min(ys), max(xs), max(ys)], (40, 120, 255, 255)))
     margin = 15 * units
-    for x0, y0, x1, y1 in clusters.values():
+    for (x0, y0, x1, y1), colour in boxes:
+        mark = colour[:channels]
         left = max(0, int((x0 - margin - die[0]) * scale))
         right = min(width - 1, int((x1 + 3 * margin - die[0]) * scale))
         top = max(0, int((die[3] - y1 - 2 * margin) * scale))
@@ -103,7 +117,7 @@ def main():
                 for x in (left + thickness, right - thickness):
                     rows[y][x * channels:(x + 1) * channels] = bytes(mark)
     write_png(args.out, width, height, channels, rows)
-    print("%d clusters marked on %s" % (len(clusters), args.out))
+    print("%d clusters and %d cells marked on %s" % (len(clusters), len(group), args.out))
 
 
 if __name__ == "__main__":
