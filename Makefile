@@ -227,7 +227,7 @@ signoff-fast: $(BUILD)/final/stamp
 SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	@status=0; \
-	for target in signoff-full check-routed scan-routed xcheck check-skew signoff-eco scan-eco \
+	for target in signoff-full check-routed scan-routed xcheck check-skew mutant-equivalence signoff-eco scan-eco \
 	    signoff-fast reset-report views views-eco views-fast; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
@@ -326,8 +326,8 @@ register-activity:
 	SIMULATE_COMMAND="$(call SIMULATE,window_probe,1)" python3 scripts/register_activity.py --out build/power/registers
 
 # the tests of continuous integration
-ci: tools-present model-tests signoff-front power-window xcheck place check spare-check test-flow early equivalence \
-  scan-placed
+ci: tools-present model-tests signoff-front mutant-equivalence power-window xcheck place check spare-check test-flow \
+  early equivalence scan-placed
 
 # reference model: its own tests, and the vector files exactly as the generator makes them
 model-tests:
