@@ -3,7 +3,8 @@ Integration notes
 
 Bergamot-MDE is delivered as one hard block, ``bergamot_mde``, with its GDS,
 LEF, Liberty views at the three sign-off corners, the routed netlist, SPEF and
-the SDC of each mode, at 12.5 ns (base revision) and at 12.0 ns. These notes
+the SDC of each mode, at 12.5 ns (base revision), at 12.0 ns and at 10.0 ns
+(the fast grade). These notes
 give what the chip's top level must provide.
 
 Clocks
@@ -20,7 +21,8 @@ uncertainty on both setup and hold, so the top level must hold the skew of
 the two clock nets at the block's pins within it.
 
 The high and low times of ``clk`` at the block's port must each be at least
-45% of the period at every corner (5.625 ns at 12.5 ns, 5.4 ns at 12.0 ns).
+45% of the period at every corner (5.625 ns at 12.5 ns, 5.4 ns at 12.0 ns,
+4.5 ns at 10.0 ns).
 Every SRAM read is launched by the falling edge and captured at the next
 rising edge, so the low time sets its budget. A plain divide-by-three of a
 250 MHz reference, as proposed for the 12.0 ns revision, is high for one third
@@ -265,8 +267,59 @@ In release 1.1 the ``clk`` chains held 937 or 938 flops and chain 15 held
 140. Revision 1.1 added ``error_seen`` to chain 12, ahead of the lowest bit
 of ERRORS, so that chain held 939 flops there.
 
+Release 3.0
+-----------
+
+Release 3.0 lays the block out once more, for three periods of ``clk`` on one
+layout: 12.5 ns (base revision), 12.0 ns (its timing ECO round) and 10.0 ns
+(the fast grade, for a 100 MHz reference, ``cfg_clk`` at 20.0 ns). The
+function, ports, port budgets in ns, outline, pin places and macro places are
+release 2.0's, and ID still reads 0x4D444502. The top level chooses the grade
+by the clocks it delivers. At 10.0 ns every ``clk`` port path has 2.5 ns less
+than at 12.5 ns, since the input and output delays are held in ns.
+
+``make views-fast`` writes the fast grade's views from the routed base
+database into ``build/flow/views_fast``, with the same files as above and the
+constraints at 10.0 ns. The GDS, LEF and netlists are those of the base
+revision. The 12.0 ns revision's ECO round added 9 hold buffers, so its DEF,
+netlist and GDS differ from the base revision's (``make eco-gds``,
+``make views-eco``).
+
+The ingest now registers each taken beat at its pins and forms
+``s_axis_tready`` from registers, so ``s_axis_tready`` is a clock-to-output
+path and no input reaches it through logic. Every port cycle is as before.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 1,100 spare cells in 100 clusters of 11, placed by the logic
+so that every cell of the register block lies within 150 um of a spare of
+each kind and every other cell within 300 um. ``doc/spares.rst`` maps them.
+The spare flip-flops are clocked from ungated leaves of their domain
+(``cfg_clk`` by the register block, ``clk`` elsewhere), so a change that uses
+one joins no clock net. A change that uses a spare cell is made as follows:
+
+#. Take the nearest cluster that holds the kind needed.
+#. Lift ``dont_touch`` on the cell and on the tie net that it uses
+   (``spare_C<n>_low`` or ``spare_C<n>_high``).
+#. Take the inputs that the change uses off the tie net and connect them and
+   the output to the change's nets. Inputs that it does not use stay tied. A
+   flip-flop keeps its clock; an ``sdfrtp`` takes its reset from the reset
+   tree of its domain in place of the high tie.
+#. Route the changed nets, changing metal and via layers only, and sign the
+   layout off again.
+
+Revision ID
+~~~~~~~~~~~
+
+The low byte of ID comes from eight tie cells, ``u_regs.u_revision.u_bit0``
+to ``u_bit7``, each beside the read-data flip-flop of its bit
+(``doc/spares.rst`` gives their places). A bit is changed in metal by moving
+its one connection from the cell's ``LO`` pin to ``HI``, or back, after
+lifting ``dont_touch`` on the cell and its nets.
+
 Earlier releases
-~~~~~~~~~~~~~~~~
+----------------
 
 Release 1.0 is commit ``932a071`` and release 1.1 is commit ``6ad5c89``. Each
 is built from a clean checkout of its commit (``git checkout 932a071`` or

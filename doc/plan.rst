@@ -1231,41 +1231,50 @@ keeps beside ``cnt_errors``. Units that gate clocks take
 Open items
 ----------
 
-Six of the mutants that the sign-off command draws survive the bench, within
-its bars. They are the same six before and after the clock gates of release
-2.0:
+Six of the mutants that the sign-off command draws survive the bench at
+release 3.0, five in the draw over all modules and one in the draw over
+control logic. The draw over all modules catches 25 of 30, under its bar of
+26: one survivor, the ingest's ``kept`` without its reset, is equivalent, and
+the item stands open in ``signoff/pending`` with ``make mutant-equivalence``
+standing in.
 
 =========================================  ==========================================
 mutant                                     status
 =========================================  ==========================================
 ``mde_lane.sv:220``, ``valid_4`` of lane   a lost reset of a pipeline valid bit,
-1 never reset                              which no run shows at the ports
-``mde_ingest.sv:131``, ``symbol[0]``       equivalent: ``symbol | 1 >= 4`` and
-stuck at 1 in ``symbol >= 9'd4``           ``symbol >= 4`` agree for every value
-``mde_fft_twiddle16.sv:33``, bit 12 of     a saturation value that no frame of the
+1 never reset                              which no run shows at the ports; about
+                                           180 more core resets in widened runs did
+                                           not show it either
+``mde_ingest.sv:430``, ``kept`` never      equivalent: ``kept`` is read only for a
+reset                                      beat taken in an open frame, and it is
+                                           loaded from registers that reset at the
+                                           first edge after reset, before any beat
+                                           can be taken; proved from reset by
+                                           ``make mutant-equivalence``
+``mde_array_inverse.sv:672``, bit 1 of     changes the column maximum only between
+the second input stuck at 1 in the         inputs within 2 LSB of each other, and
+maximum's compare                          the maximum's bit length only next to a
+                                           power of two, which no channel of the
+                                           locked cases gives
+``mde_fft_twiddle16.sv:34``, bit 12 of     a saturation value that no frame of the
 the saturation constant inverted           bench reaches
 ``mde_fft_bf2i.sv:14``, bit 15 of the      a saturation test that no frame of the
 difference stuck at 0 in ``> 32767``       bench reaches
-``mde_array_equalizer.sv:314``,            equivalent at every ``LANES`` value
-``res_valid[1]`` stuck at 0 in ``rewind``  built: lane 1 always shares its item and
-                                           rewind group with another lane of its
-                                           group, whose results arrive in the same
-                                           cycle, and the inverse never drives the
-                                           lanes in the data state
-``mde_array_equalizer.sv:403``,            equivalent: in the data state a used
+``mde_array_equalizer.sv:428``,            equivalent: in the data state a used
 ``entry_have`` compare stuck at 0          entry always holds the one item of its
-                                           parity among the head item and the next,
+(control draw)                             parity among the head item and the next,
                                            and in the pilot state an entry is freed
                                            before the item of its parity two later
                                            arrives
 =========================================  ==========================================
 
-The two saturation limits are not shown unreachable for every input, only
-not reached by the model's frames, full-scale 256-QAM included. The two
-equalizer reasons were derived from the RTL and agree with a probe of all
-twelve bench runs (6,258 rewinds, every one with all four lanes valid on one
-item, and no used entry met by another item), but they are not a formal
-proof. The seventh survivor of the freeze run, the END wait's reload value
+Widened bench runs cannot reach the data-dependent survivors, since the
+sample values come from the locked cases and a run takes at most eight of
+them. The two saturation limits are not shown unreachable for every input, only
+not reached by the model's frames, full-scale 256-QAM included. The
+equalizer reason was derived from the RTL and agrees with a probe of all
+twelve bench runs of release 2.0 (no used entry met by another item), but it
+is not a formal proof. The seventh survivor of the freeze run, the END wait's reload value
 (``mde_array_equalizer.sv:420``), is now caught. Every stream run holds each
 frame that ends before its training is complete to the END wait that
 ``doc/interface.rst`` states, as a bound, and to the exact cycle when no

@@ -154,3 +154,62 @@ symbol, cycles               320          320
 
 The frame overhead is ``bench_frame_overhead_cycles`` of the recorded run of release 2.0
 (runs/signoff.csv at 289d6bb).
+
+After the changes
+-----------------
+
+Each change was routed on its own first and then merged, all with the flow aimed at 10.0 ns, and
+timed by ``make path-classes`` on the flow's extraction. Between layouts of the same RTL the
+worst paths moved by 0.1 to 0.3 ns, so a single run judges a change only roughly.
+
+============================================= ===== ======= =========================================
+layout                                        ends  worst   note
+============================================= ===== ======= =========================================
+release 2.0's RTL, flow at 10.0 ns            273   -1.113  the table above
+ingest beat register alone                     43   -0.330  no ingest or ``s_axis_*`` end fails;
+                                                            ``s_axis_tready`` +0.545
+array changes alone                           148   -0.462  array ends 93 to 14; a second layout of
+                                                            the later array commit gave 235 / -0.373
+ingest and array merged                         0   +0.155  twiddle and rotator multipliers worst
+plus EVM, CORDIC, second twiddle, channel       0   +0.155  the rotator and first-twiddle changes
+estimate                                                    gained nothing in their own layout (-0.46
+                                                            and -0.54) and were left out
+plus spares by the logic and revision ties      0   +0.436  the layout of this release
+============================================= ===== ======= =========================================
+
+The spare clusters alone, on release 2.0's RTL, had cost 171 failing ends (444 against 273), most
+of it from 1,100 cells among the logic and 28 ends from clocking their flops. On the merged RTL no
+end fails.
+
+The last layout by class at 10.0 ns, routed, on the flow's extraction (worst slack of the class;
+``make path-classes PATHS_PLACED=1`` finds no failing end at placement, where the place stage's
+worst slack is +0.73 ns):
+
+======================== ======== =======
+class                    unit     worst
+======================== ======== =======
+port paths               u_ingest  +0.666
+port paths               u_back    +0.884
+lanes' accumulators      u_array   +0.627
+reciprocal and fan-out   u_array   +0.579
+CORDIC and divider       u_phase   +0.763
+rotator multiplier       u_back    +0.644
+FFT twiddle multipliers  u_fft     +0.436
+FFT butterflies, delays  u_fft     +0.686
+pilot and channel sums   u_phase   +0.647
+pilot and channel sums   u_chest   +0.719
+EVM and egress           u_back    +0.538
+======================== ======== =======
+
+Sign-off on that layout (``signoff run signoff/bergamot_mde_fast.toml --only timing``) met
+10.0 ns: setup +0.596 ns at ss_100C_1v60 and hold +0.088 ns at ff_n40C_1v95, with every timing
+check passing. The estimates held for the ingress (about +2.5 ns estimated on the inputs; the
+worst input is now +0.67 ns because the flow spends the rest on hold pads and smaller cells) and for
+the array (+0.6 to +1.0 ns estimated, +1.1 to +1.7 ns measured against the flow-only layout).
+
+Added cycles: none. ``bench_symbol_cycles`` stays 320 and ``bench_frame_overhead_cycles`` stays
+2138, and every END-wait run of the bench passes. The changes added 63 registers in the ingest,
+93 in the EVM, CORDIC and channel estimate, and those of the array listed in the specification.
+
+Power on that layout (``signoff run --only power``): 142.16 mW at 12.5 ns against the goal of
+145.29 mW, and 146.75 mW at 12.0 ns against 150.20 mW.
