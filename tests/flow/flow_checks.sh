@@ -102,23 +102,35 @@ check_case layers "signal layers met1-met5"
 check_case chain "ends at None"
 check_case pin_moved "pin m_axis_tlast is"
 
-# spare reach on a copy of the placed design without the cluster nearest the register block's
-# first cell
+# spare reach on a copy of the placed design without the one cluster whose loss leaves a cell of the
+# register block farthest from the rest, measured from the clusters' tie cells
 spare_case() {
   local folder=$scratch/spare_reach
   mkdir -p "$folder"
   local prefix cluster count total
   prefix=$(sed -n 's/^set spare_prefix //p' "$SETTINGS")
-  cluster=$(awk -v tie="^ *- ${prefix}C[0-9]+_tie " '
-    /^ *- u_regs\./ && !found { x = $(NF - 4); y = $(NF - 3); found = 1 }
-    $0 ~ tie { name[++n] = $2; tx[n] = $(NF - 4); ty[n] = $(NF - 3) }
-    END {
-      for (i = 1; i <= n; i++) {
-        d = (tx[i] > x ? tx[i] - x : x - tx[i]) + (ty[i] > y ? ty[i] - y : y - ty[i])
-        if (!best || d < best) { best = d; pick = name[i] }
-      }
-      sub(/tie$/, "", pick); print pick
-    }' "$BUILD/place/placed.def")
+  cluster=$(python3 - "$BUILD/place/placed.def" "$prefix" <<'PICK'
+import re
+import sys
+text = open(sys.argv[1]).read()
+cells, ties = [], {}
+for name, x, y in re.findall(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
+    if name.startswith("u_regs."):
+        cells.append((int(x), int(y)))
+    match = re.match(re.escape(sys.argv[2]) + r"(C\d+_)tie$", name)
+    if match:
+        ties[sys.argv[2] + match.group(1)] = (int(x), int(y))
+def loss(cluster):
+    rest = [place for name, place in ties.items() if name != cluster]
+    return max(min(abs(x - tx) + abs(y - ty) for tx, ty in rest) for x, y in cells)
+print(max(ties, key=loss) if cells and len(ties) > 1 else "")
+PICK
+)
+  if [ -z "$cluster" ]; then
+    echo "FAIL: spare reach: no register-block cell or spare cluster in the placed design"
+    failed=$((failed + 1))
+    return
+  fi
   count=$(grep -cE "^ *- ${cluster}[a-z0-9_]+ sky130" "$BUILD/place/placed.def")
   total=$(sed -n 's/^COMPONENTS \([0-9]*\) ;/\1/p' "$BUILD/place/placed.def")
   sed -E -e "/^ *- ${cluster}[a-z0-9_]+ sky130/d" -e "s/ \( ${cluster}[a-z0-9_]+ [A-Za-z0-9_]+ \)//g" \
