@@ -268,11 +268,11 @@ equivalence-routed: $(BUILD)/route/stamp
 equivalence-eco: $(ECO)/stamp
 	$(call EQUIVALENCE_CHECK,$(ECO)/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equivalence_eco)
 
-# the RTL of release 2.0 against an earlier one, both synthesized by the same script, clock gates taken
-# as the enables of their flops. The default is revision 1.1's RTL with the gated SRAM clocks (03ac467):
-# against revision 1.1's own (d5a3d3f) the macros' clock pins differ, since the job compares macros at
-# their pins. SPIN_REFERENCE=932a071 (release 1.0, whose ID differs) shows the job failing.
-SPIN_REFERENCE ?= 03ac467
+# the RTL against an earlier release's, both synthesized by the same script, clock gates taken as
+# the enables of their flops. The default is release 2.0 (289d6bb), whose ingest registers the
+# 10.0 ns grade retimes, so that those registers cannot be paired and the job is expected to stay
+# undecided there; against 03ac467 the register gates of release 2.0 were proved.
+SPIN_REFERENCE ?= 289d6bb
 SPIN := $(BUILD)/spin_$(SPIN_REFERENCE)
 .PHONY: equivalence-spin
 equivalence-spin: $(BUILD)/synth/stamp $(MACRO_LIBS) $(MACRO_LEFS)
