@@ -65,7 +65,8 @@ file, the records and edits of documents, a fix of one negative case of the
 flow's own tests (`e102edf`, which CI runs) and the default reference commit
 of `make equivalence-spin` (`8ea3aab`); none changes what the layout or the
 sign-off builds. CI (`.ci/run` from a clean clone with an empty home folder)
-passed at `e102edf` in 886 s and at `8ea3aab` in 808 s.
+passed at `e102edf` in 886 s, at `8ea3aab` in 808 s and at `60207b1`, the
+record and this README, in 750 s.
 
 Release 2.0 is commit `289d6bb`, release 1.1 commit `6ad5c89` and release 1.0
 commit `932a071`; each stands as its release run signed it off (see "Earlier
