@@ -228,7 +228,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	@status=0; \
 	for target in signoff-full check-routed scan-routed xcheck check-skew mutant-equivalence signoff-eco scan-eco \
-	    signoff-fast reset-report views views-eco views-fast; do \
+	    signoff-fast reset-report views views-eco views-fast test-views; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -369,6 +369,11 @@ views-eco:
 
 views-fast:
 	$(MAKE) --no-print-directory views HANDOFF_REVISION=fast HANDOFF_PERIOD=$(FAST_PERIOD)
+
+# the views' corner check, seen to fail on a fast model that has the slow corner's delays
+.PHONY: test-views
+test-views: $(BUILD)/views_base/check/stamp
+	PNR_RUN="$(PNR_RUN)" tests/flow/views_negative.sh
 
 $(BUILD)/route/route.odb: $(BUILD)/route/stamp ;
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/stamp ;

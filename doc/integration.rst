@@ -122,7 +122,14 @@ routed database into ``build/flow/views_base``, and ``make views-eco`` those
 of the 12.0 ns revision from the ECO database into ``build/flow/views_eco``.
 The GDS comes from ``make gds`` and ``make eco-gds``. Each corner and mode is
 handled in a session of its own, as sign-off handles them, so that a view
-never mixes the delays of two corners.
+never mixes the delays of two corners. The read-back step checks that too:
+at every output, each mode's clock-to-output must rise from the fast model
+through the typical one to the slow one, and ``make test-views`` shows the
+step failing on a copy whose fast functional model has the slow corner's
+delays. On the base revision of release 3.0 (routed DEF ba03048c76eabc3a,
+views written by ``make views`` with this check), ``m_axis_tvalid`` has 1.71, 2.59 and
+4.78 ns at ff, tt and ss at the smallest load and input slew, and the order
+held at all 126 outputs that have a clock-to-output arc.
 
 ======================================  =======================================
 file                                    contents

@@ -18,6 +18,46 @@ set modes [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
 set_thread_count $::env(THREADS)
 
 # Reads a mode's committed constraints at the revision's period, on the built clock trees.
+# Reads a timing model's text: for each output, the least first entry of the cell_rise tables of
+# its arcs from a rising clock edge, in ns.
+proc clock_to_output {file} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set delays [dict create]
+  set pin ""
+  set output 0
+  set edge 0
+  set rise 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+      set pin $name
+      set output 0
+    } elseif {[regexp {^\s*direction\s*:\s*output\s*;} $line]} {
+      set output 1
+    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set edge 0
+      set rise 0
+    } elseif {[regexp {^\s*timing_type\s*:\s*rising_edge\s*;} $line]} {
+      set edge 1
+    } elseif {[regexp {^\s*cell_rise\s*\(} $line]} {
+      set rise 1
+    } elseif {$rise} {
+      set rise 0
+      if {!$output || !$edge} {
+        continue
+      }
+      if {![regexp {^\s*values\s*\(\s*"\s*([-0-9.eE+]+)\s*,} $line -> delay]} {
+        error "check: unread cell_rise table of $pin in $file: '[string trim $line]'"
+      }
+      if {![dict exists $delays $pin] || $delay < [dict get $delays $pin]} {
+        dict set delays $pin $delay
+      }
+    }
+  }
+  return $delays
+}
+
 proc read_mode {mode} {
   set ::clk_period $::period
   set ::clock_tree_built 1
@@ -186,6 +226,35 @@ if {$step eq "layout"} {
       }
       puts "check: $mode model at $corner has [llength $model] pins and $arcs timing groups"
     }
+  }
+
+  # corners of the timing models
+  # Each model is written in a session that loads its corner alone. With several corners loaded,
+  # a fast model can take the slow corner's delays and hide hold misses at the top, so every
+  # output's clock-to-output must rise from the fast model through the typical to the slow one.
+  foreach mode [dict keys $modes] {
+    set delays [dict create]
+    foreach corner [dict keys $corners] {
+      dict set delays $corner [clock_to_output $out/${design}_${mode}_$corner.lib]
+    }
+    lassign [dict keys $corners] slow typical fast
+    set compared 0
+    dict for {pin late} [dict get $delays $slow] {
+      if {![dict exists [dict get $delays $typical] $pin] || ![dict exists [dict get $delays $fast] $pin]} {
+        error "check: the $mode models do not all have a clock-to-output arc at $pin"
+      }
+      set middle [dict get $delays $typical $pin]
+      set early [dict get $delays $fast $pin]
+      if {!($early < $middle && $middle < $late)} {
+        error "check: $pin's clock-to-output in the $mode models is $early, $middle and $late ns\
+          at $fast, $typical and $slow, not rising from the fast corner to the slow one"
+      }
+      incr compared
+    }
+    if {!$compared} {
+      error "check: the $mode models have no clock-to-output arc to compare"
+    }
+    puts "check: $mode models' clock-to-output rises from $fast through $typical to $slow at $compared outputs"
   }
 } else {
   error "unknown step '$step'"
