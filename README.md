@@ -92,7 +92,8 @@ Open, each with a row in `signoff/pending`:
   (`u_ingest.kept` never reset), is equivalent at every port: `kept` is read
   only for a beat taken in an open frame, and it is loaded at the first edge
   after reset from registers that do reset. The sign-off command's own proof
-  leaves it undecided (with patience 3 too), so the row's reason starts with
+  leaves it undecided (with patience 3 and, tried again on `83b76bf`, with
+  patience 10: the same six survivors), so the row's reason starts with
   `tool:`, and `make mutant-equivalence` stands in: it proves the mutant
   equal to the RTL from reset with the equivalence checker, and fails on a
   changed compare. Set aside, the draw is 25 of 29 (86.2%). No run of the
@@ -106,10 +107,15 @@ Known weaknesses, none of which fails a check:
 - The ingest's new registers are retimed against release 2.0's, so the
   equivalence job against release 2.0's RTL cannot pair them; the ingest
   rests on the locked bench (every port cycle compared with release 2.0's
-  ingest side by side in a temporary bench, not kept, with no difference in 16
-  runs), gate
-  simulation and the mutants. Its eight ready terms are a case-by-case copy
-  of the ready rule, checked in simulation, not proved.
+  ingest side by side in a temporary bench, not kept, with no difference in
+  16 runs), gate simulation and the mutants. The ingest alone, synthesized
+  from both commits with every register kept, was given to the equivalence
+  checker from reset in three jobs, not kept (unset registers fixed, 455 s;
+  then chosen after the reset, the search's share ending at 481 s and at
+  1,354 s): each ended INCONCLUSIVE, with 45 to 48 points of queue registers
+  paired by name differing where no port showed it, and 352 or 353 points on
+  registers without partner. Its eight ready terms are a case-by-case copy of
+  the ready rule, checked in simulation, not proved.
 - Between layouts of the same RTL the worst paths at 10.0 ns move by 0.1 to
   0.3 ns, so a change was judged on one routed run each.
 - The rotator's and first twiddle's 16 x 8 products are the tightest paths at
