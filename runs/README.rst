@@ -43,9 +43,9 @@ run                   stage               setup (ns)              TNS   hold (ns
 ``speed-1``           routed, each        none failing at 10.0,   0     +0.088 (ff)     --        router 0          53.3%
                       change and merged   flow; sign-off +0.596
                                           at 10.0
-``release-3.0``       recorded run of     +3.096 at 12.5,         0     +0.088          --        router 0,         53.3%
-                      all three, OPEN     +2.596 at 12.0,                                         deck 0
-                      on mutants          +0.596 at 10.0
+``release-3.0``       record and release  +3.096 at 12.5,         0     +0.088          --        router 0,         53.3%
+                      run of all three,   +2.596 at 12.0,                                         deck 0
+                      OPEN on mutants     +0.596 at 10.0
 ====================  ==================  ======================  ====  ==============  ========  ================  =====
 
 The equivalence jobs of the placed netlist are in ``flow-equivalence-1``. ``eco-round-1`` and
@@ -60,8 +60,9 @@ is release 2.0's power recovery: the window, release 1.1 in it, the breakdown, e
 saving and the routed runs that judged them. ``release-2.0`` gives the recorded and the release run
 of release 2.0, and the item that stays open. ``speed-1`` is the 10.0 ns grade: release 2.0's
 layout timed at 10.0 ns by class before any change, the ingress structure with its budget, and each
-change routed alone and merged. ``release-3.0`` is the recorded run of the three configurations of
-release 3.0.
+change routed alone and merged. ``release-3.0`` is the recorded and the release run of the three
+configurations of release 3.0, with the times of the release run's parts, the views' corner check
+and the spare cells' power.
 
 Pictures: ``placed.jpg`` (``make picture``, release 1.x) and ``routed.png`` (``make routed-picture``,
 release 3.0, with each spare cluster boxed in red and the revision tie cells in blue).

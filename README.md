@@ -25,7 +25,9 @@ comes from eight tie cells that a metal change can reconnect.
 
 The figures are from the recorded run of release 3.0, `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit `c55e38f` with an empty
-build folder, which wrote `runs/signoff.csv` (`runs/release-3.0.rst`). The
+build folder, which wrote `runs/signoff.csv`; the release run, `make signoff`
+on a clean checkout of `ec7601d`, gave every one of them again, and its
+`record` check compared them (`runs/release-3.0.rst`). The
 three configurations sign off the same routed layout, the 12.0 ns one after
 its timing ECO round. Every figure that involves an SRAM rests on its
 typical-only view with a 10% derate, so those are estimates.
@@ -50,7 +52,7 @@ typical-only view with a 10% derate, so those are estimates.
 | static IR drop | 3% per rail, 4 mW per SRAM | 0.40% (7.17 mV) base, 0.41% (7.45 mV) at 12.0 ns, 0.49% (8.87 mV) at 10.0 ns | sign-off `ir` |
 | resets | synchronized assertion and release, one release edge per domain | `rst_n` a tree of 124 buffers, 11 levels, 1.41 to 4.05 ns insertion at ss; recovery +6.75, +6.25 and +4.25 ns at 12.5, 12.0 and 10.0 ns; `cfg_rst_n` 2 levels | `make reset-report` |
 | clock trees | `clk` and `cfg_clk` within 0.15 ns at the ports' allowance | 0.042 to 0.095 ns apart | `make check-skew` |
-| equivalence | netlist equal to the RTL | placed and routed netlists proved (CI, sign-off `equiv`, `rtl`); the spin's RTL against release 2.0's stays undecided, since the new stages' registers cannot be paired (see "State") | `make equivalence-spin` |
+| equivalence | netlist equal to the RTL | placed netlist proved in CI, routed netlists by sign-off `equiv`; sign-off `rtl` passes with 1,721 of 43,801 compare points (the lanes' wide products) on 20,000 random cycles, not proved, as its note says in the release run; the spin's RTL against release 2.0's stays undecided, since the new stages' registers cannot be paired (see "State") | `make equivalence-spin` |
 | coverage | 90% of lines and branches | 97.9% lines, 96.1% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 25 of 30 (open, see below), 19 of 20 | sign-off `mutants` |
 
@@ -58,15 +60,21 @@ The level is flat, so the sign-off command's own timing is its flat timing.
 
 ## State
 
-Release 3.0 is in progress. Its recorded run (above) is committed in
-`runs/signoff.csv` (`d75c876`); the release run, one clean `make signoff` of
-the three configurations, follows. The commits after `c55e38f` add that
-file, the records and edits of documents, a fix of one negative case of the
-flow's own tests (`e102edf`, which CI runs) and the default reference commit
-of `make equivalence-spin` (`8ea3aab`); none changes what the layout or the
-sign-off builds. CI (`.ci/run` from a clean clone with an empty home folder)
-passed at `e102edf` in 886 s, at `8ea3aab` in 808 s and at `60207b1`, the
-record and this README, in 750 s.
+Release 3.0 is commit `ec7601d`. Its recorded run (above) is committed in
+`runs/signoff.csv` (`d75c876`), and its release run, one clean `make
+signoff` of the three configurations on `ec7601d`, ran from 12:26 to 17:27
+(301 minutes), exited 0 and gave the same verdicts and figures: each
+configuration SIGNOFF OPEN on `mutants` alone (30, 31 and 30 checks passed,
+`record` among them), routed DEF `ba03048c76eabc3a` again
+(`runs/release-3.0.rst`). The commits between `c55e38f` and `ec7601d` add
+that file, the records and edits of documents, a fix of one negative case of
+the flow's own tests (`e102edf`, which CI runs), the default reference commit
+of `make equivalence-spin` (`8ea3aab`) and the views' corner check
+(`fe0a668`); none changes what the layout or the sign-off builds, and the
+commits after `ec7601d` change records and documents only. CI (`.ci/run`
+from a clean clone with an empty home folder) passed at `e102edf` in 886 s,
+at `8ea3aab` in 808 s, at `60207b1` in 750 s, at `83b76bf` in 745 s and at
+`c49d707` in 1,139 s (beside the release run).
 
 Release 2.0 is commit `289d6bb`, release 1.1 commit `6ad5c89` and release 1.0
 commit `932a071`; each stands as its release run signed it off (see "Earlier
@@ -82,8 +90,9 @@ GDS on the frozen floorplan with the flow aimed at 10.0 ns, the 10.0 ns
 grade closed in the layout (`runs/speed-1.rst`: 1,640 failing ends of release
 2.0's layout at 10.0 ns, none now), the 12.0 ns revision by its timing ECO
 round (9 hold buffers), the spare cells by the logic with their reach check,
-the revision ID's tie cells and their fault, and the hand-off views of the
-three configurations.
+the revision ID's tie cells and their fault, the hand-off views of the three
+configurations with their corner check, and the recorded and the release run
+of the three configurations.
 
 Open, each with a row in `signoff/pending`:
 
@@ -121,8 +130,11 @@ Known weaknesses, none of which fails a check:
 - The rotator's and first twiddle's 16 x 8 products are the tightest paths at
   10.0 ns (+0.44 to +0.64 ns on the flow's extraction); a recoding of their
   coefficients gained nothing and was left out.
-- The spare flip-flops' 200 clock pins cost power at every period; the cost
-  was not measured apart.
+- The spare cells cost power at every period: 0.669 mW at 12.5 ns, 0.697 mW
+  at 12.0 ns and 0.836 mW at 10.0 ns in the release run's breakdown, nearly
+  all in the 200 spare flip-flops, and about 0.11 to 0.14 mW more, by
+  estimate, in the switching of their clock pins' load, counted with the
+  clock nets; together about 0.55% of the power (`runs/release-3.0.rst`).
 - Six mutants survive, each with its reason in `doc/plan.rst`; three of them
   need sample values that the locked cases do not give.
 - The core reset's release spreads over 2.64 ns at the slow corner
@@ -135,7 +147,7 @@ Known weaknesses, none of which fails a check:
 
 ## Release 3.0
 
-It contains, once its release run is made:
+It contains:
 
 - the base revision at 12.5 ns and the fast grade at 10.0 ns on one layout
   (`make gds`), and the 12.0 ns revision (`make eco`, `make eco-gds`);
@@ -148,6 +160,28 @@ It contains, once its release run is made:
   views, spare cells and how to use one, the revision ID) and the spare map
   (`doc/spares.rst`);
 - the records `runs/speed-1.rst` and `runs/release-3.0.rst`.
+
+## Figures by release
+
+Each row is one configuration as its release run signed it off, from the
+record named in its release's file under `runs/`. Setup is the functional
+mode's at ss_100C_1v60 with 5% OCV and hold the worst at any corner (ff).
+Power is the workload's average for releases 1.0 and 1.1, and the workload
+window's from release 2.0 on (release 1.1 in that window: 170.930 mW at
+12.5 ns and 176.714 mW at 12.0 ns, `runs/power-1.rst`).
+
+| release, commit | configuration | verdict | setup | hold | shift setup | power | IR drop | cells synthesized |
+|---|---|---|---|---|---|---|---|---|
+| 1.0, `932a071` | base, 12.5 ns | SIGNOFF PASS | +0.955 | +0.100 | +1.408 | 167.3 mW | 0.44% | 77,898 |
+| 1.0, `932a071` | 12.0 ns, ECO | SIGNOFF PASS | +0.455 | +0.100 | +1.408 | 172.9 mW | 0.46% | 77,898 |
+| 1.1, `6ad5c89` | base, 12.5 ns | SIGNOFF PASS | +0.955 | +0.100 | +1.408 | 167.3 mW | 0.44% | 77,898 |
+| 1.1, `6ad5c89` | 12.0 ns, ECO | SIGNOFF PASS | +0.455 | +0.100 | +1.408 | 172.9 mW | 0.46% | 77,898 |
+| 1.1, `6ad5c89` | revision 1.1, 12.0 ns | SIGNOFF PASS | +0.455 | +0.100 | +1.262 | 172.9 mW | 0.46% | 77,998 |
+| 2.0, `289d6bb` | base, 12.5 ns | SIGNOFF PASS | +1.273 | +0.093 | +0.974 | 137.956 mW | 0.39% | 75,284 |
+| 2.0, `289d6bb` | 12.0 ns, ECO | SIGNOFF OPEN (`frozen`) | +0.773 | +0.093 | +0.974 | 142.367 mW | 0.40% | 75,284 |
+| 3.0, `ec7601d` | base, 12.5 ns | SIGNOFF OPEN (`mutants`) | +3.096 | +0.088 | +2.964 | 142.16 mW | 0.40% | 78,609 |
+| 3.0, `ec7601d` | 12.0 ns, ECO | SIGNOFF OPEN (`mutants`) | +2.596 | +0.088 | +2.964 | 146.75 mW | 0.41% | 78,609 |
+| 3.0, `ec7601d` | fast grade, 10.0 ns | SIGNOFF OPEN (`mutants`) | +0.596 | +0.088 | +2.964 | 169.67 mW | 0.49% | 78,609 |
 
 ## Earlier releases
 
@@ -196,8 +230,8 @@ the whole sign-off command on each configuration in turn (base, 12.0 ns, fast
 grade) and the project's own checks (floorplan, scan shift of both layouts,
 unknown outputs, clock-tree skew, the mutant equivalence proof), reports the
 reset trees at the three periods and builds the views of each
-configuration; it took 189 minutes with `--record` and runs outside
-CI. Each sign-off holds 10 to 13 GB, so they run one after another.
+configuration; it took 189 minutes with `--record` and 301 minutes in
+release 3.0's release run, and runs outside CI. Each sign-off holds 10 to 13 GB, so they run one after another.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars, under which any row of
 `signoff/pending` fails: a release with an open row is then run without
