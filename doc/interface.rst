@@ -391,13 +391,14 @@ accepted, only when all of these hold:
 * the configuration domain is out of reset and CTRL.enable is 1,
 * the frame context entry that the new frame will use is free (the two entries
   are used alternately, and an entry is freed two ``clk`` cycles after the
-  handshake of its frame's status record),
+  handshake of its frame's status record, so a descriptor that needs it is
+  accepted at the third ``clk`` edge after that handshake at the earliest),
 * the previous frame with a legal descriptor has its channel inverse complete,
   or ended before its four training symbols were complete,
 * the ingest's queue towards the FFT has room, which it lacks only while the
   FFT stalls or still takes the previous frame's flush.
 
-Inside a frame, ``s_axis_tready`` is low while the pipeline is full. That
+Inside a frame, ``s_axis_tready`` is low only while the pipeline is full. That
 happens once per frame while the channel inverse is formed (the reorder buffer
 then holds two data symbols), while the previous frame's flush enters the FFT,
 whenever the egress holds records back, and at ``LANES`` 3, where the lanes
@@ -413,9 +414,11 @@ A beat with ``tuser`` high inside a frame is a weak point of this rule. It is
 taken at the port (code 3) even when the rule above does not hold at that
 moment, for example while CTRL.enable is 0, while the configuration domain is
 in reset or while the context entry it needs is busy. It then waits inside the
-ingest with ``s_axis_tready`` low until the rule holds, and it takes the
-configuration and the context entry of that later moment. A core reset while
-it waits discards it. A strict rule would need a combinational path from
+ingest with ``s_axis_tready`` low, and is accepted at the first ``clk`` edge
+after the one that took it at which the rule holds. It captures
+``points_enable`` and THRESHOLD as they were before that edge, and a legal
+descriptor without ``tlast`` raises ``s_axis_tready`` after it. A core reset
+while it waits discards it. A strict rule would need a combinational path from
 ``s_axis_tuser`` to ``s_axis_tready``, which the ingress port budgets do not
 allow.
 
@@ -485,8 +488,9 @@ The records of one frame leave in this order, and frames never interleave:
 
 A frame that ends with code 0 therefore sends 193 N + 197 records with points
 and N + 197 without. The status record leaves only after the frame's last beat
-has been taken, and a data symbol's records can leave only once the next
-symbol's samples, or the frame's flush, have entered the FFT.
+has been taken, and a data symbol's records can leave only once 255 of the
+next block's 256 samples (the next symbol's kept samples, or the frame's
+flush) have entered the FFT.
 
 A frame that ends before its four training symbols are complete has no channel
 inverse, and its status record follows a fixed wait. Let b be the position,
@@ -495,16 +499,17 @@ beat with ``tuser`` or ``tlast``). If b is 65 or more, the symbol holds at
 least one sample, and its remaining p = 320 - b samples are filled with zeros.
 Otherwise p = 0, as it is for a frame that ends in its skip beats or at its
 descriptor (codes 1 and 4). Counted in rising ``clk`` edges from the one that
-takes the ending beat, the status record is offered (``m_axis_tvalid`` high
-with it) at edge 298 + p at the earliest. It is offered at exactly that edge,
-whatever ``m_axis_tready`` does, when the status record of every earlier frame
-was taken before the ending beat, and later only behind records of earlier
-frames. The wait is made of 3 cycles until the first zero sample enters the
-FFT, p + 255 cycles for the rest of the pad and of the 256 zero samples that
-carry the frame's end, 13 cycles through the FFT, 2 cycles into the array's
-queue, 17 cycles in which the array makes sure that no channel matrix of the
-frame is still to come, and 8 cycles through the back end into the egress
-register.
+takes the ending beat, edge 298 + p is the earliest that samples
+``m_axis_tvalid`` high with the status record, and so the earliest that can
+take it. It is offered at exactly that edge, whatever ``m_axis_tready`` does,
+when the status record of every earlier frame was taken before the ending
+beat, and later only behind records of earlier frames. The wait is made of 3
+cycles until the first zero sample enters the FFT, p + 255 cycles for the rest
+of the pad and of the 256 zero samples that carry the frame's end, 13 cycles
+through the FFT, 2 cycles into the array's queue, 17 cycles in which the array
+makes sure that no channel matrix of the frame is still to come, and 8 cycles
+through the back end and the egress register, up to the edge that samples
+``m_axis_tvalid`` high with the record.
 
 The singular count of the status record is the number of subcarriers whose
 channel matrix was found singular. It is reported whenever all four training
@@ -530,11 +535,13 @@ time.
 A write's address and data are accepted in either order or together, and each
 is held until the write takes effect. ``awready`` and ``wready`` are high
 unless their channel already holds a transfer of a write that has not taken
-effect. The write takes effect at the rising edge after both are held, as long
-as no earlier write response is waiting, and ``bvalid`` rises at that same
+effect. The write takes effect at the rising edge after both are held, and
+``bvalid`` rises at that same edge. While an earlier write response is
+waiting, the write takes effect, and ``bvalid`` rises again, at the first
+``cfg_clk`` edge after that response's handshake, never at the handshake's own
 edge. A read returns the value that the register holds just before the edge at
 which its address is accepted, and ``rvalid`` rises at that edge.
-``arready`` is low while ``rvalid`` is high.
+``arready`` is low while ``rvalid`` is high, and high otherwise.
 
 The word addresses 0x000 to 0x020 (``addr[11:2]`` from 0 to 8) are mapped
 and answer OKAY. A write to a read-only
@@ -611,13 +618,16 @@ whether point records are sent. THRESHOLD sets the singular test of the
 channel inverse, whose rule is given in the specification. A descriptor
 captures ``points_enable`` and THRESHOLD for its frame.
 
-``frame_active`` is 1 while either frame context entry is busy, that is from
-the acceptance of a descriptor until two ``clk`` cycles after the handshake of
-its frame's status record. Both bits are registered in the core domain, so
-they follow the core domain's reset one ``clk`` edge late: from the first
-``clk`` edge after the domain enters reset, ``core_reset_active`` reads 1 and
-``frame_active`` reads 0, and ``core_reset_active`` returns to 0 at the first
-``clk`` edge after the domain leaves reset.
+``frame_active`` is 1 while either frame context entry is busy. With A the
+``clk`` edge that accepts a descriptor, H the edge of the handshake of its
+frame's status record, and the other entry free, a read returns
+``frame_active`` 1 when its address is accepted at an edge from A + 2 up to
+and including H + 3, counted in ``clk`` edges. Both bits are registered in
+the core domain, so they follow the core domain's reset one ``clk`` edge late:
+from the first ``clk`` edge after the domain enters reset,
+``core_reset_active`` reads 1 and ``frame_active`` reads 0, and
+``core_reset_active`` returns to 0 at the first ``clk`` edge after the domain
+leaves reset.
 
 ``error_seen`` is a sticky flag in the core domain. It is set by the
 handshake of a status record whose end code is not 0, the event that ERRORS
@@ -642,7 +652,8 @@ Requests that meet
        the new value when it is accepted later.
    * - AW and W of one write in either order
      - The order is free. The write takes effect one ``cfg_clk`` cycle after
-       the later of the two is accepted.
+       the later of the two is accepted, unless an earlier write response is
+       still waiting (see Registers).
    * - A counter or STATUS read while the value changes
      - The read returns the value before the ``cfg_clk`` edge that accepts
        its address. FRAMES, ERRORS, SINGULAR and LAST_CODE change one
@@ -675,8 +686,11 @@ Requests that meet
        records and is counted. A descriptor taken at a ``clk`` edge up to and
        including the third ``cfg_clk`` edge after ``cfg_rst_n`` falls (the
        first edge after the domain enters reset) gets the configuration from
-       before the reset. Later descriptors wait until
-       enable is written again.
+       before the reset. A CTRL or THRESHOLD write that takes effect at the
+       edge at which the domain enters reset counts as before the reset:
+       descriptors taken at the next two ``clk`` edges get the written value,
+       and the write gets no response. Later descriptors wait until enable is
+       written again.
    * - Egress backpressure
      - Nothing is lost. The pipeline stops, and the ingress stalls with
        ``s_axis_tready`` low.

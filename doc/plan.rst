@@ -557,8 +557,10 @@ own time from queue head to pop is 239 cycles at four lanes and 311 at three.
 In the system the rotator paces the bundles, so the symbol takes 290 cycles
 from its pilots to the pop, within the 320 beats of the next symbol. At three
 lanes the lanes set the rate. The workload case then gives 362 cycles per data
-symbol and a frame overhead of 2,736 cycles, with the testbench's instance
-built at ``LANES`` 3.
+symbol and a frame overhead of 3,033 cycles, with the testbench's instance
+built at ``LANES`` 3: the 2,232-cycle stall behind the inverse, the 297-cycle
+flush stall, and 42 cycles in each of the 12 data symbols after the inverse
+stall.
 
 Frame
 ~~~~~
@@ -591,14 +593,14 @@ are from the first frame of the workload case.
 
 Each subcarrier and step of the inverse takes a slot of seven cycles at four
 lanes, bounded by the bank reads. At three lanes the slot is eight cycles and
-the inverse takes 1,721 cycles. After the frame's last beat the
-ingest feeds the flush. At skip 0 the next descriptor and the guard interval
-of its first training symbol, 65 beats, pass meanwhile, and the ingress then
-stalls 191 cycles. Once the last data symbol is done, the EVM unit reads out
-its 196 records at one per cycle, and the status record follows. In the
-workload the status record left 783 cycles after the frame's last beat. When
-N is 1 or 2 the reorder buffer holds every data symbol, and the wait moves to
-the next descriptor.
+the inverse takes 1,721 cycles. After the frame's last beat the ingest feeds
+the flush. At skip 0 the next descriptor and the guard interval of its first
+training symbol, 65 beats, pass meanwhile, and the ingress then stalls 191
+cycles (297 at ``LANES`` 3). Once the last data symbol is done, the EVM unit
+reads out its 196 records at one per cycle, and the status record follows. In
+the workload the status record left 783 cycles after the frame's last beat.
+When N is 1 or 2 the reorder buffer holds every data symbol, and the wait
+moves to the next descriptor.
 
 The workload case (four frames of 256-QAM, N = 16, no gaps) gives
 ``FIGURE symbol_cycles 320`` over the middle data symbols of a frame and
