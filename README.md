@@ -103,7 +103,8 @@ Open, each with a row in `signoff/pending`:
   only for a beat taken in an open frame, and it is loaded at the first edge
   after reset from registers that do reset. The sign-off command's own proof
   leaves it undecided (with patience 3 and, tried again on `83b76bf`, with
-  patience 10: the same six survivors), so the row's reason starts with
+  patience 10, and with sign-off 1.6d on `00ba169`: the same six survivors
+  each time), so the row's reason starts with
   `tool:`, and `make mutant-equivalence` stands in: it proves the mutant
   equal to the RTL from reset with the equivalence checker, and fails on a
   changed compare. Set aside, the draw is 25 of 29 (86.2%). No run of the
