@@ -50,7 +50,7 @@
       "+test=workload +cases=workload",
       "+test=stream +cases=single,training_user,training_last,restart,training_cuts +stalls=10 +seed=1",
       "+test=stream +cases=back_to_back +gaps=20 +stalls=30 +cfg_poke +seed=2",
-      "+test=stream +cases=contexts,channels +stall_after=184 +stall_cycles=6000 +gaps=5 +stalls=10 +seed=3",
+      "+test=stream +cases=contexts,channels,real_axis +stall_after=184 +stall_cycles=6000 +gaps=5 +stalls=10 +seed=3",
       "+test=stream +cases=malformed +gaps=10 +stalls=20 +seed=4",
       "+test=core_reset +cases=workload,single +reset_at=30 +pulses=0,4,3,1 +seed=5",
       "+test=cfg_reset +cases=single,skip +resets=2 +pulses=0,4,3,1 +seed=6",

@@ -246,8 +246,20 @@ def restart():
     return case
 
 
+def real_axis():
+    case = Case('real_axis', 'two frames of N = 1 over a flat real channel, then over the same channel turned a quarter '
+                'turn, so that most pivots of the inverse are real and then imaginary')
+    rng, generator = source(23)
+    response = transmit.channel('real', generator, condition_limit=10)
+    # this draw peaks above full scale at the usual level
+    level = 0.8 * transmit.LEVEL
+    case.add(transmit.frame(rng, response, [QPSK, QAM16, QAM64, QAM256], 1, level=level))
+    case.add(transmit.frame(rng, 1j * response, [QAM256, QAM64, QAM16, QPSK], 1, level=level))
+    return case
+
+
 CASES = [workload, single, back_to_back, channels, malformed, fullscale, skip, training_user, training_last, training_cuts, contexts,
-         restart]
+         restart, real_axis]
 
 
 def files(case):

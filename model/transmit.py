@@ -15,7 +15,7 @@ ONE = 4096
 LEVEL = 400
 
 SAMPLE_LIMIT = 2047
-CHANNEL_KINDS = ['random', 'permutation', 'zero_column', 'h00_down', 'notch']
+CHANNEL_KINDS = ['random', 'permutation', 'zero_column', 'h00_down', 'notch', 'real']
 DELAYS = [0, 1, 3]
 
 
@@ -95,6 +95,11 @@ def draw(kind, generator):
             notch *= (1 - numpy.exp(-2j * math.pi * (bins - zero) / 64)) / 2
         response[:, :, 1] *= notch[:, None]
         return response
+    if kind == 'real':
+        # the same real Gaussian gains on every bin, so that the channel estimate and the inverse's
+        # operands are real on most subcarriers
+        matrix = generator.normal(size=(4, 4)) * 0.5
+        return numpy.repeat(matrix[None, :, :].astype(complex), 64, axis=0)
     raise ValueError(kind)
 
 
