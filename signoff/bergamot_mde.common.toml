@@ -44,3 +44,7 @@ reason = "bits [31:28] of a sample beat and of a descriptor beat are ignored by 
 name = "revision_tie"
 build = "python3 tests/faults/revision_tie.py build/flow/route/route.def build/flow/eco/eco.def"
 fails = "gatesim"
+
+[[fault]]
+patch = "tests/faults/recip_real_pivot.patch"
+fails = "bench"
