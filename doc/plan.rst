@@ -351,7 +351,8 @@ with ``SEED[k] = round(2^16 / (128.5 + k))``. One Newton step gives
 ``(-a*y1, b*y1)`` is rounded half up to 16-bit mantissas and clamped at
 +/-32767, and its exponent is the output shift plus the square's leading shift
 minus the exponent of the normalized pivot plus 47. An exponent below 0 gives
-zero, and one above 63 is held at 63.
+zero, and one above 63 is held at 63. A pivot whose two parts are zero gives
+zero; a pivot with one part zero is inverted as any other.
 
 Gauss-Jordan inverse
 ~~~~~~~~~~~~~~~~~~~~
@@ -868,6 +869,21 @@ puts on it and stops on a gate whose test enable does not reach it. In
 ``shift``, ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses
 the reset synchronizers. In ``func`` both are 0 by case analysis.
 
+The bench plays one case beside the locked ones. ``python3 -m model.cases``
+also writes ``real_axis`` into ``tests/cases``, whose README lists only the
+locked cases: a frame of N = 1 over a flat real channel (the ``real`` class of
+the model's transmitter, condition number at most 10, sent at 0.8 times the
+usual level so that no sample clips), then one over the same channel turned a
+quarter turn. In the model, 161 of the first frame's 208 pivots have a zero
+imaginary part and 164 of the second's a zero real part, all in subcarriers
+that are not singular; ``tests/model/test_cases.py`` prints these counts and
+requires at least 100 of each. The bench run with seed 3 plays the case after
+``contexts`` and ``channels``. The fault ``recip_real_pivot`` makes the
+reciprocal take a pivot whose imaginary part alone is zero for a zero pivot,
+and the sign-off command's ``faults`` check requires the bench to fail with
+it. Run alone on the tree that added the case, the check found that run
+stopped at the first point record of ``real_axis``, which came out zero.
+
 EVM floor
 ---------
 
@@ -1270,9 +1286,10 @@ difference stuck at 0 in ``> 32767``       bench reaches
                                            arrives
 =========================================  ==========================================
 
-Widened bench runs cannot reach the data-dependent survivors, since the
-sample values come from the locked cases and a run takes at most eight of
-them. The two saturation limits are not shown unreachable for every input, only
+Bench runs widened by their plusargs cannot reach the data-dependent
+survivors, since the sample values come from the cases and a run takes at
+most eight of them; with ``real_axis`` in the run with seed 3 the same six
+survive. The two saturation limits are not shown unreachable for every input, only
 not reached by the model's frames, full-scale 256-QAM included. The
 equalizer reason was derived from the RTL and agrees with a probe of all
 twelve bench runs of release 2.0 (no used entry met by another item), but it

@@ -70,8 +70,13 @@ configuration SIGNOFF OPEN on `mutants` alone (30, 31 and 30 checks passed,
 that file, the records and edits of documents, a fix of one negative case of
 the flow's own tests (`e102edf`, which CI runs), the default reference commit
 of `make equivalence-spin` (`8ea3aab`) and the views' corner check
-(`fe0a668`); none changes what the layout or the sign-off builds, and the
-commits after `ec7601d` change records and documents only. CI (`.ci/run`
+(`fe0a668`); none changes what the layout or the sign-off builds. The
+commits after `ec7601d` change records and documents, and add a bench case of
+the project's own, `real_axis`, to the bench run with seed 3, with its model
+test and the fault `recip_real_pivot` that it must catch (`doc/plan.rst`,
+"Test"); the RTL, constraints and layout are unchanged, and no whole
+sign-off has run since, so `gatesim` has not played `real_axis` on the
+netlists. CI (`.ci/run`
 from a clean clone with an empty home folder) passed at `e102edf` in 886 s,
 at `8ea3aab` in 808 s, at `60207b1` in 750 s, at `83b76bf` in 745 s, at
 `c49d707` in 1,139 s (beside the release run), at `9c7ec0e`, the release
@@ -87,7 +92,9 @@ Closed: the specification (`doc/plan.rst`, with the pipeline at 10.0 ns, the
 three periods, the spare cells and the revision ID; `doc/interface.rst`), the
 review tables (`doc/design_review.rst`, with the deferred metal change's
 cases Q1 to Q5 and the release 3.0 plan's cases S1 to S4), the reference
-model, the RTL at `LANES` = 4 with the locked testbench and vectors, the
+model, the RTL at `LANES` = 4 with the locked testbench and vectors and the
+project's case `real_axis`, whose real pivots catch a reciprocal that takes
+one for a zero pivot, the
 constraints of both modes at the three periods, the flow from synthesis to
 GDS on the frozen floorplan with the flow aimed at 10.0 ns, the 10.0 ns
 grade closed in the layout (`runs/speed-1.rst`: 1,640 failing ends of release
@@ -140,7 +147,7 @@ Known weaknesses, none of which fails a check:
   estimate, in the switching of their clock pins' load, counted with the
   clock nets; together about 0.55% of the power (`runs/release-3.0.rst`).
 - Six mutants survive, each with its reason in `doc/plan.rst`; three of them
-  need sample values that the locked cases do not give.
+  need sample values that no case gives.
 - The core reset's release spreads over 2.64 ns at the slow corner
   (insertion 1.41 to 4.05 ns), since the tree is balanced by placement and not
   by delay.
