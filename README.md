@@ -80,9 +80,10 @@ netlists. CI (`.ci/run`
 from a clean clone with an empty home folder) passed at `e102edf` in 886 s,
 at `8ea3aab` in 808 s, at `60207b1` in 750 s, at `83b76bf` in 745 s, at
 `c49d707` in 1,139 s (beside the release run), at `9c7ec0e`, the release
-run's record and this README's figures by release, in 1,022 s, and at
+run's record and this README's figures by release, in 1,022 s, at
 `1716d48`, the interface's corrected port rules and the mutants row's retry
-with sign-off 1.6d, in 580 s.
+with sign-off 1.6d, in 580 s, and at `cb1e770`, the case `real_axis` with its
+fault, in 497 s.
 
 Release 2.0 is commit `289d6bb`, release 1.1 commit `6ad5c89` and release 1.0
 commit `932a071`; each stands as its release run signed it off (see "Earlier
